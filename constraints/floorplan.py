@@ -9,6 +9,11 @@ record = os.environ.get("CORVINA_FLOORPLAN", "floorplan.json")
 gap = int(os.environ.get("CORVINA_REGION_GAP", "4"))
 density = float(os.environ.get("CORVINA_REGION_DENSITY", "0.9"))
 per_tile = int(os.environ.get("CORVINA_FLOPS_PER_TILE", "8"))
+margin = int(os.environ.get("CORVINA_REGION_MARGIN", "12"))
+copy_regions = os.environ.get("CORVINA_COPY_REGIONS", "0") == "1"
+domains = [name for name in os.environ.get("CORVINA_DOMAINS", "clk_rxa,clk_rxb,clk_tx").split(",") if name]
+domain_density = float(os.environ.get("CORVINA_DOMAIN_DENSITY", "0.6"))
+domain_reach = int(os.environ.get("CORVINA_DOMAIN_REACH", "8"))
 
 if gap < 3:
     raise RuntimeError(f"floorplan: gap of {gap} tiles, at least 3 needed")
@@ -131,25 +136,148 @@ def capacity(x0, y0, x1, y1):
     return table[x1 + 1][y1 + 1] - table[x0][y1 + 1] - table[x1 + 1][y0] + table[x0][y0]
 
 
-# three equal regions side by side, the lowest that holds each copy at the set density
-need = max(math.ceil(len(units[k]) / 8) for k in range(3)) / density
-span = max(xs) - min(xs) + 1 - 2 * gap
-boxes = None
-for height in range(4, max(ys) - min(ys) + 2):
-    bottom = centre_y - height // 2
-    for width in range(height // 2, span // 3 + 1):
-        left = centre_x - (3 * width + 2 * gap) // 2
-        trial = [(left + k * (width + gap), bottom, left + k * (width + gap) + width - 1, bottom + height - 1)
-                 for k in range(3)]
-        if min(capacity(*box) for box in trial) >= need:
-            break
+# Domain regions. The receivers sit against the left I/O beside their banks and the transmit
+# side against the right I/O. A cell goes to its domain's region when every register that feeds
+# it or that it feeds is clocked in that domain, so crossings and the core stay free.
+def clock_domain(cell):
+    clock = net_of(cell, "CLK")
+    if clock is None:
+        return None
+    return clock.name.replace("$glbnet$", "").split("$")[0]
+
+
+domain_of_ff = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF":
+        domain_of_ff[name] = clock_domain(cell)
+
+OUTPUTS = ("F", "OFX", "FCO", "F0", "F1", "OFX0", "OFX1")
+forward_memo = {}
+backward_memo = {}
+
+
+def logic_cell(cell):
+    # distributed RAM halves are written on a clock, so they end a cone like a register
+    return cell.type == "TRELLIS_COMB" and net_of(cell, "WCK") is None and net_of(cell, "WRE") is None
+
+
+def reach(name, memo, step):
+    # iterative depth-first walk through combinational cells, so deep cones do not recurse
+    if name in memo:
+        return memo[name]
+    stack = [(name, False)]
+    open_cells = set()
+    while stack:
+        current, expanded = stack.pop()
+        if current in memo:
+            continue
+        neighbours = step(ctx.cells[current])
+        pending = [other for kind, other in neighbours
+                   if kind == "comb" and other not in memo and other != current and other not in open_cells]
+        if pending and not expanded:
+            open_cells.add(current)
+            stack.append((current, True))
+            stack.extend((other, False) for other in pending)
+            continue
+        open_cells.discard(current)
+        found = set()
+        for kind, other in neighbours:
+            if kind == "comb":
+                found |= memo.get(other, {"?"})
+            else:
+                found.add(other)
+        memo[current] = found
+    return memo[name]
+
+
+def ports(cell):
+    # the port map iterator of the python bindings has no __iter__ of its own
+    result = []
+    walker = iter(cell.ports)
+    while True:
+        try:
+            item = next(walker)
+        except StopIteration:
+            return result
+        result.append((item.first, item.second))
+
+
+def sinks(cell):
+    result = []
+    for port_name, port in ports(cell):
+        if port_name not in OUTPUTS or port.net is None:
+            continue
+        for user in port.net.users:
+            target = user.cell
+            if target.type == "TRELLIS_FF":
+                result.append(("domain", domain_of_ff[target.name]))
+            elif logic_cell(target):
+                result.append(("comb", target.name))
+            else:
+                result.append(("domain", "other"))
+    return result
+
+
+def sources(cell):
+    result = []
+    for port_name, port in ports(cell):
+        if port_name in OUTPUTS or port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell
+        if driver.type == "TRELLIS_FF":
+            result.append(("domain", domain_of_ff[driver.name]))
+        elif logic_cell(driver):
+            result.append(("comb", driver.name))
+        elif driver.type in ("IOLOGIC", "SIOLOGIC", "TRELLIS_IO"):
+            continue
+        else:
+            result.append(("domain", "other"))
+    return result
+
+
+# region boxes from the pads of each domain, grown inward until they hold the domain's cells
+pads = {}
+for name, cell in ctx.cells:
+    if cell.type in ("IOLOGIC", "SIOLOGIC") and name.endswith("$IOL"):
+        # pads are bound from their BEL attribute only when placement starts
+        pad = ctx.cells[name[:-len("$IOL")]]
+        site = re.match(r"X(\d+)/Y(\d+)/", pad.attrs["BEL"] if "BEL" in pad.attrs else "")
+        domain = clock_domain(cell)
+        if domain is not None and site:
+            pads.setdefault(domain, []).append((int(site.group(1)), int(site.group(2))))
+
+domain_cells = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF":
+        domain = domain_of_ff[name]
+    elif logic_cell(cell):
+        touched = reach(name, forward_memo, sinks) | reach(name, backward_memo, sources)
+        domain = next(iter(touched)) if len(touched) == 1 else None
     else:
         continue
-    if width <= height:
-        boxes = trial
-        break
-if boxes is None:
-    raise RuntimeError(f"floorplan: three regions of {need:.0f} tiles do not fit in the die")
+    if domain in domains:
+        domain_cells.setdefault(domain, []).append(name)
+
+domain_boxes = {}
+for domain in domains:
+    spots = pads.get(domain)
+    if not spots or domain not in domain_cells:
+        raise RuntimeError(f"floorplan: no pads or cells for domain {domain}")
+    kinds = [ctx.cells[name].type for name in domain_cells[domain]]
+    need_tiles = max(kinds.count("TRELLIS_FF"), kinds.count("TRELLIS_COMB")) / 8 / domain_density
+    low = max(min(y for _, y in spots) - domain_reach, min(ys))
+    high = min(max(y for _, y in spots) + domain_reach, max(ys))
+    left_side = spots[0][0] < centre_x
+    for width in range(4, max(xs)):
+        x0, x1 = (min(xs), min(xs) + width - 1) if left_side else (max(xs) - width + 1, max(xs))
+        if capacity(x0, low, x1, high) >= need_tiles:
+            break
+    domain_boxes[domain] = (x0, low, x1, high)
+    region = f"domain_{domain}"
+    ctx.createRectangularRegion(region, x0, low, x1, high)
+    for name in domain_cells[domain]:
+        ctx.constrainCellToRegion(name, region)
+print(f"floorplan: domain regions {domain_boxes}, cells {dict((d, len(c)) for d, c in domain_cells.items())}")
 
 
 def try_bind(pairs):
@@ -164,46 +292,67 @@ def try_bind(pairs):
     return False
 
 
-# The analytical placers legalize a region cell only near its solved position and fail when that
-# lies far outside the region, and weak bindings did not hold, so every unit is bound here firmly,
-# in name order so that the bits of one register sit together. The placer then treats the
-# control block as fixed.
-bound = [0, 0, 0]
-for k, (x0, y0, x1, y1) in enumerate(boxes):
-    region = f"tmr_copy{k}"
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    tiles = [slots[(x, y)] for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in sites]
-    tile_index = 0
-    for unit in units[k]:
-        while tile_index < len(tiles):
-            tile = tiles[tile_index]
-            used = sum(1 for (kind, _), bel in tile.items() if kind == "TRELLIS_FF" and not ctx.checkBelAvail(bel))
-            placed = False
-            if used < per_tile:
-                for z in range(0, 32, 4):
-                    comb, flop = tile.get(("TRELLIS_COMB", z)), tile.get(("TRELLIS_FF", z + 1))
-                    if flop is None or not ctx.checkBelAvail(flop):
-                        continue
-                    if len(unit) == 2 and (comb is None or not ctx.checkBelAvail(comb)):
-                        continue
-                    pairs = [(flop, unit[-1])] if len(unit) == 1 else [(comb, unit[0]), (flop, unit[1])]
-                    if try_bind(pairs):
-                        placed = True
-                        break
-            if placed:
-                break
-            tile_index += 1
-        if tile_index >= len(tiles):
-            raise RuntimeError(f"floorplan: region {k} ran out of tiles after {bound[k]} units")
-        for name in unit:
-            ctx.constrainCellToRegion(name, region)
-        bound[k] += 1
+# The copy regions are optional, because the image with them bound has not routed.
+boxes, bound = [], [0, 0, 0]
+if copy_regions:
+    # Three equal slabs stacked in the centre, each as wide as the die less a margin at either
+    # side for the receivers and the transmit side. Copies of one register are bound at the same
+    # place in each slab, so they lie one slab pitch apart and their voter can sit between them.
+    need = max(math.ceil(len(units[k]) / 8) for k in range(3)) / density
+    left, right = min(xs) + margin, max(xs) - margin
+    boxes = None
+    for height in range(2, (max(ys) - min(ys) + 1 - 2 * gap) // 3 + 1):
+        bottom = centre_y - (3 * height + 2 * gap) // 2
+        trial = [(left, bottom + k * (height + gap), right, bottom + k * (height + gap) + height - 1) for k in range(3)]
+        if min(capacity(*box) for box in trial) >= need:
+            boxes = trial
+            break
+    if boxes is None:
+        raise RuntimeError(f"floorplan: three slabs of {need:.0f} tiles do not fit in the die")
+
+    # The analytical placers legalize a region cell only near its solved position and fail when that
+    # lies far outside the region, and weak bindings did not hold, so every unit is bound here firmly,
+    # in name order so that the bits of one register sit together. The placer then treats the
+    # control block as fixed.
+    bound = [0, 0, 0]
+    for k, (x0, y0, x1, y1) in enumerate(boxes):
+        region = f"tmr_copy{k}"
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        tiles = [slots[(x, y)] for x in range(x0, x1 + 1) for y in range(y0, y1 + 1) if (x, y) in sites]
+        tile_index = 0
+        for unit in units[k]:
+            while tile_index < len(tiles):
+                tile = tiles[tile_index]
+                used = sum(1 for (kind, _), bel in tile.items() if kind == "TRELLIS_FF" and not ctx.checkBelAvail(bel))
+                placed = False
+                if used < per_tile:
+                    for z in range(0, 32, 4):
+                        comb, flop = tile.get(("TRELLIS_COMB", z)), tile.get(("TRELLIS_FF", z + 1))
+                        if flop is None or not ctx.checkBelAvail(flop):
+                            continue
+                        if len(unit) == 2 and (comb is None or not ctx.checkBelAvail(comb)):
+                            continue
+                        pairs = [(flop, unit[-1])] if len(unit) == 1 else [(comb, unit[0]), (flop, unit[1])]
+                        if try_bind(pairs):
+                            placed = True
+                            break
+                if placed:
+                    break
+                tile_index += 1
+            if tile_index >= len(tiles):
+                raise RuntimeError(f"floorplan: region {k} ran out of tiles after {bound[k]} units")
+            for name in unit:
+                ctx.constrainCellToRegion(name, region)
+            bound[k] += 1
 
 with open(record, "w") as handle:
-    json.dump({"clock": core_clock, "resets": reset_nets, "gap": gap, "density": density,
+    json.dump({"clock": core_clock, "resets": reset_nets, "gap": gap, "margin": margin, "density": density,
                "regions": [{"copy": k, "box": boxes[k], "flops": len(members[k]), "bound": bound[k],
                             "left_free": left_free[k], "tiles": capacity(*boxes[k]),
                             "cells": [name for unit in units[k] for name in unit]}
-                           for k in range(3)]}, handle)
-print(f"floorplan: regions {boxes}, copy flip-flops {[len(m) for m in members]}, bound {bound}, "
-      f"left in larger clusters {left_free}")
+                           for k in range(len(boxes))],
+               "domains": [{"domain": domain, "box": domain_boxes[domain], "cells": domain_cells[domain]}
+                           for domain in domains]}, handle)
+if copy_regions:
+    print(f"floorplan: regions {boxes}, copy flip-flops {[len(m) for m in members]}, bound {bound}, "
+          f"left in larger clusters {left_free}")

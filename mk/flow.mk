@@ -120,30 +120,32 @@ pnr: $(PNR)/timing.txt
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-PNR_PLACER ?= heap
+PNR_PLACER ?= static
 PNR_ROUTER ?= router1
 PNR_OPTIONS := --placer $(PNR_PLACER) --router $(PNR_ROUTER) --pre-place constraints/floorplan.py --pre-route scripts/check_floorplan.py
+PNR_OUTPUTS = --report $(PNR)/report.json --detailed-timing-report --textcfg $(PNR)/corvina.config \
+  --write $(PNR)/routed.json --sdf $(PNR)/routed.sdf --placed-svg $(PNR)/placed.svg
 
 $(PNR)/inputs: $(NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH)/inputs $(LPF) constraints/floorplan.py scripts/check_floorplan.py scripts/timing_summary.py \
-	  scripts/utilization.py "=$(DEVICE) $(PNR_OPTIONS) --seed $(SEED)" "=$$($(NEXTPNR) --version 2>&1)"
+	  scripts/utilization.py "=$(DEVICE) $(PNR_OPTIONS) --seed $(SEED) $(PNR_OUTPUTS)" "=$$($(NEXTPNR) --version 2>&1)"
 
 # nextpnr stops with an error when a clock fails, so the summary is taken from its report either way
 $(PNR)/timing.txt: $(PNR)/inputs $(PACK)/passed
-	rm -f $(PNR)/report.json $(PNR)/corvina.config
+	rm -f $(PNR)/report.json $(PNR)/corvina.config $(PNR)/routed.json $(PNR)/routed.sdf
 	status=0; \
 	CORVINA_FLOORPLAN=$(PNR)/floorplan.json CORVINA_CORE_CLOCK=clk_core \
 	  $(NEXTPNR) $(DEVICE) --json $(NETLIST) --lpf $(LPF) $(PNR_OPTIONS) --seed $(SEED) --threads $(PNR_THREADS) \
-	  --report $(PNR)/report.json --textcfg $(PNR)/corvina.config --log $(PNR)/nextpnr.log > $(PNR)/stdout.log 2>&1 || status=$$?; \
+	  $(PNR_OUTPUTS) --log $(PNR)/nextpnr.log > $(PNR)/stdout.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/utilization.py $(PNR)/nextpnr.log > $(PNR)/utilization.txt || status=1; \
 	$(PYTHON) scripts/timing_summary.py $(PNR)/report.json $(PNR)/nextpnr.log --expect $(CLOCK_NETS) --output $@.tmp || status=1; \
 	[ $$status -eq 0 ]
 	mv $@.tmp $@
 
-bit: $(PNR)/corvina.bit
-
-$(PNR)/corvina.bit: $(PNR)/timing.txt
-	$(ECPPACK) --input $(PNR)/corvina.config --bit $@
+# the bitstream is packed whatever the timing verdict, which seed-check reports
+bit:
+	@[ -f $(PNR)/corvina.config ] || { echo "bit: FAIL no routed configuration in $(PNR)"; exit 1; }
+	$(ECPPACK) --input $(PNR)/corvina.config --bit $(PNR)/corvina.bit
 
 # one unit out of context
 
@@ -178,7 +180,7 @@ flow-test: $(PROBE)/passed
 
 $(PROBE)/inputs: FORCE
 	@$(STAMP) $@ tests/cases/flow/flow_probe.f $(PROBE_FILES) tests/cases/flow/flow_probe.lpf constraints/floorplan.py \
-	  scripts/check_floorplan.py scripts/check_tmr.py scripts/timing_summary.py scripts/utilization.py mk/flow.mk \
+	  scripts/check_floorplan.py scripts/check_tmr.py scripts/timing_summary.py scripts/utilization.py scripts/seed_check.py mk/flow.mk \
 	  "=$$($(YOSYS) -V)" "=$$($(NEXTPNR) --version 2>&1)"
 
 $(PROBE)/passed: $(PROBE)/inputs
@@ -187,7 +189,8 @@ $(PROBE)/passed: $(PROBE)/inputs
 	$(YOSYS) -q -p '$(call merge_script,$(PROBE)/probe.json,$(PROBE)/merged.json)'
 	! $(PYTHON) scripts/check_tmr.py $(PROBE)/merged.json --top flow_probe --elaborated $(PROBE)/elaborated.txt > $(PROBE)/merged.txt
 	grep -q "elaborated copies flattened or merged" $(PROBE)/merged.txt
-	CORVINA_FLOORPLAN=$(PROBE)/floorplan.json $(NEXTPNR) $(DEVICE) --json $(PROBE)/probe.json \
+	CORVINA_FLOORPLAN=$(PROBE)/floorplan.json CORVINA_DOMAINS= CORVINA_COPY_REGIONS=1 \
+	  $(NEXTPNR) $(DEVICE) --json $(PROBE)/probe.json \
 	  --lpf tests/cases/flow/flow_probe.lpf --placer static --seed 1 --threads 3 \
 	  --pre-place constraints/floorplan.py --pre-route scripts/check_floorplan.py \
 	  --report $(PROBE)/report.json --log $(PROBE)/nextpnr.log > $(PROBE)/stdout.log 2>&1
@@ -207,5 +210,11 @@ $(PROBE)/passed: $(PROBE)/inputs
 	grep -v "Max frequency for clock" $(PROBE)/nextpnr.log > $(PROBE)/stripped.log
 	! $(PYTHON) scripts/timing_summary.py $(PROBE)/report.json $(PROBE)/stripped.log > $(PROBE)/stripped.txt
 	grep -q "missing from the post-route log" $(PROBE)/stripped.txt
-	@echo "flow-test: merged copies, unplanned copies, a failing clock and a stripped log were all rejected"
+	mkdir -p $(PROBE)/seed-a $(PROBE)/seed-b
+	cp $(PROBE)/fast.txt $(PROBE)/seed-a/timing.txt.tmp
+	$(PYTHON) scripts/timing_summary.py $(PROBE)/report.json $(PROBE)/nextpnr.log > $(PROBE)/seed-b/timing.txt
+	$(PYTHON) scripts/seed_check.py $(PROBE)/seed-b $(PROBE)/seed-b > /dev/null
+	! $(PYTHON) scripts/seed_check.py $(PROBE)/seed-b $(PROBE)/seed-a > $(PROBE)/seed-check.txt
+	grep -q "no other seed meets every clock" $(PROBE)/seed-check.txt
+	@echo "flow-test: merged copies, unplanned copies, a failing clock, a stripped log and a failing seed were all rejected"
 	touch $@

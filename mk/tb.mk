@@ -29,7 +29,8 @@ sim-full: $(TB)/full/Vtb_top
 
 # campaigns outside ci: upsets against a reference run, justification flips, reference outages
 CAMPAIGN := $(TB)/campaign
-CAMPAIGN_RUNS := upsets jc-framer jc-lane0 jc-lane3 outage-1.5 outage-10 outage-20-late outage-50 outage-300
+CAMPAIGN_RUNS := upsets jc-framer jc-lane0 jc-lane3 outage-1.5 outage-10 outage-20-late outage-50 outage-300 \
+  ram-single ram-double
 CAMPAIGN_ARGS_upsets := +seed=4 +run_us=2200 +upsets=-1 +digest_in=$(CAMPAIGN)/reference.digest
 CAMPAIGN_ARGS_jc-framer := +seed=5 +jc_flip=framer +jc_flip_count=8
 CAMPAIGN_ARGS_jc-lane0 := +seed=6 +jc_flip=lane +jc_flip_lane=0 +jc_flip_count=8
@@ -39,6 +40,8 @@ CAMPAIGN_ARGS_outage-10 := +seed=9 +outage_at_us=200 +outage_us=10 +run_us=500
 CAMPAIGN_ARGS_outage-20-late := +seed=10 +outage_at_us=200 +outage_us=20 +outage_frame_word=100 +run_us=500
 CAMPAIGN_ARGS_outage-50 := +seed=11 +outage_at_us=200 +outage_us=50 +run_us=600
 CAMPAIGN_ARGS_outage-300 := +seed=14 +outage_at_us=200 +outage_us=300 +run_us=1000
+CAMPAIGN_ARGS_ram-single := +seed=16 +ram_error_bits=1 +run_us=2500
+CAMPAIGN_ARGS_ram-double := +seed=17 +ram_error_bits=2 +run_us=2500
 
 # outages near the hitless limit need the stores at their setpoint, which takes about
 # 5 ms after start-up in full frames and longer than any short run

@@ -15,10 +15,31 @@ def inside(location, box):
     return box[0] <= location.x <= box[2] and box[1] <= location.y <= box[3]
 
 
+def separation(a, b):
+    across = max(a[0] - b[2], b[0] - a[2]) - 1
+    along = max(a[1] - b[3], b[1] - a[3]) - 1
+    return max(across, along)
+
+
 failures = []
-for k in range(2):
-    if boxes[k + 1][0] - boxes[k][2] - 1 < 3:
-        failures.append(f"regions {k} and {k + 1} are less than three tiles apart")
+if boxes:
+    for k, j in ((0, 1), (0, 2), (1, 2)):
+        if separation(boxes[k], boxes[j]) < 3:
+            failures.append(f"regions {k} and {j} are less than three tiles apart")
+
+# every cell of a domain region inside it
+domain_counts = {}
+for entry in plan.get("domains", []):
+    inside_count = 0
+    for name in entry["cells"]:
+        location = ctx.getBelLocation(ctx.cells[name].bel)
+        if inside(location, entry["box"]):
+            inside_count += 1
+        else:
+            failures.append(f"{name} at ({location.x},{location.y}) outside domain region {entry['domain']}")
+    domain_counts[entry["domain"]] = inside_count
+if not boxes and not domain_counts:
+    failures.append("the plan has no region")
 
 # every constrained cell inside its own region
 for k, region in enumerate(plan["regions"]):
@@ -31,7 +52,7 @@ for k, region in enumerate(plan["regions"]):
 own = [0, 0, 0]
 outside = [0, 0, 0]
 foreign = [0, 0, 0]
-for name, cell in ctx.cells:
+for name, cell in ctx.cells if boxes else []:
     if cell.type != "TRELLIS_FF" or "CLK" not in cell.ports or cell.ports["CLK"].net is None:
         continue
     net = cell.ports["CLK"].net.name
@@ -57,4 +78,4 @@ for failure in failures[:20]:
 if failures:
     raise RuntimeError(f"floorplan-check: {len(failures)} failures")
 print(f"floorplan-check: PASS, copy flip-flops in their own region {own}, in another region {foreign}, "
-      f"outside every region {outside}, regions {boxes}")
+      f"outside every region {outside}, regions {boxes}, cells inside their domain regions {domain_counts}")

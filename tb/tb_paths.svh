@@ -5,6 +5,8 @@
 `define TB_FORCE_GEAR(value) force dut.gear_data = value;
 `define TB_RELEASE_GEAR release dut.gear_data;
 `define TB_TMR_FLAG dut.tmr_err
+`define TB_ECC_SEC dut.ecc_sec
+`define TB_ECC_DED dut.ecc_ded
 `define TB_RESET_DOMAINS 6
 `define TB_RESETS {dut.rst_reg_hard, dut.rst_rxa, dut.rst_rxb, dut.rst_core, dut.rst_tx, dut.rst_ref}
 `define TB_STORE_FILL(t) dut.trib[t].store.fill

@@ -89,6 +89,8 @@ module tb_top #(
   string fault = "";
   longint fault_bit = 15000;
   real stats_from_us = SHORT ? 150.0 : 6000.0;
+  int ram_error_bits = 0;
+  real ram_error_at_us = 200.0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -120,6 +122,8 @@ module tb_top #(
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("fault_bit=%d", fault_bit));
     void'($value$plusargs("stats_from_us=%f", stats_from_us));
+    void'($value$plusargs("ram_error_bits=%d", ram_error_bits));
+    void'($value$plusargs("ram_error_at_us=%f", ram_error_at_us));
   end
 
   // private generator, so that campaign draws never disturb the models' random streams
@@ -682,6 +686,60 @@ module tb_top #(
     $display("upset campaign done at %0.1f us: %0d applied, %0d lost", $realtime / 1000.0, upset_done, upset_lost);
   end
 
+  // one or two flipped bits in a word just written to each RAM in turn
+  int ram_planned = 0;
+  int ram_applied = 0;
+  int ram_flagged = 0;
+  longint sec_events = 0;
+  longint ded_events = 0;
+  wire ecc_sec_flag = `TB_ECC_SEC;
+  wire ecc_ded_flag = `TB_ECC_DED;
+
+  always @(posedge ecc_sec_flag) sec_events++;
+  always @(posedge ecc_ded_flag) ded_events++;
+
+  initial if (ram_error_bits != 0) begin
+    #(ram_error_at_us * 1000.0);
+    ram_planned = ram_inject_pkg::count();
+    $display("ram error campaign: %0d-bit errors in %0d RAMs, from %0.1f us", ram_error_bits, ram_planned,
+             $realtime / 1000.0);
+    for (int unsigned id = 0; id < ram_inject_pkg::count(); id++) begin
+      int unsigned width;
+      int unsigned first;
+      int unsigned applied_before;
+      logic [63:0] mask;
+      longint flags_before;
+      real armed;
+      width = ram_inject_pkg::widths[id];
+      first = draw() % width;
+      mask = 64'd1 << first;
+      if (ram_error_bits == 2) mask |= 64'd1 << ((first + 1 + draw() % (width - 1)) % width);
+      flags_before = ram_error_bits == 1 ? sec_events : ded_events;
+      applied_before = ram_inject_pkg::applied;
+      armed = $realtime;
+      ram_inject_pkg::arm_write(id, mask);
+      while (ram_inject_pkg::applied == applied_before && $realtime - armed < 20000.0) #10;
+      if (ram_inject_pkg::applied == applied_before) begin
+        ram_inject_pkg::pending = 1'b0;
+        $display("ram error not applied: %s", ram_inject_pkg::names[id]);
+        continue;
+      end
+      ram_applied++;
+      armed = $realtime;
+      while ((ram_error_bits == 1 ? sec_events : ded_events) == flags_before && $realtime - armed < 100000.0) #10;
+      if ((ram_error_bits == 1 ? sec_events : ded_events) != flags_before) begin
+        ram_flagged++;
+        $display("ram error in %s mask %h flagged %0.3f us after it was written", ram_inject_pkg::names[id], mask,
+                 ($realtime - armed) / 1000.0);
+      end else begin
+        $display("ram error not flagged: %s mask %h", ram_inject_pkg::names[id], mask);
+      end
+      #2000.0;
+    end
+    $display("ram error campaign done at %0.1f us: %0d applied, %0d flagged, %0d corrected, %0d uncorrectable",
+             $realtime / 1000.0, ram_applied, ram_flagged, sec_events, ded_events);
+  end
+
   // outage of the terminal reference
   bit outage_seen_idle = 1'b0;
   bit outage_seen_led = 1'b0;
@@ -733,6 +791,15 @@ module tb_top #(
         if ($countones(domain_resets[d]) >= 2) reset_events++;
         else if (domain_resets[d] != '0) copy_reset_events++;
     end
+
+  // the alarm discrete after start-up, sampled every 50 ns
+  bit alarm_seen = 1'b0;
+  real alarm_first = -1.0;
+
+  always #50.0 if (resets_released && alarm_n !== 1'b1 && !alarm_seen) begin
+    alarm_seen = 1'b1;
+    alarm_first = $realtime;
+  end
 
   // forwarded clock frequency over the last part of the run
   localparam real TRACK_WINDOW_US = 100.0;
@@ -936,7 +1003,22 @@ module tb_top #(
         $display("tributary %0d store dropped words from %0.3f us to %0.3f us", t, first_drop[t] / 1000.0,
                  last_drop[t] / 1000.0);
 
-    for (int t = 0; t < N_TRIB; t++) begin
+    // a double error is delivered uncorrected by design, so that run checks sync and counts bits instead
+    if (ram_error_bits == 2) begin
+      longint total_errors = 0;
+      bit held = 1'b1;
+      for (int t = 0; t < N_TRIB; t++) begin
+        total_errors += trib_check[t].errors;
+        held &= trib_check[t].in_sync && resyncs[t] == 0 && trib_check[t].compared >= min_bits;
+      end
+      // the checker counts each flipped bit three times, once for each tap that sees it
+      check("tributaries hold sync through uncorrectable words", held && total_errors <= 6 * ram_applied,
+            $sformatf("%0d checker errors in all tributaries, at most %0d from %0d words", total_errors,
+                      6 * ram_applied, ram_applied));
+      $display("skip  tributary bit-exact checks, because double-bit RAM errors pass on by design");
+    end
+
+    for (int t = 0; t < N_TRIB && ram_error_bits != 2; t++) begin
       bit ok;
       ok = trib_check[t].in_sync && trib_check[t].errors == 0 && resyncs[t] == 0 && trib_check[t].compared >= min_bits;
       if (long_outage) ok &= missing_bits[t] == store_dropped(t);
@@ -955,8 +1037,11 @@ module tb_top #(
     check("no justification errors", u_demux.jc_error_count() == 0,
           $sformatf("%0d", u_demux.jc_error_count()));
     expected_parity = longint'(framer_flips) + longint'(lane_flips);
+    // an uncorrectable lane word also fails its lane parity, once or twice depending on where it lands
     check("no other link errors",
-          u_demux.error_count() - u_demux.parity_error_count() == 0 && u_demux.parity_error_count() == expected_parity,
+          u_demux.error_count() - u_demux.parity_error_count() == 0 && (ram_error_bits == 2
+            ? u_demux.parity_error_count() <= expected_parity + 2 * ram_applied
+            : u_demux.parity_error_count() == expected_parity),
           $sformatf("%0d errors, %0d parity (%0d expected)", u_demux.error_count(),
                     u_demux.parity_error_count(), expected_parity));
     check("transmit timing follows term_ref", distance(track_ppm(), ref_ppm) < distance(track_ppm(), osc_ppm),
@@ -970,6 +1055,25 @@ module tb_top #(
           resets_released && reset_events == 0 && (upsets != 0 || copy_reset_events == 0),
           $sformatf("%0d domain resets, %0d single-copy resets", reset_events, copy_reset_events));
 
+    if (ram_error_bits == 0)
+      check("no RAM error flags without injected errors", sec_events == 0 && ded_events == 0,
+            $sformatf("%0d corrected, %0d uncorrectable", sec_events, ded_events));
+    else if (ram_error_bits == 1)
+      check("every single-bit RAM error corrected and flagged", ram_planned > 0 && ram_applied == ram_planned
+            && ram_flagged == ram_planned && ded_events == 0,
+            $sformatf("%0d RAMs, %0d applied, %0d flagged, %0d corrected, %0d uncorrectable", ram_planned,
+                      ram_applied, ram_flagged, sec_events, ded_events));
+    else
+      check("every double-bit RAM error flagged", ram_planned > 0 && ram_applied == ram_planned
+            && ram_flagged == ram_planned && sec_events == 0,
+            $sformatf("%0d RAMs, %0d applied, %0d flagged, %0d corrected, %0d uncorrectable", ram_planned,
+                      ram_applied, ram_flagged, sec_events, ded_events));
+    if (upsets == 0)
+      check("alarm output clear without upsets", !alarm_seen,
+            $sformatf("first low at %0.3f us", alarm_first / 1000.0));
+    else
+      check("alarm output raised by the upsets", alarm_seen && alarm_first >= upset_at_us * 1000.0,
+            $sformatf("seen %b, first low at %0.3f us", alarm_seen, alarm_first / 1000.0));
     if (digest_in != "")
       check("link output identical to the reference run", digest_compared >= longint'(golden.size()) - 2
             && digest_compared > 0 && digest_mismatches == 0,

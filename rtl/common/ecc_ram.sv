@@ -22,7 +22,7 @@ module ecc_ram #(
   always_ff @(posedge wclk) begin
     if (we)
       mem[waddr] <= wdata;
-    if (ram_inject_pkg::pending && ram_inject_pkg::take(inject_id))
+    if (ram_inject_pkg::pending && ram_inject_pkg::take(inject_id, we, int'(waddr)))
       mem[ram_inject_pkg::target_address[$clog2(DEPTH)-1:0]] <=
         ((we && waddr == ram_inject_pkg::target_address[$clog2(DEPTH)-1:0]) ? wdata
            : mem[ram_inject_pkg::target_address[$clog2(DEPTH)-1:0]]) ^ ram_inject_pkg::target_mask[W-1:0];

@@ -9,6 +9,7 @@ package ram_inject_pkg;
   int unsigned target_address = 0;
   logic [63:0] target_mask = '0;
   bit pending = 1'b0;
+  bit on_write = 1'b0;
   int unsigned applied = 0;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -27,11 +28,21 @@ package ram_inject_pkg;
     target = id;
     target_address = address;
     target_mask = mask;
+    on_write = 1'b0;
     pending = 1'b1;
   endfunction
 
-  function automatic bit take(input int unsigned id);
-    if (pending && target == id) begin
+  // the error lands in the next word written, which is live data until it is read
+  function automatic void arm_write(input int unsigned id, input logic [63:0] mask);
+    target = id;
+    target_mask = mask;
+    on_write = 1'b1;
+    pending = 1'b1;
+  endfunction
+
+  function automatic bit take(input int unsigned id, input bit write, input int unsigned write_address);
+    if (pending && target == id && (write || !on_write)) begin
+      if (on_write) target_address = write_address;
       pending = 1'b0;
       applied++;
       return 1'b1;

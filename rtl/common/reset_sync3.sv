@@ -20,6 +20,11 @@ module reset_sync3 #(
   tmr_vote #(.W(1)) voter (.a(chain[0]), .b(chain[1]), .c(chain[2]), .y(voted), .err());
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign rst = {3{voted}};
+  // The voted reset leaves on a global network through a clock buffer: in fabric routing a
+  // net of up to 20,000 loads took the wires that the domain's data paths needed.
+  logic global_rst;
+  DCCA buffer (.CLKI(voted), .CE(1'b1), .CLKO(global_rst));
+
+  assign rst = {3{global_rst}};
 
 endmodule

@@ -9,6 +9,11 @@ module tmr_copy #(
   output logic [W-1:0] q
 );
 
+  // the device loads every flip-flop with its initial value at configuration
+`ifndef SYNTHESIS
+  initial q = INIT;
+`endif
+
 `ifdef CORVINA_INJECT
   int unsigned inject_id;
   initial inject_id = tmr_inject_pkg::enroll($sformatf("%m"), W);

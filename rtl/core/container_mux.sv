@@ -176,7 +176,7 @@ module container_mux #(
   always_ff @(posedge clk) begin
     if (arrive)
       buffer[write_ptr[PW-2:0]] <= codeword;
-    if (ram_inject_pkg::pending && ram_inject_pkg::take(inject_id))
+    if (ram_inject_pkg::pending && ram_inject_pkg::take(inject_id, arrive, int'(write_ptr[PW-2:0])))
       buffer[ram_inject_pkg::target_address[PW-2:0]] <=
         ((arrive && write_ptr[PW-2:0] == ram_inject_pkg::target_address[PW-2:0]) ? codeword
            : buffer[ram_inject_pkg::target_address[PW-2:0]]) ^ ram_inject_pkg::target_mask[38:0];

@@ -245,8 +245,11 @@ module corvina_top #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic tmr_err;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign core_err = |{store_err, rate_err, loop_err, mux_err, cont_timer_err, cont_loop_err,
-                      outer_timer_err, framer_err, gear_err, time_err, monitor_err, timing_err};
+  localparam int N_CORE_FLAGS = 3 * N_TRIB + 3 * N_CONT + 6;
+  logic [N_CORE_FLAGS-1:0] core_err_flags;
+  assign core_err_flags = {store_err, rate_err, loop_err, mux_err, cont_timer_err, cont_loop_err,
+                           outer_timer_err, framer_err, gear_err, time_err, monitor_err, timing_err};
+  assign core_err = |core_err_flags;
   assign tmr_err = |{rx_err, core_err, clock_err, alarm_err};
 
   // corrected and uncorrectable reads, read by the testbench
@@ -256,17 +259,39 @@ module corvina_top #(
   assign ecc_sec = |{store_sec, mux_sec, gear_sec};
   assign ecc_ded = |{store_ded, mux_ded, gear_ded};
 
+  // the flags of each domain are registered and reduced in two triplicated stages before
+  // they set the alarm, so the alarm follows a disagreement two cycles later
+  logic rxa_flagged, rxb_flagged, core_flagged;
+  logic [2:0] collect_err;
+
+  err_collect #(.N(N_TRIB / 2)) rxa_collect (
+    .clk(clk_rxa), .rst(rst_rxa), .err_in(rx_err[N_TRIB/2-1:0]), .err_out(rxa_flagged),
+    .stage_err(collect_err[0])
+  );
+
+  err_collect #(.N(N_TRIB / 2)) rxb_collect (
+    .clk(clk_rxb), .rst(rst_rxb), .err_in(rx_err[N_TRIB-1:N_TRIB/2]), .err_out(rxb_flagged),
+    .stage_err(collect_err[1])
+  );
+
+  // the stores, gearbox and clock units report from two domains and are sampled here, so a
+  // disagreement shorter than a core cycle can pass without raising the alarm
+  err_collect #(.N(N_CORE_FLAGS)) core_collect (
+    .clk(clk_core), .rst(rst_core), .err_in(core_err_flags), .err_out(core_flagged),
+    .stage_err(collect_err[2])
+  );
+
   // alarms latch until reset because no register file reads and clears them
   logic alarm_rxa, alarm_rxb, alarm_reg, alarm_core;
   logic [3:0] sticky_err;
 
   tmr_reg #(.W(1)) alarm_rxa_reg (
-    .clk(clk_rxa), .rst(rst_rxa), .en(|rx_err[7:0]), .d(1'b1),
+    .clk(clk_rxa), .rst(rst_rxa), .en(rxa_flagged), .d(1'b1),
     .q(alarm_rxa), .copies(), .err(sticky_err[0])
   );
 
   tmr_reg #(.W(1)) alarm_rxb_reg (
-    .clk(clk_rxb), .rst(rst_rxb), .en(|rx_err[15:8]), .d(1'b1),
+    .clk(clk_rxb), .rst(rst_rxb), .en(rxb_flagged), .d(1'b1),
     .q(alarm_rxb), .copies(), .err(sticky_err[1])
   );
 
@@ -275,14 +300,12 @@ module corvina_top #(
     .q(alarm_reg), .copies(), .err(sticky_err[2])
   );
 
-  // the stores, gearbox and clock units report from two domains and are sampled here, so a
-  // disagreement shorter than a core cycle can pass without raising the alarm
   tmr_reg #(.W(1)) alarm_core_reg (
-    .clk(clk_core), .rst(rst_core), .en(core_err), .d(1'b1),
+    .clk(clk_core), .rst(rst_core), .en(core_flagged), .d(1'b1),
     .q(alarm_core), .copies(), .err(sticky_err[3])
   );
 
-  assign alarm_err = |sticky_err;
+  assign alarm_err = |{sticky_err, collect_err};
 
   /* verilator lint_on PINCONNECTEMPTY */
 

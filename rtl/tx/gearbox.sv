@@ -105,7 +105,7 @@ module gearbox (
     always_ff @(posedge wclk) begin
       if (write)
         entries[write_count[ADDRESS_BITS-1:0]] <= codeword;
-      if (ram_inject_pkg::pending && ram_inject_pkg::take(inject_id))
+      if (ram_inject_pkg::pending && ram_inject_pkg::take(inject_id, write, int'(write_count[ADDRESS_BITS-1:0])))
         entries[ram_inject_pkg::target_address[ADDRESS_BITS-1:0]] <=
           ((write && write_count[ADDRESS_BITS-1:0]
                        == ram_inject_pkg::target_address[ADDRESS_BITS-1:0])

@@ -4,3 +4,4 @@ sim/ecp5/ECLKBRIDGECS.sv
 sim/ecp5/CLKDIVF.sv
 sim/ecp5/IDDRX2F.sv
 sim/ecp5/ODDRX2F.sv
+sim/ecp5/DCCA.sv

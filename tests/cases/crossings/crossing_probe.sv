@@ -1,0 +1,90 @@
+module crossing_probe (
+  input  logic       clk_reg,
+  input  logic       clk_rxa,
+  input  logic       clk_core,
+  input  logic       por_n,
+  output logic [3:0] seen,
+  output logic       err
+);
+
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // start-up in reg releases the other domains
+  logic [2:0] rst_reg, rst_rxa, rst_core;
+  logic [3:0] count;
+
+  reset_sync3 reg_sync (.clk(clk_reg), .arst(~por_n), .rst(rst_reg));
+
+  tmr_reg #(.W(4)) sequence_state (
+    .clk(clk_reg), .rst(rst_reg), .en(~&count), .d(count + 1'b1), .q(count), .copies(), .err()
+  );
+
+  reset_sync3 rxa_sync (.clk(clk_rxa), .arst(~&count), .rst(rst_rxa));
+  reset_sync3 core_sync (.clk(clk_core), .arst(~&count), .rst(rst_core));
+
+  // rx side
+  logic [31:0] word;
+  logic [17:0] rate;
+  logic [2:0][17:0] rate_copies;
+  logic [2:0] toggle_copies;
+  logic toggle, los;
+  logic [4:0] los_count;
+
+  always_ff @(posedge clk_rxa)
+    word <= word + 32'd3;
+
+  tmr_reg #(.W(18)) rate_published (
+    .clk(clk_rxa), .rst(rst_rxa), .en(word[4]), .d(rate + word[17:0]), .q(rate),
+    .copies(rate_copies), .err()
+  );
+
+  tmr_reg #(.W(1)) rate_toggle (
+    .clk(clk_rxa), .rst(rst_rxa), .en(word[4]), .d(~toggle), .q(toggle),
+    .copies(toggle_copies), .err()
+  );
+
+  tmr_reg #(.W(6)) los_state (
+    .clk(clk_rxa), .rst(rst_rxa), .en(1'b1), .d({&los_count, los_count + 1'b1}), .q({los, los_count}),
+    .copies(), .err()
+  );
+
+  // store, rate and local time into core
+  logic [31:0] rd_data;
+  logic [10:0] fill;
+  logic empty, ready, store_err;
+
+  trib_store store (
+    .wclk(clk_rxa), .wrst(rst_rxa), .wr_valid(word[0]), .wr_data(word), .dropped_bits(),
+    .rclk(clk_core), .rrst(rst_core), .rd_en(~empty), .rd_data(rd_data),
+    .rd_valid(), .rd_sec(), .rd_ded(), .empty(empty), .fill(fill), .ready(ready), .tmr_err(store_err)
+  );
+
+  logic [17:0] rate_core;
+  logic rate_valid, los_core, capture_err;
+
+  rate_capture rate_cross (
+    .clk(clk_core), .rst(rst_core), .rate_copies(rate_copies), .toggle_copies(toggle_copies),
+    .los_async(los), .rate(rate_core), .rate_valid(rate_valid), .los(los_core), .tmr_err(capture_err)
+  );
+
+  logic [19:0] time_core;
+  logic time_err;
+
+  local_time #(.W(20)) time_base (
+    .clk_reg(clk_reg), .rst_reg(rst_reg), .clk_core(clk_core), .rst_core(rst_core),
+    .time_reg(), .gray_copies(), .time_core(time_core), .tmr_err(time_err)
+  );
+
+  // outputs sampled in core
+  always_ff @(posedge clk_core)
+    seen <= {^rd_data, ^fill ^ ready, ^rate_core ^ rate_valid ^ los_core, ^time_core};
+
+  // the store and local time flag disagreement from both of their domains, as in the image
+  err_collect #(.N(3)) core_collect (
+    .clk(clk_core), .rst(rst_core), .err_in({store_err, capture_err, time_err}), .err_out(err),
+    .stage_err()
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
