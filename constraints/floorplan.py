@@ -12,7 +12,7 @@ per_tile = int(os.environ.get("CORVINA_FLOPS_PER_TILE", "8"))
 margin = int(os.environ.get("CORVINA_REGION_MARGIN", "12"))
 copy_regions = os.environ.get("CORVINA_COPY_REGIONS", "0") == "1"
 domains = [name for name in os.environ.get("CORVINA_DOMAINS", "clk_rxa,clk_rxb,clk_tx").split(",") if name]
-domain_density = float(os.environ.get("CORVINA_DOMAIN_DENSITY", "0.6"))
+domain_density = float(os.environ.get("CORVINA_DOMAIN_DENSITY", "0.4"))
 domain_reach = int(os.environ.get("CORVINA_DOMAIN_REACH", "8"))
 
 if gap < 3:
@@ -268,7 +268,7 @@ for domain in domains:
     low = max(min(y for _, y in spots) - domain_reach, min(ys))
     high = min(max(y for _, y in spots) + domain_reach, max(ys))
     left_side = spots[0][0] < centre_x
-    for width in range(4, max(xs)):
+    for width in range(8, max(xs)):
         x0, x1 = (min(xs), min(xs) + width - 1) if left_side else (max(xs) - width + 1, max(xs))
         if capacity(x0, low, x1, high) >= need_tiles:
             break

@@ -1055,6 +1055,9 @@ module tb_top #(
           resets_released && reset_events == 0 && (upsets != 0 || copy_reset_events == 0),
           $sformatf("%0d domain resets, %0d single-copy resets", reset_events, copy_reset_events));
 
+`ifdef TB_NO_ECC_FLAGS
+    $display("skip  RAM error flags, removed by synthesis");
+`else
     if (ram_error_bits == 0)
       check("no RAM error flags without injected errors", sec_events == 0 && ded_events == 0,
             $sformatf("%0d corrected, %0d uncorrectable", sec_events, ded_events));
@@ -1068,6 +1071,7 @@ module tb_top #(
             && ram_flagged == ram_planned && sec_events == 0,
             $sformatf("%0d RAMs, %0d applied, %0d flagged, %0d corrected, %0d uncorrectable", ram_planned,
                       ram_applied, ram_flagged, sec_events, ded_events));
+`endif
     if (upsets == 0)
       check("alarm output clear without upsets", !alarm_seen,
             $sformatf("first low at %0.3f us", alarm_first / 1000.0));
