@@ -14,6 +14,7 @@ copy_regions = os.environ.get("CORVINA_COPY_REGIONS", "0") == "1"
 domains = [name for name in os.environ.get("CORVINA_DOMAINS", "clk_rxa,clk_rxb,clk_tx").split(",") if name]
 domain_density = float(os.environ.get("CORVINA_DOMAIN_DENSITY", "0.4"))
 domain_reach = int(os.environ.get("CORVINA_DOMAIN_REACH", "8"))
+domain_logic = os.environ.get("CORVINA_DOMAIN_LOGIC", "1") == "1"
 
 if gap < 3:
     raise RuntimeError(f"floorplan: gap of {gap} tiles, at least 3 needed")
@@ -250,7 +251,7 @@ domain_cells = {}
 for name, cell in ctx.cells:
     if cell.type == "TRELLIS_FF":
         domain = domain_of_ff[name]
-    elif logic_cell(cell):
+    elif logic_cell(cell) and domain_logic:
         touched = reach(name, forward_memo, sinks) | reach(name, backward_memo, sources)
         domain = next(iter(touched)) if len(touched) == 1 else None
     else:

@@ -659,7 +659,9 @@ Every copy of a domain is reset by the voted output of the domain's three reset
 chains, so an upset in one chain neither asserts nor releases the reset. One net per
 domain is used rather than one per copy, because an ECP5 slice carries one set/reset
 signal and three reset nets per domain left flip-flops with no legal site in
-placement. A glitch on the voted net itself reaches all three copies. A crossing of
+placement. The voted net leaves through a DCCA onto a global clock network, which
+keeps a load of up to 20,000 flip-flops off the fabric routing. A glitch on the voted
+net itself reaches all three copies. A crossing of
 triplicated state synchronizes each source copy separately and votes after the
 synchronizers. Gray-coded pointers stay valid under the bitwise vote because the
 copies differ by at most one step.
@@ -673,22 +675,38 @@ copies resolve a changing bit on different edges, so the synchronizer flag count
 a disagreement that lasts two destination cycles (design review, DR-6). The merged
 flags set sticky alarms, one per group, which drive the alarm output. The groups are
 the rx_a receivers, the rx_b receivers, the clock and reset unit, and core, which also
-collects the stores, the gearbox, local time and the reference monitor. The core alarm
-samples flags that come partly from other domains without a synchronizer, so a
-disagreement shorter than a core cycle can pass unseen.
+collects the stores, the gearbox, local time and the reference monitor.
+
+Except for the clock and reset unit, the status bits of a group pass two triplicated
+register stages before they set the alarm (err_collect). The first stage registers
+each unit's bit, the second registers the OR of groups of four, and the alarm follows a
+disagreement two cycles later. Without the stages, the synthesized OR tree ran from
+voters on one side of the die through the voters of other units, and it was the worst
+path of every clock. The core group samples bits that come partly from other domains
+without a synchronizer, so a disagreement shorter than a core cycle can pass unseen.
 The disagreements are not counted, because the performance monitor is not built yet.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-The core-domain copies are placed in three regions set by the pre-place script
-(constraints/floorplan.py). Every core-clocked flip-flop of copy k (named by copyK or
-chain[K]) is constrained to region k. The regions are equal squares side by side in the
-centre of the die, separated by a gap of 4 tiles (at least 3 is enforced), and are grown
-until each holds its copy at half its flip-flop capacity. Voters, next-state logic and
-the copies in the rx, tx, reg and term_ref domains are not constrained, so voters stay
-close to the datapath they steer and the receivers stay against the left I/O. A netlist
-check after synthesis counts the copies' flip-flops to show that none were merged.
+The pre-place script (constraints/floorplan.py) sets one region per I/O domain. The
+rx_a and rx_b regions lie against the left edge beside the tributary pads of banks 7
+and 6, and the tx region against the right edge beside the lane pads of bank 3. Each
+spans the pads' rows plus 8 tiles and is widened until it holds its cells at 40 % of
+its logic sites. A cell is constrained to a domain region when every flip-flop that
+feeds it and every flip-flop it feeds is clocked in that domain, so crossings and the
+core stay free. Without the regions, the placer pulled receiver logic across the die
+towards the loops, and copies of one receiver register ended up to 80 tiles apart.
+
+The script can also bind the core-domain copies into three regions (set
+CORVINA_COPY_REGIONS=1). Each copy's control flip-flops, with the LUT that feeds each,
+are bound with fixed strength into one of three equal slabs in the centre of the die,
+separated by 4 tiles (at least 3 is enforced), at the same place in each slab. The
+bound image has not routed, so the regions are off in the image and the copies are
+separated only by what the placer chooses. The pre-route script
+(scripts/check_floorplan.py) checks that every constrained cell lies in its region. A
+netlist check after synthesis counts the copies' flip-flops to show that none were
+merged.
 
 RAM protection and scrubbing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,7 +715,9 @@ Every RAM port carries the Hsiao code of `Word format and code`_. The 16 stores 
 the only block RAMs (48 EBRs). The prefetch buffers are distributed RAM and the
 gearbox FIFO is built of flip-flops, and both store codewords as well. Every decoder
 corrects a single error and flags it, and flags a double error and delivers the word
-uncorrected. The flags reach the top level but are not counted or logged yet.
+uncorrected. The flags reach the top level but are not counted or logged yet. The
+testbench flips one or two bits of a word just written to each RAM in turn and expects
+every single error corrected and flagged and every double error flagged.
 
 A word normally leaves its store within 208 µs of being written. It stays longer only
 while its slot is held or the link is idle, and at an upset rate of 10^-7 per bit per
@@ -766,7 +786,9 @@ arrive within one period of the faster of its two clocks, from the earliest to t
 latest, so that the destination never sees two steps in flight. A value captured by
 handshake must be stable from the handshake edge until it is captured. These paths
 are not timed as synchronous paths by place and route, so each bound is stated for the
-routed delays.
+routed delays, and make crossings checks every one against the routed netlist. Skew is
+the latest arrival less the earliest, over every bit and copy. One destination period
+is 10.67 ns into core and 6.67 ns into rx or tx.
 
 .. list-table::
    :header-rows: 1
@@ -845,6 +867,10 @@ routed delays.
      - Gearbox entries (flip-flops read through a multiplexer)
      - Covered by the write pointer
      - Entry write to the tx fetch register under 68.7 ns less its setup
+   * - rx, tx, reg and term_ref to core
+     - Disagreement flags of the stores, gearbox, local time and reference monitor
+     - None, sampled by the first err_collect stage
+     - None. A disagreement shorter than a core cycle can be missed
    * - reg to every domain
      - Domain reset requests
      - reset_sync3 in the destination

@@ -23,6 +23,9 @@ sim-short: $(TB)/short/Vtb_top
 	$(TB_RUN) --expect-fail "tributary 5 bit-exact" $(TB)/short/negative.log $< +seed=2 +fault=source +run_us=300
 	$(TB_RUN) --expect-fail "transmit timing follows term_ref" $(TB)/short/negative-holdover.log $< +seed=2 \
 	  +outage_at_us=250 +outage_us=1000 +run_us=400
+	! $< +seed=2 +fault=wrap +run_us=200 > $(TB)/short/negative-wrap.log 2>&1
+	grep -q "wrap register of slot .* disagrees with its accumulator" $(TB)/short/negative-wrap.log
+	@echo "$(TB)/short/negative-wrap.log: forced wrap register stopped by the multiplexer check as expected"
 
 sim-full: $(TB)/full/Vtb_top
 	$(TB_RUN) $(TB)/full/full.log $< +seed=3 +run_us=10500 +stats=1

@@ -686,6 +686,18 @@ module tb_top #(
     $display("upset campaign done at %0.1f us: %0d applied, %0d lost", $realtime / 1000.0, upset_done, upset_lost);
   end
 
+  // a wrong wrap register in the first multiplexer, which its own check must stop
+  initial begin
+    logic [3:0] wrong;
+    #(150.0 * 1000.0);
+    if (fault == "wrap") begin
+      wrong = ~`TB_WRAP;
+      `TB_FORCE_WRAP(wrong)
+      #200.0;
+      `TB_RELEASE_WRAP
+    end
+  end
+
   // one or two flipped bits in a word just written to each RAM in turn
   int ram_planned = 0;
   int ram_applied = 0;

@@ -42,7 +42,7 @@ module container_mux #(
   localparam int DEPTH = 16;
   localparam int PW = $clog2(DEPTH) + 1;
 
-  logic [11:0] err;
+  logic [14:0] err;
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -69,9 +69,20 @@ module container_mux #(
     .q(count), .copies(), .err(err[1])
   );
 
+  // The loop results are registered on arrival, because the tributary loops sit next to
+  // their multipliers, far from the multiplexer, and the clamp and JC encode follow.
+  logic [3:0][8:0] cm_in;
+  logic [3:0][2:0] frac_in;
+  logic [3:0]      done_in;
+
+  tmr_reg #(.W(52)) loop_in_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({cm_next, frac_next, loop_done}),
+    .q({cm_in, frac_in, done_in}), .copies(), .err(err[12])
+  );
+
   // loop commits since this frame's start
   tmr_reg #(.W(4)) done_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d((go && caw_word ? 4'h0 : done_seen) | loop_done),
+    .clk(clk), .rst(rst), .en(1'b1), .d((go && caw_word ? 4'h0 : done_seen) | done_in),
     .q(done_seen), .copies(), .err(err[2])
   );
 
@@ -81,12 +92,12 @@ module container_mux #(
   logic [3:0][15:0] next_jc, next_jc_d;
 
   for (genvar s = 0; s < 4; s++) begin : capture
-    assign next_jc_d[s] = loop_done[s]
-      ? jc16(cm_next[s] > CM_MAX ? CM_MAX : cm_next[s], frac_next[s]) : next_jc[s];
+    assign next_jc_d[s] = done_in[s]
+      ? jc16(cm_in[s] > CM_MAX ? CM_MAX : cm_in[s], frac_in[s]) : next_jc[s];
   end
 
   tmr_reg #(.W(64)) next_reg (
-    .clk(clk), .rst(rst), .en(|loop_done), .d(next_jc_d),
+    .clk(clk), .rst(rst), .en(|done_in), .d(next_jc_d),
     .q(next_jc), .copies(), .err(err[3])
   );
 
@@ -103,6 +114,21 @@ module container_mux #(
     .q({cm, gap}), .copies(), .err(err[4])
   );
 
+  // wrap thresholds of the frame: after a wrap the next test is acc >= 2 gap, otherwise
+  // acc >= gap - cm, which is always true when cm reaches the gap
+  logic [3:0][9:0] twice_gap, twice_gap_d;
+  logic [3:0][8:0] low, low_d;
+
+  for (genvar s = 0; s < 4; s++) begin : thresholds
+    assign twice_gap_d[s] = {gap_d[s], 1'b0};
+    assign low_d[s] = gap_d[s] > cm_d[s] ? gap_d[s] - cm_d[s] : '0;
+  end
+
+  tmr_reg #(.W(76)) threshold_reg (
+    .clk(clk), .rst(rst), .en(go && caw_word), .d({twice_gap_d, low_d}),
+    .q({twice_gap, low}), .copies(), .err(err[14])
+  );
+
   // sigma-delta per slot
   logic [3:0][8:0] acc, acc_d;
   logic [3:0]      wrap;
@@ -111,12 +137,19 @@ module container_mux #(
 
   assign slot = index[1:0];
 
+  // The wrap test is kept in a register of its own (acc >= gap at every edge), so the store
+  // read enables do not wait for the comparator.
+  logic [3:0] wrap_d;
+
   for (genvar s = 0; s < 4; s++) begin : slots
-    assign wrap[s] = acc[s] >= gap[s];
     assign acc_d[s] = caw_word ? '0
                     : slot != 2'(s) ? acc[s]
                     : wrap[s] ? acc[s] - gap[s]
                     : acc[s] + cm[s];
+    assign wrap_d[s] = caw_word ? gap_d[s] == '0
+                     : slot != 2'(s) ? wrap[s]
+                     : wrap[s] ? {1'b0, acc[s]} >= twice_gap[s]
+                     : acc[s] >= low[s];
     assign rd_en[s] = go && fetch && slot == 2'(s);
   end
 
@@ -124,6 +157,20 @@ module container_mux #(
     .clk(clk), .rst(rst), .en(go && (caw_word || payload_word)), .d(acc_d),
     .q(acc), .copies(), .err(err[5])
   );
+
+  tmr_reg #(.W(4), .INIT(4'hF)) wrap_reg (
+    .clk(clk), .rst(rst), .en(go && (caw_word || payload_word)), .d(wrap_d),
+    .q(wrap), .copies(), .err(err[13])
+  );
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    for (int s = 0; s < 4; s++)
+      if (!rst[0] && wrap[s] != (acc[s] >= gap[s]))
+        $fatal(1, "%m: wrap register of slot %0d disagrees with its accumulator", s);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   assign data = payload_word && wrap[slot];
   assign fetch = data && !empty[slot];
