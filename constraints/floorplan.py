@@ -14,7 +14,10 @@ copy_regions = os.environ.get("CORVINA_COPY_REGIONS", "0") == "1"
 domains = [name for name in os.environ.get("CORVINA_DOMAINS", "clk_rxa,clk_rxb,clk_tx").split(",") if name]
 domain_density = float(os.environ.get("CORVINA_DOMAIN_DENSITY", "0.4"))
 domain_reach = int(os.environ.get("CORVINA_DOMAIN_REACH", "8"))
-domain_logic = os.environ.get("CORVINA_DOMAIN_LOGIC", "1") == "1"
+domain_mode = os.environ.get("CORVINA_DOMAIN_MODE", "bind")
+domain_logic = os.environ.get("CORVINA_DOMAIN_LOGIC", "1") == "1" and domain_mode == "region"
+domain_per_tile = int(os.environ.get("CORVINA_DOMAIN_FLOPS_PER_TILE", "4"))
+domain_band = int(os.environ.get("CORVINA_DOMAIN_BAND", "10"))
 
 if gap < 3:
     raise RuntimeError(f"floorplan: gap of {gap} tiles, at least 3 needed")
@@ -135,6 +138,18 @@ def capacity(x0, y0, x1, y1):
     if x1 < x0 or y1 < y0:
         return 0
     return table[x1 + 1][y1 + 1] - table[x0][y1 + 1] - table[x1 + 1][y0] + table[x0][y0]
+
+
+def try_bind(pairs):
+    done = []
+    for bel, name in pairs:
+        ctx.bindBel(bel, ctx.cells[name], fixed)
+        done.append(bel)
+    if all(ctx.isBelLocationValid(bel, False) for bel in done):
+        return True
+    for bel in done:
+        ctx.unbindBel(bel)
+    return False
 
 
 # Domain regions. The receivers sit against the left I/O beside their banks and the transmit
@@ -276,21 +291,41 @@ for domain in domains:
     domain_boxes[domain] = (x0, low, x1, high)
     region = f"domain_{domain}"
     ctx.createRectangularRegion(region, x0, low, x1, high)
-    for name in domain_cells[domain]:
+    if domain_mode == "region":
+        for name in domain_cells[domain]:
+            ctx.constrainCellToRegion(name, region)
+        continue
+
+    # Both placers left cells far outside a region constraint and then failed to legalise,
+    # so the domain's flip-flops are bound here instead, tributary by tributary in pad order,
+    # column by column from the pad side within bands of a few rows, so each tributary takes a
+    # compact block. The logic between them is left to the placer.
+    def order(name):
+        match = re.match(r"trib\[(\d+)\]\.", name)
+        return (int(match.group(1)) if match else 99, name)
+
+    columns = range(x0, x1 + 1) if left_side else range(x1, x0 - 1, -1)
+    tiles = [slots[(x, y)] for band in range(low, high + 1, domain_band) for x in columns
+             for y in range(band, min(band + domain_band, high + 1)) if (x, y) in sites]
+    tile_index = 0
+    for name in sorted(domain_cells[domain], key=order):
+        placed = False
+        while tile_index < len(tiles) and not placed:
+            tile = tiles[tile_index]
+            used = sum(1 for (kind, _), bel in tile.items() if kind == "TRELLIS_FF" and not ctx.checkBelAvail(bel))
+            if used < domain_per_tile:
+                for z in range(1, 32, 4):
+                    flop = tile.get(("TRELLIS_FF", z))
+                    if flop is not None and ctx.checkBelAvail(flop) and try_bind([(flop, name)]):
+                        placed = True
+                        break
+            if not placed:
+                tile_index += 1
+        if not placed:
+            raise RuntimeError(f"floorplan: domain {domain} ran out of tiles")
         ctx.constrainCellToRegion(name, region)
-print(f"floorplan: domain regions {domain_boxes}, cells {dict((d, len(c)) for d, c in domain_cells.items())}")
-
-
-def try_bind(pairs):
-    done = []
-    for bel, name in pairs:
-        ctx.bindBel(bel, ctx.cells[name], fixed)
-        done.append(bel)
-    if all(ctx.isBelLocationValid(bel, False) for bel in done):
-        return True
-    for bel in done:
-        ctx.unbindBel(bel)
-    return False
+print(f"floorplan: domain regions {domain_boxes}, {domain_mode} mode, "
+      f"cells {dict((d, len(c)) for d, c in domain_cells.items())}")
 
 
 # The copy regions are optional, because the image with them bound has not routed.

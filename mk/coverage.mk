@@ -18,7 +18,7 @@ $(COVERAGE)/obj/Vtb_top: $(COVERAGE)/inputs
 	  || { tail -n 20 $(COVERAGE)/build.log; exit 1; }
 
 # short runs, each of which must pass, and the campaigns that reach other code
-COVERAGE_RUNS := nominal jc-framer jc-lane0 outage-10 outage-50 outage-300 upsets
+COVERAGE_RUNS := nominal jc-framer jc-lane0 outage-10 outage-50 outage-300 upsets ram-single ram-double
 COVERAGE_ARGS_nominal = +seed=1
 
 # the upset run checks its own flags and alarm, and is compared with no reference here

@@ -138,7 +138,9 @@ module container_mux #(
   assign slot = index[1:0];
 
   // The wrap test is kept in a register of its own (acc >= gap at every edge), so the store
-  // read enables do not wait for the comparator.
+  // read enables do not wait for the comparator. A read enable does not look at the store's
+  // empty flag, which the store applies itself, so no path runs from a store through the
+  // multiplexer and back.
   logic [3:0] wrap_d;
 
   for (genvar s = 0; s < 4; s++) begin : slots
@@ -150,7 +152,7 @@ module container_mux #(
                      : slot != 2'(s) ? wrap[s]
                      : wrap[s] ? {1'b0, acc[s]} >= twice_gap[s]
                      : acc[s] >= low[s];
-    assign rd_en[s] = go && fetch && slot == 2'(s);
+    assign rd_en[s] = go && data && slot == 2'(s);
   end
 
   tmr_reg #(.W(36)) acc_reg (
