@@ -120,9 +120,13 @@ pnr: $(PNR)/timing.txt
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$*
 
+# The image is placed without the floorplan script by default, because no run with domain
+# or copy regions has yet legalised and routed (runs/2026-12-20-pnr-routed.md).
 PNR_PLACER ?= static
 PNR_ROUTER ?= router1
-PNR_OPTIONS := --placer $(PNR_PLACER) --router $(PNR_ROUTER) --pre-place constraints/floorplan.py --pre-route scripts/check_floorplan.py
+PNR_FLOORPLAN ?= 0
+PNR_OPTIONS := --placer $(PNR_PLACER) --router $(PNR_ROUTER) \
+  $(if $(filter 1,$(PNR_FLOORPLAN)),--pre-place constraints/floorplan.py --pre-route scripts/check_floorplan.py)
 PNR_OUTPUTS = --report $(PNR)/report.json --detailed-timing-report --textcfg $(PNR)/corvina.config \
   --write $(PNR)/routed.json --sdf $(PNR)/routed.sdf --placed-svg $(PNR)/placed.svg
 
