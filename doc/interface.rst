@@ -168,7 +168,8 @@ Status outputs and discretes
      - Cleared when
    * - alarm_n (low)
      - A voter in any group disagreed (a single cycle is enough, two cycles behind
-       a synchronizer), or a PLL is unlocked after start-up.
+       a synchronizer), or a PLL is unlocked after start-up. The rx_a, rx_b and core
+       alarms follow a disagreement two cycles of their own clock later.
      - The voter alarm of a group clears only with the reset of its own domain
        (rx_a, rx_b, reg hard reset, core). The lock alarm follows the lock.
    * - holdover_led

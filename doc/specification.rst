@@ -689,24 +689,27 @@ The disagreements are not counted, because the performance monitor is not built 
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-The pre-place script (constraints/floorplan.py) sets one region per I/O domain. The
-rx_a and rx_b regions lie against the left edge beside the tributary pads of banks 7
-and 6, and the tx region against the right edge beside the lane pads of bank 3. Each
-spans the pads' rows plus 8 tiles and is widened until it holds its cells at 40 % of
-its logic sites. A cell is constrained to a domain region when every flip-flop that
-feeds it and every flip-flop it feeds is clocked in that domain, so crossings and the
-core stay free. Without the regions, the placer pulled receiver logic across the die
-towards the loops, and copies of one receiver register ended up to 80 tiles apart.
-
-The script can also bind the core-domain copies into three regions (set
-CORVINA_COPY_REGIONS=1). Each copy's control flip-flops, with the LUT that feeds each,
-are bound with fixed strength into one of three equal slabs in the centre of the die,
-separated by 4 tiles (at least 3 is enforced), at the same place in each slab. The
-bound image has not routed, so the regions are off in the image and the copies are
-separated only by what the placer chooses. The pre-route script
+The image is placed without regions (make pnr, PNR_FLOORPLAN=0), because no run with
+regions has yet legalised and routed. The pre-place script (constraints/floorplan.py)
+holds two kinds of region for the runs that enable it. The pre-route script
 (scripts/check_floorplan.py) checks that every constrained cell lies in its region. A
 netlist check after synthesis counts the copies' flip-flops to show that none were
-merged.
+merged, which holds with or without regions.
+
+The I/O domain regions lie against the die edge beside the pads of their domain: rx_a
+beside the tributary pads of bank 7, rx_b beside bank 6 and tx beside the lane pads of
+bank 3. Each spans the pads' rows plus 8 tiles and is widened until it holds its
+flip-flops at 40 % of its sites. In the default bind mode the domain's flip-flops are
+bound into the region, tributary by tributary in pad order, column by column within
+bands of 10 rows. In region mode every cell whose flip-flops all lie in the domain is
+constrained to the region instead, and neither analytical placer then found a legal
+placement.
+
+The copy regions (CORVINA_COPY_REGIONS=1) bind each core-domain copy's control
+flip-flops, with the LUT that feeds each, into one of three equal slabs in the centre
+of the die, separated by 4 tiles (at least 3 is enforced), at the same place in each
+slab. That image needed three times the wire of the unconstrained one and did not
+route. Without regions the placer separates the copies only by chance.
 
 RAM protection and scrubbing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -425,7 +425,7 @@ RULES = [
     ("gearbox read pointer", "gray", ("clk_tx",), ("clk_core",),
      r"^(?P<unit>(.*\.)?gear)\.read_view\.flop\[0\]$", r"gear\.read_pointer$", "skew", 6.67),
     ("gearbox running", "tmr_sync", ("clk_tx",), ("clk_core",),
-     r"^(?P<unit>(.*\.)?gear)\.running_view\.flop\[0\]$", r"gear\.control$", "skew", 6.67),
+     r"^(?P<unit>(.*\.)?gear)\.running_view\.flop\[0\]$", r"gear\.running_export$", "skew", 6.67),
     ("gearbox crossing reset, write to read", "tmr_sync", ("clk_core",), ("clk_tx",),
      r"^(?P<unit>(.*\.)?gear)\.crossing\.a_view\.flop\[0\]$", r"gear\.crossing\.a_sequencer$", "delay", 6.67),
     ("gearbox crossing reset, read to write", "tmr_sync", ("clk_tx",), ("clk_core",),

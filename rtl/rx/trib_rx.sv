@@ -167,18 +167,26 @@ module trib_rx #(
     .err(count_err)
   );
 
-  tmr_reg #(.W(18)) rate_published (
+  logic [2:0][17:0] latched_copies;
+
+  tmr_reg #(.W(18)) rate_latch (
     .clk(clk), .rst(rst), .en(gate_end), .d(bits_seen), .q(rate),
-    .copies(rate_copies), .err(rate_err)
+    .copies(latched_copies), .err(rate_err)
   );
 
-  tmr_reg #(.W(1)) rate_toggle (
+  tmr_reg #(.W(1)) toggle_state (
     .clk(clk), .rst(rst), .en(gate_end), .d(~toggle), .q(toggle),
     .copies(toggle_copies), .err(toggle_err)
   );
 
+  // published through a stage of their own, one cycle later
+  logic [2:0][0:0] published_toggle;
+
+  tmr_export #(.W(18)) rate_published (.clk(clk), .rst(rst), .d(latched_copies), .q(rate_copies));
+  tmr_export #(.W(1)) rate_toggle (.clk(clk), .rst(rst), .d(toggle_copies), .q(published_toggle));
+
   for (genvar k = 0; k < 3; k++) begin : toggle_out
-    assign rate_toggle_copies[k] = toggle_copies[k][0];
+    assign rate_toggle_copies[k] = published_toggle[k][0];
   end
 
   assign tmr_err = vote_err | phase_err | emit_err | packer_err | valid_err | los_err | gate_err

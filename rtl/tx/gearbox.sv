@@ -204,9 +204,15 @@ module gearbox (
     .copies(control_copies), .err(err[5])
   );
 
+  logic [2:0][0:0] running_state, running_published;
+
   for (genvar k = 0; k < 3; k++) begin : running_copy
-    assign running_copies[k] = control_copies[k][7];
+    assign running_state[k] = control_copies[k][7];
+    assign running_copies[k] = running_published[k][0];
   end
+
+  // the running level leaves through a stage of its own, one cycle later
+  tmr_export #(.W(1)) running_export (.clk(rclk), .rst(rrst), .d(running_state), .q(running_published));
 
   // lane shift registers
   // Cleared asynchronously by the voted tx reset so that the lanes send zeros
