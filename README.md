@@ -18,13 +18,14 @@ The design is described in `doc/specification.rst`, its ports and configuration 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | Synthesizable SystemVerilog, listed in compile order in `rtl/rtl.f` |
-| `sim/ecp5/` | Behavioural models of EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, IDDRX2F and ODDRX2F |
+| `sim/ecp5/` | Behavioural models of EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, IDDRX2F, ODDRX2F and DCCA |
+| `sim/gate/` | Models of DP16KD and MULT18X18D and the wrapper for the gate-level run |
 | `model/` | Far-end demultiplexer and desynchronizer model |
-| `tb/` | Top-level testbench, unit testbenches |
+| `tb/` | Top-level testbench, four-state testbench, unit testbenches |
 | `tests/model/` | Tests of the demultiplexer model with an independent frame generator |
-| `tests/cases/` | Test inputs written for the project (planted-fault table) |
+| `tests/cases/` | Test inputs written for the project (planted-fault table, flow and crossing probes) |
 | `constraints/` | Pin and clock constraints (generated) and the floorplan script |
-| `scripts/` | Pin plan generator, netlist and report checks, planted-fault campaign |
+| `scripts/` | Pin plan generator, netlist and report checks, crossing check, planted-fault campaign |
 | `runs/` | Records of place-and-route and simulation runs that decided something |
 
 ## Build and test
@@ -34,75 +35,101 @@ Icarus Verilog 13. Build products go to `build/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lint, model tests, unit tests, short-frame top-level testbench, whole-image synthesis, netlist upset check, pin check and packing |
+| `make ci` | The test command: lint, model tests, unit tests, short-frame top-level testbench, whole-image synthesis, netlist upset check, pin check, packing, flow and crossing script tests, planted faults |
 | `bash .ci/run` | Installs what is missing and runs `make ci` |
 | `make sim-full` | Full-frame top-level run of 10.5 ms |
-| `make sim-campaign` | Upset, JC-flip and reference-outage campaigns |
-| `make pnr SEED=n` | Full place and route with the floorplan |
-| `make release` | Every full-size result from a clean checkout |
-| `make mutants` | Planted-fault campaign from `tests/cases/mutants.csv` |
+| `make sim-campaign` | Upset, JC-flip, reference-outage and RAM-error campaigns |
+| `make coverage` | Line coverage of `rtl/` by the testbench, at least 90 % |
+| `make fourstate` | Icarus four-state run of the image (short frames) |
+| `make gate-smoke` | Smoke test of the testbench on the synthesized image netlist |
+| `make pnr SEED=n` | Full place and route (`PNR_FLOORPLAN=1` adds the floorplan script) |
+| `make crossings RUN=build/pnr-n` | Every clock crossing of a routed run against its bound |
+| `make bit` | Bitstream of the routed seed-1 run |
+| `make release` | Every full-size result from a clean checkout, the long steps side by side |
 | `make ooc UNIT=m FREQ=f` | One module timed out of context |
 
 ## Status
 
-The figures below come from commit c75d1d9 (RTL) unless a row says otherwise, and name
-the run that produced them. Runs are recorded in `runs/`.
+The figures below come from the release run of commit 514e213
+(`runs/2026-12-21-release-514e213.md`) unless a row names another run. Runs are recorded
+in `runs/`.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| Short-frame top-level testbench, all 16 tributaries bit-exact | 28 passed, 0 failed, 44,521 bits per tributary | `make sim-short` |
-| Full-frame run of 10.5 ms (RTL before the voted reset, see the record) | 29 passed, 0 failed, about 1.57 Mbit per tributary, fill 46 to 53 words | `runs/2026-12-20-sim-full.md` |
-| Upset in every triplicated copy (2,682 planned, 2,682 applied) | link output identical to the reference, every tributary exact | `make sim-campaign`, run upsets |
+| Short-frame top-level testbench, all 16 tributaries bit-exact | 30 passed, 0 failed, 44,521 bits per tributary | `make sim-short` in `make ci` |
+| Full-frame run of 10.5 ms | 32 passed, 0 failed, about 1.57 Mbit per tributary, fill 46 to 53 words, Cm means 93.742 to 93.760 | `runs/2026-12-20-sim-full.md` |
+| Upset in every triplicated copy (2,835 planned, 2,835 applied) | link output identical to the reference, every tributary exact, alarm raised | `make sim-campaign`, run upsets |
+| Single and double bit errors in each of the 25 RAMs | every single error corrected and flagged with every tributary exact, every double error flagged | `make sim-campaign`, runs ram-single and ram-double |
 | JC bit flips at the framer and on lanes 0 and 3 (review DR-4) | every tributary exact, no JC error | `make sim-campaign` |
-| Reference outages of 1.5, 10, 20 and 50 µs (short frames) | every tributary exact, no reset | `make sim-campaign` |
-| Outages of 100 µs, clean and with stray edges (full frames) | every tributary exact, no reset | `make sim-campaign` |
+| Reference outages of 1.5 µs to 100 µs, clean and with stray edges | every tributary exact, no reset | `make sim-campaign` |
 | Outages of 250 µs (full frames) and 300 µs (short frames) | loss equal to the counted dropped bits | `make sim-campaign` |
+| Line coverage of the RTL by the testbench | 98.7 % of the 455 lines Verilator instruments (90 % required) | `make coverage` |
+| Icarus four-state run of the image, short frames | 166 passed, 0 failed: no unknown port or control output after reset | `make fourstate` |
+| Smoke test on the synthesized image netlist | 30 passed, 0 failed, 37,545 bits per tributary, all exact | `make gate-smoke` |
+| Clock crossings of the routed seed-1 image | 147 listed, every one synchronized and within its bound | `make crossings RUN=build/pnr-1` |
+| Bitstream | packed from the routed seed-1 image | `make bit` |
+| core, reg and term_ref clocks | met on seeds 1 and 3 (core 106.26 and 106.42 MHz against 96.67 MHz) | `runs/2026-12-21-release-514e213.md` |
+| tx clock | met on seeds 1 and 3 (169.18 and 167.87 MHz against 157.27 MHz) | the same |
+| Hold | no violation reported by nextpnr on any of the four seeds | the same |
 | Model tests | 33 passed, 0 failed | `make model-test` |
 | Unit tests | 17, 10 and 11 passed, 0 failed | `make unit-test` |
 | Clock-domain unit tests | 25 passed, 0 failed | `make unit-clock` |
 | Planted faults | 3 of 3 caught | `make mutants` |
-| Netlist copy check | 893 groups, three equal copies in every domain | `make tmr-check` |
-| Synthesis | 61,659 LUT4 equivalent, 48,069 FF, 48 DP16KD, 52 MULT18X18D, 3 EHXPLLL | `make synth` |
+| Netlist copy check | three equal copies in every domain, a merged netlist rejected | `make tmr-check` |
+| Synthesis | 63,808 LUT4 equivalent, 50,877 FF, 48 DP16KD, 52 MULT18X18D, 3 EHXPLLL | `make synth` |
 | Out-of-context timing of the receiver, loops, multiplexer and framer | every unit above its target | `runs/2026-12-20-ooc-units.md` |
 
 ### Open
 
 | Item | State |
 | --- | --- |
-| Full-image place and route | Placed (seed 1, static placer); routing did not converge and the placement estimates are far below every clock (core 47.5 MHz against 96.67 MHz). `runs/2026-12-20-pnr-seed1.md` |
-| Four-seed timing closure, hold, bitstream | Not met: no routed image yet. |
-| Placement regions for the three core copies | The HeAP placer places the image with each copy's control flip-flops bound in its own region (`runs/flow-bringup.md`), but that image did not route either. |
+| Receive clocks (rx_a, rx_b) | Not met on any seed. Best 112.74 and 112.50 MHz (seed 2) against 152.28 MHz. The rate meters are placed beside the tributary loops, far from their receivers (`runs/2026-12-20-pnr-routed.md`). |
+| Timing on the committed seed and one other | Not met: seed 1 fails only the receive clocks, seed 2 also tx, seed 4 also core (96.12 MHz) and tx. |
+| Placement regions for the three core copies and for the I/O domains | Not used in the image. Every run with them either found no legal placement or needed three to five times the wire and did not route (`runs/2026-12-20-pnr-routed.md`). |
 | Host register bus (SPI), performance monitor, event trace, scrubber | Not built. Configuration comes from reset values. |
-| Release items: coverage, gate-level smoke test, Icarus four-state run of the image, crossing report from routed delays | Not run. |
 | Wander statistics from the model | The desynchronizer needs about 0.4 s to settle, longer than any run so far. |
 
 ## Known issues
 
-1. The full image places but does not route within the session, and the placement
-   estimates are far below every clock (`runs/2026-12-20-pnr-seed1.md`). Moving the
-   domain resets onto global networks raised tx and reg but not core or the receivers,
-   so the cause there is open. Every unit alone meets a clock a third above its own.
-2. The placement regions for the three core-domain copies only legalise when the
-   pre-place script binds the control flip-flops itself. Clusters that mix copies (523
-   flip-flops) are left to the placer, and the specification's Placement regions
-   section still describes the earlier scheme.
-3. The demultiplexer model sometimes keeps frame_locked high while a lane is out of
+1. The receive clocks miss their sign-off figure on every seed (best 112.74 MHz against
+   152.28 MHz). Every failing receive endpoint lies in a rate meter or in the first
+   stage of the alarm flags. The placer draws each meter towards the tributary loop that
+   reads its 18-bit rate, and the meter's one-bit and two-bit links to its receiver then
+   cross the die in one rx cycle. Three changes did not close it: registering the alarm
+   flags and moving the resets onto globals (rx 97 to 119 MHz), publishing the rate
+   through a stage of its own (rx 99 to 113 MHz), and constraining or binding the
+   receivers beside their pads (no legal placement, or three times the wire).
+2. No seed meets every clock, so the release's seed check fails. Core misses by 0.5 %
+   on seed 4, and tx misses on seeds 2 and 4, where a wide multiplexer cell of the
+   gearbox control voter is legalised about 30 tiles from the gearbox.
+3. The three core copies are not placed in separated regions, which the architecture
+   asks for, and the receivers are not pinned against the left I/O (see Open).
+4. Hold is taken from nextpnr's report, which models the global clock networks without
+   skew.
+5. Line coverage counts only the 455 lines that Verilator instruments (procedural blocks
+   and conditional operators), not continuous assignments.
+6. The gate-level smoke test cannot inject upsets or RAM errors or flip JC bits, and its
+   DP16KD and MULT18X18D models are the project's own, covering only the settings the
+   image uses.
+7. The demultiplexer model sometimes keeps frame_locked high while a lane is out of
    lock (2 of 40 seeds of the alignment-loss test), and a loss in the first payload
    frames before the containers lock makes tributaries start late with no gap mark.
-4. The synchronizers have no per-bit skew model in the top-level and store benches, so
+8. The synchronizers have no per-bit skew model in the top-level and store benches, so
    those benches check the crossing reset handshake but not mixed captures. The
    clock-domain unit test of the synchronizer does model it.
-5. A qualified reference that drifts slowly to 1,600 ppm stays qualified, because only
+9. A qualified reference that drifts slowly to 1,600 ppm stays qualified, because only
    a loss forces a new qualification. The tracking range is ±244 ppm.
-6. The first tributary loop update after reset or hold skips the slew limit.
-7. A write in the first cycle after a store write-side reset is refused and counted as
-   dropped.
-8. The scrambler seed of all ones gives an almost zero keystream over the first words of
-   a frame, so the overhead is barely scrambled.
-9. Soft resets are tied off at the top level, so a reset of one domain alone in mid
-   traffic is tested only in the store unit test, not at the top level.
-10. The disagreement flags of the stores, gearbox and clock unit are sampled in core
-   without a synchronizer, and no disagreement is counted.
-11. CI takes longer than its twenty-minute aim (22 minutes from a clean checkout).
+10. The first tributary loop update after reset or hold skips the slew limit.
+11. A write in the first cycle after a store write-side reset is refused and counted as
+    dropped.
+12. The scrambler seed of all ones gives an almost zero keystream over the first words
+    of a frame, so the overhead is barely scrambled.
+13. Soft resets are tied off at the top level, so a reset of one domain alone in mid
+    traffic is tested only in the store unit test, not at the top level.
+14. The disagreement flags of the stores, gearbox and clock unit are sampled in core
+    without a synchronizer, so a disagreement shorter than a core cycle can pass
+    unseen, and no disagreement is counted.
+15. CI takes longer than its twenty-minute aim (26 minutes from a clean checkout on a
+    loaded machine).

@@ -28,3 +28,17 @@ as one unit, because every register is triplicated where it lives, so there is n
 separate out-of-context figure for it. The two-clock units (trib_store, gearbox) were
 timed by their own scratch scripts during design and not by this target, which takes
 one clock.
+
+## After the changes for the routed image
+
+The multiplexer and the receiver were timed again on commit 514e213, with the same
+target and seed.
+
+| Unit | Target | Before | After | Change in the unit |
+| --- | --- | --- | --- | --- |
+| container_mux | 125 MHz | 137.80 MHz | 125.27 MHz | loop results registered on arrival, wrap test in a register, read enable without the empty flag |
+| trib_rx | 200 MHz | 203.87 MHz | 207.08 MHz | rate and toggle published through one register per copy |
+
+The multiplexer lost margin because the wrap register's next value now follows the
+accumulator's adder, a path inside the unit, in exchange for the read enable and the
+JC encode, which in the image ran across the die. It still meets its target.

@@ -72,6 +72,36 @@ constrained cell by a random search around its solved position, so the cells tha
 solver left far outside their region never found a site. Without any region the same
 netlists place and route (A, B).
 
+## The crossing stages
+
+Commits b4aadc6 and 97d2880 shortened the core paths above, and commit 514e213 publishes
+the receivers' rate and the gearbox running level through one register per copy
+(tmr_export), so that the voters of those registers no longer share nets with the
+core-side synchronizers. Runs on that netlist without regions:
+
+| Clock | Sign-off | seed 1 | seed 2 |
+| --- | --- | --- | --- |
+| core | 96.67 MHz | 106.26 | 98.81 |
+| rx_a | 152.28 MHz | 102.98 | 112.74 |
+| rx_b | 152.28 MHz | 101.60 | 112.50 |
+| tx | 157.27 MHz | 169.18 | 116.02 |
+| reg | 50.25 MHz | 104.67 | 114.82 |
+| term_ref | 75.57 MHz | 149.32 | 142.49 |
+
+Seed 1 placed in 12.6 minutes and routed in 8.9 minutes, and meets every clock but the
+receivers'. The picture `2026-12-21-pnr-export-seed1-placement.png` shows it. On seed 1
+every receive endpoint over its period lies in a rate meter (bit_count_gate 284 and
+370, rate_latch 181, toggle_state 11) or in the first stage of the alarm flags (24 and
+21). The meters sit beside the tributary loops on the right of the die, while the rest
+of each receiver sits against its pads, so the bit counts and the meter's flags cross
+the die in one rx cycle. On seed 2 the gearbox control voter again had a wide
+multiplexer cell legalised 30 tiles from the gearbox.
+
+```
+(1, 'bit_count_gate') 132 cells  x 108 to 112   (the receiver's sampling logic at x 3 to 8)
+routing 3.19 Net gear.control.voter.err_..._SD[6] (124,79) -> (92,43)
+```
+
 ## Not checked
 
 The routed crossing delays of these runs, and the bitstream.

@@ -46,3 +46,20 @@ loops now start on the nominal rate, and the store overflow is gone.
 
 Not obtained: the desynchronizer model runs at an assumed 10 Hz bandwidth and needs
 about 0.4 s to settle, so this 10.5 ms run reports no wander statistics.
+
+## Repeated on the release run of commit 514e213
+
+The release run repeated the same command in a clean clone of commit 514e213, which has
+the registered alarm stages, the global resets, the multiplexer and crossing changes
+and the RAM error checks. It took 427.5 s (24.6 µs per second) under the load of the
+release's other steps.
+
+| Result | Figure |
+| --- | --- |
+| Checks | 32 passed, 0 failed (the RAM flag and alarm checks are new) |
+| Bits compared per tributary | 1,567,305 to 1,567,625, every one exact |
+| Link | framed at 61.0 µs, no loss |
+| Transmit timing | forwarded clock at +8.01 ppm against term_ref at +7.13 ppm |
+| Fill, 6.0 to 10.5 ms | 46 to 53 words, means 48.93 to 49.69 |
+| Received Cm | 93 to 95, means 93.742 to 93.760 |
+| RAM error flags, alarm output | none |
