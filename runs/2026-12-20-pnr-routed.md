@@ -102,6 +102,28 @@ multiplexer cell legalised 30 tiles from the gearbox.
 routing 3.19 Net gear.control.voter.err_..._SD[6] (124,79) -> (92,43)
 ```
 
+## Two further trials on seed 1
+
+Two changes were tried after the release run and not kept. Each was placed and routed
+once, on seed 1, without regions.
+
+| Clock | Sign-off | 514e213 | Wide LUTs off | Meter inputs staged | Both |
+| --- | --- | --- | --- | --- | --- |
+| core | 96.67 MHz | 106.26 | 85.76 | 83.90 | 95.50 |
+| rx_a | 152.28 MHz | 102.98 | 109.81 | 126.17 | 116.62 |
+| rx_b | 152.28 MHz | 101.60 | 95.77 | 96.10 | 110.69 |
+| tx | 157.27 MHz | 169.18 | 222.27 | 111.63 | 143.00 |
+
+Synthesis without wide LUTs (`synth_ecp5 -nowidelut`, 62,540 LUT4 equivalent against
+63,808) removes the PFUMX and L6MUX21 cells that the gearbox voter had legalised far
+away, and tx rose to 222 MHz, but core fell. Passing the receiver's bit counts and the
+meter's flags through two triplicated stages each left the receive endpoints in the
+same meters (bit_count_gate 157 and 300 endpoints, rate_latch 120): the meter's own
+counter and latch are spread between the receiver and the loop, not only its inputs.
+The seed-to-seed spread of one netlist (core 96 to 106 MHz, tx 116 to 169 MHz in the
+release run) is as large as either change, so a single seed does not show an
+improvement, and neither change went into the image.
+
 ## Not checked
 
 The routed crossing delays of these runs, and the bitstream.

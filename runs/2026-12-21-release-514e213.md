@@ -33,7 +33,9 @@ specification. nextpnr reported no hold violation on any seed.
 | reg | 50.25 | 104.67 | 114.82 | 116.43 | 103.84 |
 | term_ref | 75.57 | 149.32 | 142.49 | 135.56 | 127.68 |
 
-Seed 1 meets every clock except the two receive clocks. Utilization of seed 1 is
+The edge clocks (eclk_rxa and eclk_rxb at 309.28 MHz, eclk_tx at 330.57 MHz) clock
+only the IDDRX2F and ODDRX2F cells, and nextpnr reports no path on them. Seed 1 meets
+every clock except the two receive clocks. Utilization of seed 1 is
 66,584 TRELLIS_COMB (79 %), 50,877 TRELLIS_FF (60 %), 48 DP16KD, 52 MULT18X18D,
 3 EHXPLLL and 13 DCCA. Its placement is the picture
 `2026-12-21-pnr-export-seed1-placement.png`, from the identical run on the same netlist
