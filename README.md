@@ -97,13 +97,17 @@ in `runs/`.
    152.28 MHz). Every failing receive endpoint lies in a rate meter or in the first
    stage of the alarm flags. The placer draws each meter towards the tributary loop that
    reads its 18-bit rate, and the meter's one-bit and two-bit links to its receiver then
-   cross the die in one rx cycle. Three changes did not close it: registering the alarm
+   cross the die in one rx cycle. Four changes did not close it: registering the alarm
    flags and moving the resets onto globals (rx 97 to 119 MHz), publishing the rate
-   through a stage of its own (rx 99 to 113 MHz), and constraining or binding the
-   receivers beside their pads (no legal placement, or three times the wire).
+   through a stage of its own (rx 99 to 113 MHz), constraining or binding the
+   receivers beside their pads (no legal placement, or three times the wire), and
+   staging the meter's inputs (rx 96 to 126 MHz on one seed, not kept). A rate meter
+   that stays with its receiver needs either a working region or a narrower crossing.
 2. No seed meets every clock, so the release's seed check fails. Core misses by 0.5 %
    on seed 4, and tx misses on seeds 2 and 4, where a wide multiplexer cell of the
-   gearbox control voter is legalised about 30 tiles from the gearbox.
+   gearbox control voter is legalised about 30 tiles from the gearbox. Synthesis
+   without wide LUTs raised tx to 222 MHz on seed 1 but lowered core to 85.76 MHz
+   (`runs/2026-12-20-pnr-routed.md`).
 3. The three core copies are not placed in separated regions, which the architecture
    asks for, and the receivers are not pinned against the left I/O (see Open).
 4. Hold is taken from nextpnr's report, which models the global clock networks without
