@@ -62,6 +62,10 @@ crossings: PASS
 crossings: reclocked and bypassed synchronizers rejected as expected
 ```
 
+The same check on the routed seeds 2 to 4 of the release clone (`make crossings
+RUN=build/pnr-N`, run by hand after the release) found the same 147 crossings, each
+within its bound, with both edited netlists rejected on every seed.
+
 ## Not checked
 
-The crossings of seeds 2 to 4. The bitstream was packed but not loaded into a device.
+The bitstream was packed but not loaded into a device.
