@@ -152,6 +152,24 @@ def try_bind(pairs):
     return False
 
 
+def flops_used(tile):
+    return sum(1 for (kind, _), bel in tile.items() if kind == "TRELLIS_FF" and not ctx.checkBelAvail(bel))
+
+
+def bind_in_tile(tile, unit):
+    # a unit is a lone flip-flop or a LUT with the flip-flop it feeds, bound to one slice half
+    for z in range(0, 32, 4):
+        comb, flop = tile.get(("TRELLIS_COMB", z)), tile.get(("TRELLIS_FF", z + 1))
+        if flop is None or not ctx.checkBelAvail(flop):
+            continue
+        if len(unit) == 2 and (comb is None or not ctx.checkBelAvail(comb)):
+            continue
+        pairs = [(flop, unit[-1])] if len(unit) == 1 else [(comb, unit[0]), (flop, unit[1])]
+        if try_bind(pairs):
+            return True
+    return False
+
+
 # Domain regions. The receivers sit against the left I/O beside their banks and the transmit
 # side against the right I/O. A cell goes to its domain's region when every register that feeds
 # it or that it feeds is clocked in that domain, so crossings and the core stay free.
@@ -275,6 +293,8 @@ for name, cell in ctx.cells:
         domain_cells.setdefault(domain, []).append(name)
 
 domain_boxes = {}
+domain_bound = {}
+domain_constrained = {}
 for domain in domains:
     spots = pads.get(domain)
     if not spots or domain not in domain_cells:
@@ -294,38 +314,52 @@ for domain in domains:
     if domain_mode == "region":
         for name in domain_cells[domain]:
             ctx.constrainCellToRegion(name, region)
+        domain_constrained[domain] = domain_cells[domain]
         continue
 
     # Both placers left cells far outside a region constraint and then failed to legalise,
     # so the domain's flip-flops are bound here instead, tributary by tributary in pad order,
     # column by column from the pad side within bands of a few rows, so each tributary takes a
-    # compact block. The logic between them is left to the placer.
-    def order(name):
-        match = re.match(r"trib\[(\d+)\]\.", name)
-        return (int(match.group(1)) if match else 99, name)
+    # compact block. A flip-flop fed by a LUT of its own is bound together with that LUT,
+    # because the placers move such a pair as one cluster and a lone bound flip-flop broke the
+    # annealer's refinement. Flip-flops in larger clusters and the logic between the bound
+    # cells are left to the placer.
+    def order(unit):
+        match = re.match(r"trib\[(\d+)\]\.", unit[-1])
+        return (int(match.group(1)) if match else 99, unit[-1])
+
+    domain_units = []
+    for name in domain_cells[domain]:
+        if name not in parent:
+            domain_units.append((name,))
+            continue
+        cells = clusters[find(name)]
+        lut = [other for other in cells if ctx.cells[other].type == "TRELLIS_COMB"]
+        if len(cells) == 1:
+            domain_units.append((name,))
+        elif len(cells) == 2 and len(lut) == 1 and not chained(ctx.cells[lut[0]]):
+            domain_units.append((lut[0], name))
 
     columns = range(x0, x1 + 1) if left_side else range(x1, x0 - 1, -1)
     tiles = [slots[(x, y)] for band in range(low, high + 1, domain_band) for x in columns
              for y in range(band, min(band + domain_band, high + 1)) if (x, y) in sites]
     tile_index = 0
-    for name in sorted(domain_cells[domain], key=order):
+    domain_bound[domain] = 0
+    for unit in sorted(domain_units, key=order):
         placed = False
         while tile_index < len(tiles) and not placed:
             tile = tiles[tile_index]
-            used = sum(1 for (kind, _), bel in tile.items() if kind == "TRELLIS_FF" and not ctx.checkBelAvail(bel))
-            if used < domain_per_tile:
-                for z in range(1, 32, 4):
-                    flop = tile.get(("TRELLIS_FF", z))
-                    if flop is not None and ctx.checkBelAvail(flop) and try_bind([(flop, name)]):
-                        placed = True
-                        break
+            placed = flops_used(tile) < domain_per_tile and bind_in_tile(tile, unit)
             if not placed:
                 tile_index += 1
         if not placed:
             raise RuntimeError(f"floorplan: domain {domain} ran out of tiles")
-        ctx.constrainCellToRegion(name, region)
+        for name in unit:
+            ctx.constrainCellToRegion(name, region)
+        domain_constrained.setdefault(domain, []).extend(unit)
+        domain_bound[domain] += 1
 print(f"floorplan: domain regions {domain_boxes}, {domain_mode} mode, "
-      f"cells {dict((d, len(c)) for d, c in domain_cells.items())}")
+      f"cells {dict((d, len(c)) for d, c in domain_cells.items())}, bound units {domain_bound}")
 
 
 # The copy regions are optional, because the image with them bound has not routed.
@@ -359,20 +393,7 @@ if copy_regions:
         for unit in units[k]:
             while tile_index < len(tiles):
                 tile = tiles[tile_index]
-                used = sum(1 for (kind, _), bel in tile.items() if kind == "TRELLIS_FF" and not ctx.checkBelAvail(bel))
-                placed = False
-                if used < per_tile:
-                    for z in range(0, 32, 4):
-                        comb, flop = tile.get(("TRELLIS_COMB", z)), tile.get(("TRELLIS_FF", z + 1))
-                        if flop is None or not ctx.checkBelAvail(flop):
-                            continue
-                        if len(unit) == 2 and (comb is None or not ctx.checkBelAvail(comb)):
-                            continue
-                        pairs = [(flop, unit[-1])] if len(unit) == 1 else [(comb, unit[0]), (flop, unit[1])]
-                        if try_bind(pairs):
-                            placed = True
-                            break
-                if placed:
+                if flops_used(tile) < per_tile and bind_in_tile(tile, unit):
                     break
                 tile_index += 1
             if tile_index >= len(tiles):
@@ -434,19 +455,7 @@ if control_regions:
             placed = False
             for attempt in range(len(tiles)):
                 tile = tiles[(tile_index + attempt) % len(tiles)]
-                used = sum(1 for (kind, _), bel in tile.items() if kind == "TRELLIS_FF" and not ctx.checkBelAvail(bel))
-                if used >= share:
-                    continue
-                for z in range(0, 32, 4):
-                    comb, flop = tile.get(("TRELLIS_COMB", z)), tile.get(("TRELLIS_FF", z + 1))
-                    if flop is None or not ctx.checkBelAvail(flop):
-                        continue
-                    if len(unit) == 2 and (comb is None or not ctx.checkBelAvail(comb)):
-                        continue
-                    pairs = [(flop, unit[-1])] if len(unit) == 1 else [(comb, unit[0]), (flop, unit[1])]
-                    if try_bind(pairs):
-                        placed = True
-                        break
+                placed = flops_used(tile) < share and bind_in_tile(tile, unit)
                 if placed:
                     tile_index = (tile_index + attempt + 1) % len(tiles)
                     break
@@ -466,7 +475,7 @@ with open(record, "w") as handle:
                             "left_free": left_free[k], "tiles": capacity(*boxes[k]),
                             "cells": [name for unit in units[k] for name in unit]}
                            for k in range(len(boxes))],
-               "domains": [{"domain": domain, "box": domain_boxes[domain], "cells": domain_cells[domain]}
+               "domains": [{"domain": domain, "box": domain_boxes[domain], "cells": domain_constrained.get(domain, [])}
                            for domain in domains],
                "controls": [{"copy": k, "box": control_boxes[k], "bound": control_bound[k],
                              "cells": control_cells[k] if control_logic == "region" else []}

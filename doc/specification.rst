@@ -668,6 +668,9 @@ position carries 32'h0 and an underrun strobe is raised, and the tributary loses
 word. Every word, read or generated, passes through the same 3-cycle pipeline, so words
 reach the buffer in walk order. A container draws at most one word every four core
 cycles, so 16 buffered words cover the 27-cycle wait for the loops and the read latency.
+A pop returns its place in the reservation count one cycle later, so that the framer's
+pop decision is registered before it reaches the count. The count then errs high for
+one cycle, which can only hold the walker back when the buffer is full.
 
 The prefetch buffer is a distributed RAM of 16 words per container. Each word is
 stored as a (39,32) codeword, encoded on entry and decoded into the head register, so
@@ -681,7 +684,10 @@ Outer framer
 
 The outer framer runs one word per core cycle. At a payload position it evaluates the
 outer rule for the position's container and, when the frame is not idle and the
-gearbox write side is ready, pops the container's next word. If the container has no
+gearbox write side is ready, pops the container's next word. The framer registers the
+three copies of the gearbox ready terms beside its pop logic and votes them there, so
+it sees ready one cycle late, and a word popped in the cycle after ready falls is lost
+with the gearbox contents. If the container has no
 word ready, the position carries 32'h0 and an underrun strobe is raised. The outer
 counts of a frame are the ones announced in the frame before. The container loops are
 started at word F − 64, their results are latched at commit and announced from the
@@ -697,7 +703,9 @@ The gearbox is an asynchronous FIFO of 4 entries, written in core and read in tx
 Each entry holds the five lane words as (39,32) codewords, 195 bits in flip-flops. The
 entries are read through a multiplexer into a tx register, decoded in a second tx
 stage and corrected as the lane register loads, with the same ecc_sec and ecc_ded
-pulses as the prefetch buffer. Distributed RAM is not used here, because nextpnr packs
+pulses as the prefetch buffer. The syndrome is classified in two further tx stages, a
+weight count and the decision, and the five flags of an entry leave one per cycle,
+starting four cycles after its fetch. Distributed RAM is not used here, because nextpnr packs
 a RAM read LUT together with the tx register that it feeds into one slice, whose clock
 is the RAM write clock. One entry arrives every 5 core cycles and one leaves
 every 8 tx cycles, both 53.3 ns. The read side starts in the cycle after a new entry

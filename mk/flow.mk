@@ -120,7 +120,8 @@ $(PACK)/passed: $(PACK)/inputs $(PINS)/passed
 
 # place and route on one seed
 
-PNR := $(BUILD)/pnr-$(SEED)
+# PNR_TAG keeps a trial with other options apart from the plain run of the same seed
+PNR := $(BUILD)/pnr-$(SEED)$(PNR_TAG)
 
 pnr: $(PNR)/timing.txt
 

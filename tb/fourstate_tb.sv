@@ -314,8 +314,8 @@ module fourstate_tb;
   `CONTROL(word_pop_probe, "dut.cont_word_pop", dut.clk_core, CORE_NS, 3, dut.cont_word_pop)
   `CONTROL(frame_idle_probe, "dut.frame_idle", dut.clk_core, CORE_NS, 3, dut.frame_idle)
   `CONTROL(gear_valid_probe, "dut.gear_valid", dut.clk_core, CORE_NS, 3, dut.gear_valid)
-  `CONTROL(gear_ready_probe, "dut.gear_ready", dut.clk_core, CORE_NS, 3, dut.gear_ready)
-  `DATA(gear_data_probe, "dut.gear_data when written", dut.clk_core, 3, dut.gear_valid & dut.gear_ready,
+  `CONTROL(gear_ready_probe, "dut.gear.wready", dut.clk_core, CORE_NS, 3, dut.gear.wready)
+  `DATA(gear_data_probe, "dut.gear_data when written", dut.clk_core, 3, dut.gear_valid & dut.gear.wready,
         dut.gear_data)
   `CONTROL(lane_bits_probe, "dut.lane_bits", dut.clk_tx, TX_NS, 4, dut.lane_bits)
 

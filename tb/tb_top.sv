@@ -981,17 +981,20 @@ module tb_top #(
     end
   end
 
-  wire [N_TRIB-1:0][31:0] dropped_now;
+  // every drop flag stands for one 32-bit word
+  longint dropped_now [N_TRIB];
 
   real first_drop [N_TRIB];
   real last_drop [N_TRIB];
 
   for (genvar t = 0; t < N_TRIB; t++) begin : g_fill
-    assign dropped_now[t] = 32'(`TB_STORE_DROPPED(t));
+    initial begin
+      dropped_now[t] = 0;
+      first_drop[t] = -1.0;
+    end
 
-    initial first_drop[t] = -1.0;
-
-    always @(dropped_now[t]) if (dropped_now[t] != '0) begin
+    always @(posedge `TB_STORE_WCLK(t)) if (`TB_STORE_DROP(t) === 1'b1) begin
+      dropped_now[t] += 32;
       if (first_drop[t] < 0.0) first_drop[t] = $realtime;
       last_drop[t] = $realtime;
     end
@@ -1007,7 +1010,7 @@ module tb_top #(
   end
 
   function automatic longint store_dropped(input int t);
-    return longint'(dropped_now[t]);
+    return dropped_now[t];
   endfunction
 
   // checker self-test

@@ -34,7 +34,7 @@ module container_mux #(
   localparam int DEPTH = PREFETCH_DEPTH;
   localparam int PW = PREFETCH_PW;
 
-  logic [10:0] err;
+  logic [11:0] err;
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -193,8 +193,16 @@ module container_mux #(
     .q(read_ptr), .copies(), .err(err[8])
   );
 
+  // A pop gives its reservation back a cycle late, which keeps the framer's pop decision out
+  // of the count and only delays the next fetch when the buffer is full.
+  logic popped;
+
+  tmr_reg #(.W(1)) popped_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(pop), .q(popped), .copies(), .err(err[11])
+  );
+
   tmr_reg #(.W(PW)) reserved_reg (
-    .clk(clk), .rst(rst), .en(go != pop), .d(go ? reserved + 1'b1 : reserved - 1'b1),
+    .clk(clk), .rst(rst), .en(go != popped), .d(go ? reserved + 1'b1 : reserved - 1'b1),
     .q(reserved), .copies(reserved_copies), .err(err[9])
   );
 

@@ -3,7 +3,6 @@ module trib_store (
   input  logic [2:0]  wrst,
   input  logic        wr_valid,
   input  logic [31:0] wr_data,
-  output logic [31:0] dropped_bits,
   output logic        dropped,
   output logic        drop_start,
   input  logic        rclk,
@@ -129,11 +128,10 @@ module trib_store (
     .err(open_err)
   );
 
-  // overflow count
-  // words that arrive while the input register waits for the crossing are lost as well and are
-  // counted with the overflow. The drop is registered first to keep the count off the write path.
-  logic [26:0] dropped_words;
-  logic        dropping, dropped_err, drop_err, run_err;
+  // overflow flags
+  // Words that arrive while the input register waits for the crossing are lost as well and are
+  // flagged with the overflow. The monitor counts the flags, so the store keeps no count.
+  logic dropping, drop_err, run_err;
 
   // a run of drops lasts until an offered word is taken again
   tmr_reg #(.W(1)) drop_run (
@@ -148,14 +146,6 @@ module trib_store (
     .copies(),
     .err(drop_err)
   );
-
-  tmr_reg #(.W(27)) dropped_counter (
-    .clk(wclk), .rst(wrst), .en(1'b1), .d(dropped_words + {26'd0, dropped}), .q(dropped_words),
-    .copies(),
-    .err(dropped_err)
-  );
-
-  assign dropped_bits = {dropped_words, 5'd0};
 
   // storage
   logic [PTR-1:0] read_count;
@@ -237,7 +227,7 @@ module trib_store (
 
   assign tmr_err_write = crossing_write_err | held_err | write_count_err | write_gray_err
                        | write_ahead_err | pattern_err | open_err | read_seen_err | drop_err
-                       | dropped_err | run_err;
+                       | run_err;
   assign tmr_err_read = crossing_read_err | read_count_err | read_gray_err | write_seen_err
                       | stage_err;
 

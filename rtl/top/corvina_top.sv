@@ -149,7 +149,7 @@ module corvina_top #(
     logic ready;
 
     trib_store store (
-      .wclk(clk_rx), .wrst(rst_rx), .wr_valid(word_valid), .wr_data(word), .dropped_bits(),
+      .wclk(clk_rx), .wrst(rst_rx), .wr_valid(word_valid), .wr_data(word),
       .dropped(store_dropped[t]), .drop_start(store_drop_start[t]),
       .rclk(clk_core), .rrst(rst_core), .rd_en(store_rd_en[t]), .rd_data(store_rd_data[t]),
       .rd_valid(store_rd_valid[t]), .rd_sec(store_sec[t]), .rd_ded(store_ded[t]), .rd_address(store_address[t]),
@@ -180,7 +180,6 @@ module corvina_top #(
   logic [2:0][loop_pkg::CONT_STAGE_W-1:0] cont_staging;
   logic control_err;
   logic [2:0][1:0] gear_ready_copies;
-  logic gear_ready;
 
   // configuration as the register bus delivers it into core
   logic [SHADOW_W-1:0] config_value;
@@ -336,7 +335,7 @@ module corvina_top #(
     .clk(clk_core), .rst(rst_core), .framer_copies(framer_state),
     .word_ready(cont_word_ready), .word_pop(cont_word_pop), .word(cont_word),
     .loop_start(), .frame_idle(frame_idle),
-    .gear_data(gear_data), .gear_valid(gear_valid), .gear_ready(gear_ready),
+    .gear_data(gear_data), .gear_valid(gear_valid), .gear_ready_copies(gear_ready_copies),
     .underrun(), .tmr_err(framer_err)
   );
 
@@ -344,7 +343,7 @@ module corvina_top #(
   logic [4:0][3:0] lane_bits;
 
   gearbox gear (
-    .wclk(clk_core), .wrst(rst_core), .wdata(gear_data), .wvalid(gear_valid), .wready(gear_ready),
+    .wclk(clk_core), .wrst(rst_core), .wdata(gear_data), .wvalid(gear_valid), .wready(),
     .wready_copies(gear_ready_copies),
     .rclk(clk_tx), .rrst(rst_tx), .lane_bits(lane_bits), .running(),
     .tmr_err_write(gear_err_write), .tmr_err_read(gear_err_read), .ecc_sec(gear_sec), .ecc_ded(gear_ded)

@@ -20,8 +20,6 @@ module gearbox (
   import ecc_pkg::ecc_encode;
   import ecc_pkg::ecc_syndrome;
   import ecc_pkg::ecc_correct;
-  import ecc_pkg::ecc_single;
-  import ecc_pkg::ecc_double;
 
   // votes and raw copies are not needed on every register
   /* verilator lint_off PINCONNECTEMPTY */
@@ -260,20 +258,47 @@ module gearbox (
   end
 
   // code flags
-  // The flags of an entry are classified in the cycle after its fetch and
-  // then leave one per cycle, lane 0 first, so every flagged word gives its
-  // own pulse before the next fetch. Phase 0 always follows a fetch.
+  // The syndrome of an entry is classified in two registered steps, a weight count and then
+  // the decision, because the whole function of seven bits takes too many levels for one tx
+  // cycle. The flags are loaded at phase 2, while the staging register still holds the entry
+  // fetched at phase 7, and they then leave one per cycle, lane 0 first, so every flagged word gives
+  // its own pulse before the next load.
+  logic [4:0][2:0] weight_low;
+  logic [4:0][1:0] weight_high;
+  logic [4:0]      unused_column;
+
+  for (genvar l = 0; l < 5; l++) begin : weigh
+    logic [6:0] syndrome;
+
+    assign syndrome = staged_syndrome[l];
+
+    always_ff @(posedge rclk) begin
+      weight_low[l] <= 3'($countones(syndrome[3:0]));
+      weight_high[l] <= 2'($countones(syndrome[6:4]));
+      unused_column[l] <= syndrome == 7'h07 || syndrome == 7'h38 || syndrome == 7'h49;
+    end
+  end
+
+  logic [4:0][2:0] weight;
+  logic [4:0]      correctable;
+
+  always_comb
+    for (int l = 0; l < 5; l++) begin
+      weight[l] = weight_low[l] + 3'(weight_high[l]);
+      correctable[l] = weight[l] == 3'd1 || (weight[l] == 3'd3 && !unused_column[l]);
+    end
+
   always_ff @(posedge rclk)
     for (int l = 0; l < 5; l++) begin
-      sec_class[4 - l] <= ecc_single(staged_syndrome[l]);
-      ded_class[4 - l] <= ecc_double(staged_syndrome[l]);
+      sec_class[4 - l] <= correctable[l];
+      ded_class[4 - l] <= weight[l] != 3'd0 && !correctable[l];
     end
 
   always_ff @(posedge rclk or posedge lane_reset)
     if (lane_reset) begin
       sec_flags <= '0;
       ded_flags <= '0;
-    end else if (phase == 3'd0) begin
+    end else if (phase == 3'd2) begin
       sec_flags <= sec_class;
       ded_flags <= ded_class;
     end else begin

@@ -11,7 +11,7 @@ module outer_framer #(
   output logic                                  frame_idle,
   output logic [159:0]                          gear_data,
   output logic                                  gear_valid,
-  input  logic                                  gear_ready,
+  input  logic [2:0][1:0]                       gear_ready_copies,
   output logic                                  underrun,
   output logic                                  tmr_err
 );
@@ -91,6 +91,21 @@ module outer_framer #(
   assign loop_start = flags[FLAG_LOOP_START];
   assign frame_idle = idle;
   assign gear_valid = flags[FLAG_GEAR_VALID];
+
+  // gearbox ready, one cycle late
+  // The ready copies are registered beside the pop logic, because the gearbox sits by the
+  // lanes. A word popped in the cycle after ready falls is lost with the gearbox contents.
+  logic [2:0][1:0] ready_copies;
+  logic [1:0]      ready_terms;
+  logic            gear_ready;
+
+  tmr_export #(.W(2)) ready_stage (.clk(clk), .rst(rst), .d(gear_ready_copies), .q(ready_copies));
+
+  tmr_majority #(.W(2)) ready_vote (
+    .a(ready_copies[0]), .b(ready_copies[1]), .c(ready_copies[2]), .y(ready_terms)
+  );
+
+  assign gear_ready = &ready_terms;
 
   // container pops
   logic [1:0] container;

@@ -52,7 +52,8 @@ module store_reset_tb;
   // store under test
   logic wr_valid = 1'b0;
   logic [31:0] wr_data = '0;
-  logic [31:0] dropped_bits;
+  logic dropped;
+  longint dropped_bits = 0;
   logic rd_en = 1'b0;
   logic [31:0] rd_data;
   logic rd_valid;
@@ -64,11 +65,15 @@ module store_reset_tb;
   logic tmr_err_write, tmr_err_read;
 
   trib_store u_store (
-    .wclk(wclk), .wrst(wrst), .wr_valid(wr_valid), .wr_data(wr_data), .dropped_bits(dropped_bits),
-    .dropped(), .drop_start(), .rclk(rclk), .rrst(rrst), .rd_en(rd_en), .rd_data(rd_data), .rd_valid(rd_valid),
+    .wclk(wclk), .wrst(wrst), .wr_valid(wr_valid), .wr_data(wr_data),
+    .dropped(dropped), .drop_start(), .rclk(rclk), .rrst(rrst), .rd_en(rd_en), .rd_data(rd_data), .rd_valid(rd_valid),
     .rd_sec(rd_sec), .rd_ded(rd_ded), .rd_address(), .empty(empty), .fill(fill), .ready(ready),
     .tmr_err_write(tmr_err_write), .tmr_err_read(tmr_err_read)
   );
+
+  always @(posedge wclk)
+    if (dropped === 1'b1)
+      dropped_bits += 32;
 
   // every reset request opens a new epoch of sequence numbers
   int epoch = 0;
