@@ -1752,10 +1752,11 @@ Group Units                                      Domains of the status bits
 ===== ========================================== =====================================
 
 A status bit from another domain reaches core through flag_sync. Where several units
-share a domain they are first reduced there by err_collect. The flag is then stretched
-in its own domain to 4 cycles after it was last raised, so that it lasts at least
-26.7 ns, and every tmr_sync copy in core takes a disagreement of a single source cycle.
-The synchronized level reaches the group about 4 core cycles after it is raised, and a
+share a domain they are first reduced there by err_collect. The flag is then registered
+once and stretched in its own domain to 4 cycles after it was last raised, so that it
+lasts at least 26.7 ns, and every tmr_sync copy in core takes a disagreement of a single
+source cycle. The synchronized level reaches the group about 4 core cycles and one source
+cycle after it is raised, and a
 source domain in reset gives a level of 0. The flags set sticky alarms, one per domain:
 rx_a from group 0, rx_b from group 1, reg from the clock and reset unit and the reg side
 of the register bus, and core from groups 3 to 14. Each alarm clears with the reset of

@@ -45,6 +45,8 @@ synth: $(NETLIST)
 KEPT_MODULES := tmr_copy tmr_vote tmr_majority reset_chain
 COPY_MODULE := core_control
 kept_files = $(foreach module,$(KEPT_MODULES),$(filter %/$(module).sv,$(call file_list,$(1))))
+# SYNTH_OPTIONS adds options to synth_ecp5 for a trial in a build folder of its own
+SYNTH_OPTIONS ?=
 synth_script = read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
   read_verilog -sv $(call kept_files,$(1)); \
   read_slang -v $(ECP5_LIB)/cells_bb.v $(addprefix --blackboxed-module ,$(KEPT_MODULES)) --best-effort-hierarchy \
@@ -52,7 +54,7 @@ synth_script = read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; 
   hierarchy -top $(2); \
   flatten; \
   tee -q -o $(3)/elaborated.txt select -list $(2)/t:*tmr_copy* $(2)/t:*reset_chain* $(COPY_MODULE)*/t:*tmr_copy*; \
-  synth_ecp5 -top $(2) -json $(4)
+  synth_ecp5 $(SYNTH_OPTIONS) -top $(2) -json $(4)
 
 # the stamp leaves out the build folder, so that a netlist copied into another build stays current
 $(SYNTH)/inputs: FORCE

@@ -24,9 +24,17 @@ module flag_sync #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic [2:0]      state_next;
     logic [2:0][2:0] copies;
-    logic            raise, stretch_err;
+    logic            flag_held, raise, stage_err, stretch_err;
 
-    assign raise = flag[i] | stretch_err;
+    // The flag is registered first, because its sources lie apart and the stretch register is
+    // drawn towards the synchronizers in the destination.
+    /* verilator lint_off PINCONNECTEMPTY */
+    tmr_reg #(.W(1)) stage (
+      .clk(src_clk), .rst(src_rst), .en(1'b1), .d(flag[i]), .q(flag_held), .copies(), .err(stage_err)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign raise = flag_held | stage_err | stretch_err;
     assign state_next = raise ? 3'b111
                       : state[1:0] != 2'd0 ? {1'b1, state[1:0] - 2'd1}
                       : 3'b000;

@@ -41,7 +41,7 @@ module perf_monitor #(
   localparam int COPY = 1;
   localparam int CLEAR = 0;
 
-  logic [12:0] err;
+  logic [13:0] err;
   logic [N-1:0] pending_err;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -92,9 +92,16 @@ module perf_monitor #(
   logic [7:0]             rate_index, ded_index, write_index;
 
   assign record = {visit, clear_pass, pass_start ? take_snapshot : copying, pass_start ? take_clear : copying_clear};
-  assign rate_index = sweep - 8'd1;
-  assign ded_index = sweep - 8'd2;
-  assign write_index = sweep - 8'd3;
+
+  // The trailing indices and the read address are registers of their own that step with the
+  // sweep. The sweep's voter drives every pending counter's pick and is placed among them, so
+  // the RAM ports and the scrub clash compare take nothing from it.
+  logic [7:0] read_index;
+
+  tmr_reg #(.W(32), .INIT({8'h00, 8'hFF, 8'hFE, 8'hFD})) index_reg (
+    .clk(clk), .rst(rst), .en(visit), .d({sweep + 8'd1, sweep, sweep - 8'd1, sweep - 8'd2}),
+    .q({read_index, rate_index, ded_index, write_index}), .copies(), .err(err[13])
+  );
 
   tmr_reg #(.W(4 * STAGES)) stage_reg (
     .clk(clk), .rst(rst), .en(1'b1), .d({stage[STAGES-1:1], record}), .q(stage), .copies(), .err(err[4])
@@ -290,7 +297,7 @@ module perf_monitor #(
     .waddr(slot[0] ? scrub_address[7:0] : write_index),
     .wdata(slot[0] ? scrub_wdata : live_code),
     .rclk(clk), .re(visit || (scrub_live && scrub_read)),
-    .raddr(slot[0] ? scrub_address[7:0] : sweep), .rdata(live_rdata)
+    .raddr(slot[0] ? scrub_address[7:0] : read_index), .rdata(live_rdata)
   );
 
   ecc_ram #(.DEPTH(COUNTER_SLOTS), .W(39)) snapshot_ram (
@@ -315,7 +322,7 @@ module perf_monitor #(
   /* verilator lint_off PINCONNECTEMPTY */
   assign err[12] = |pending_err;
 
-  err_collect #(.N(13), .GROUP(4)) collect (
+  err_collect #(.N(14), .GROUP(4)) collect (
     .clk(clk), .rst(rst), .err_in(err), .err_groups(), .err_out(err_merged), .stage_err(err_stages)
   );
   /* verilator lint_on PINCONNECTEMPTY */
