@@ -426,7 +426,7 @@ each copy of each loop.
 
 An update is started by the walker's word 0 of the container frame (tributary engines) or
 by outer word F − 64 (container engine). In the following cycle snapshot copy k latches
-copy k of every input: fill, rate and hold of the four loops, the
+copy k of every input: fill, rate and hold of the four loops, the container frame
 duration, and kp, ki and slew from configuration shadow copy k. Three passes follow, and
 pass k reads snapshot copy k and loop state copy k only. A pass issues loop 0, 1, 2 and 3
 on four consecutive cycles, and each result is written into staging register k of its
@@ -449,7 +449,9 @@ Done strobe, new Cm and frac     36                               24
 The update step is a 6-bit counter {pass, offset} held in every state copy. Pass 0
 holds idle (0), latch (1), commit (2) and done (3), and passes 1 to 3 count the offset
 from 0 to 10 (tributary) or 0 to 6 (container). The issue at offset o is written into
-staging at offset o + 7 (tributary) or o + 3 (container). Each copy computes its next step
+staging at offset o + 7 (tributary) or o + 3 (container). The rate filter of the loop and
+the duration filter of the tributary engine are complete two cycles after the issue and
+are written into staging at offset o + 2. Each copy computes its next step
 from the majority of the three step copies and its own start input, so a copy released
 from reset one cycle late joins the others on the next clock. A start that arrives while
 an update runs is ignored. A core reset in the middle of an update returns the step to
@@ -483,13 +485,21 @@ Tributary loop
 ~~~~~~~~~~~~~~
 
 The tributary loop runs once per container frame. Its output is Cm and frac for the next
-container frame. With e the fill error in words, F the feed-forward term, T the word
-target and r the sigma-delta residue, an update computes::
+container frame. The feed-forward term F is the tributary's measured rate times the
+container frame's measured duration, each taken through its own low-pass filter, and a
+PI correction acts on the fill error. With e the fill error in words, a its part within
+the window of ±2 words, T the word target and r the sigma-delta residue, an update
+computes::
 
+    ρ' = ρ + ((rate − R0) × 2^12 − ρ) div 2^12                  (2^-12 counts)
+    δ' = δ + ((duration − D0) × 2^20 − δ) div 2^10              (2^-20 ticks)
+    R  = R0 + ρ' div 2^12,   D = D0 × 2^7 + δ' div 2^13
+    F  = (R × D) div 2^(G − 4)                                  (2^-16 words)
     e  = fill − 48
-    F  = min(2^24 − 1, (rate × duration × 2^11) div 2^G)        (2^-16 words)
-    I' = sat(I + sat(ki × e))
-    T  = clamp(F + sat(kp × e) + I', lower, upper)
+    a  = max(−2, min(2, e)),   b = e − a
+    P  = sat(kp × b + (kp × a) div 2^6)
+    I' = sat(I + sat(ki × b + (ki × a) div 2^11))
+    T  = clamp(F + P + I', lower, upper)
     lower = max(0, T_last − slew × 256)
     upper = min(S × 2^16, T_last + slew × 256)
     I  = I                      if T was clamped high and e > 0,
@@ -498,39 +508,64 @@ target and r the sigma-delta residue, an update computes::
     Σ  = T + r
     Cm = Σ div 2^16,  frac = (Σ mod 2^16) div 2^13,  r = Σ mod 2^16
 
-sat limits a value to −2^24 to 2^24 − 1. F is the number of words that the tributary
-delivers in one container frame. The rate is the number of recovered bits in a gate of
-2^G local-time ticks, with G = 16 at full size and 12 with short frames, so a tributary
-at 150 Mb/s reads 3 × 2^G (196,608 and 12,288). The duration is that of the last complete
-container frame of the walker in 20 ns local-time ticks.
+sat limits a value to −2^24 to 2^24 − 1, and div rounds towards minus infinity. The rate
+is the number of recovered bits in a gate of 2^G local-time ticks, read from the rate
+register of the tributary (see `Rate meter`_), with G = 16 at full size and 12 with
+short frames. Its nominal value R0 is 3 × 2^G (196,608 and 12,288). The duration is that
+of the last complete container frame of the walker in 20 ns local-time ticks, and its
+nominal value D0 is W × 5/2 (1,000 ticks at full size and 360 with short frames). F is
+then the number of words that the tributary delivers in one container frame, W × 15,360
+(6,144,000, or 93.75 words, at full size) for nominal inputs.
 
-The rate is read from the rate register of the tributary (see `Rate meter`_), which holds
-the last valid rate and 3 × 2^G after a core reset. A rate outside ±1/16 of 3 × 2^G is
-replaced by 3 × 2^G. The loop state holds no copy of the rate. A duration outside ±1/4
-of its nominal 10 × S + 20 ticks (1,000 at full size, 360 with short frames) is replaced by the
-nominal value.
+ρ and δ are exponential averages of the deviations from R0 and D0, over 4,096 updates
+(82 ms) for the rate and 1,024 updates (20 ms) for the duration. ρ keeps its value on a
+rate outside R0 ± R0/16 and while the loop is held. δ keeps its value on a duration
+outside D0 ± D0/4, which covers a timer that is not yet valid and a frame stretched by
+framed idle. ρ is part of each loop's state. δ belongs to the engine, is the same for
+its four loops and runs whatever their hold. Both are reset to 0, so the filters start
+at the nominal rate and duration. Within the two windows F stays below 1.33 times its
+nominal value and needs no limit.
 
-The word target is reset to the nominal count, which is the tributary bits in a
-container frame at its nominal 640 Mb/s divided by 32, W × 150/640 words. In 2^-16 words
-this is exactly W × 15,360: 6,144,000 (93.75 words) at full size and 2,211,840
-(33.75 words) with short frames. Every update, the first after a reset or a hold
+The filter lengths follow from what each input carries. The duration averages exactly
+D0, because the container loop holds the container at 2/5 word per local-time tick, and
+the frame start that bounds it jitters by about 11 ticks p-p because of the uneven
+placement of the container words in the outer frame. Its filter therefore costs no
+acquisition after a reset and only has to stay below the far end's 10 Hz. The rate
+follows the tributary, so its filter trades the wander that it passes against the time
+for which the integrator carries an offset step. At 40 ppm/ms the tributary's frequency
+is a 100 Hz triangle of ±100 ppm, which the 82 ms filter passes at 2 %. The integrator
+takes up an offset step at the full gain within a few updates, and then hands it over to
+ρ with the filter's time constant. A step of 200 ppm moves the fill by at most 3 words.
+The rate filter reaches 1 ppm of a 100 ppm offset 0.38 s after the first valid gate.
+
+Within ±2 words of the setpoint the gains are kp/64 and ki/2,048, and beyond it the full
+gains act on the part of the error outside the window, so the proportional term stays
+continuous. With the designed gains the loop therefore has a bandwidth of about 30 Hz
+near the setpoint at full size, and it acquires and drains at the full gain. The fill is
+counted in whole words, and at the full gain its dither would reach the link (see
+`Far-end desynchronizer`_).
+
+The word target is reset to W × 15,360. Every update, the first after a reset or a hold
 included, moves the target by at most the slew.
 
 The loop is held while its store is not ready, while the tributary is in LOS or disabled,
 and before its container's frame timer has seen two frame starts. A held update announces
-Cm = 0 and frac = 0 and leaves I, T and r unchanged. The slot then carries no data and the
-store fills.
+Cm = 0 and frac = 0 and leaves ρ, I, T and r unchanged. The slot then carries no data and
+the store fills.
 
 ================ ========= ==================================================
 Quantity         Format    Unit
 ================ ========= ==================================================
-rate             u18       bits per 2^G local-time ticks, nominal 3 × 2^G
-duration         u16       20 ns local-time ticks
 fill             u11       words
+rate             u18       recovered bits per gate of 2^G ticks
+duration         u16       20 ns local-time ticks
+ρ                s27       2^-12 bits per gate, deviation from R0
+δ                s30       2^-20 ticks, deviation from D0
+R, D             u18, u18  bits per gate, 2^-7 ticks
 kp, ki           u18       2^-16 words per word of fill error, per update
 slew             u16       2^-8 words per update
 F                u24       2^-16 words
-kp × e, I        s25       2^-16 words
+P, I             s25       2^-16 words
 T                u25       2^-16 words, 0 to S × 2^16
 r                u16       2^-16 words
 Cm, frac         u9, u3    words, eighths of a word
@@ -538,7 +573,9 @@ Cm, frac         u9, u3    words, eighths of a word
 
 The loop's designed gains are kp = 16,384 (0.25 word per word), ki = 2,048 (1/32 word
 per word) and slew = 256 (one word per update). Each tributary engine uses three
-18 × 18 products (rate × duration, kp × e and ki × e) for its four loops.
+18 × 18 products (R × D, kp × b and ki × b) for its four loops. The products with a are
+a shift of the gain, because |a| is at most 2. D is read to 2^-7 ticks (7.8 ppm) so that
+R × D fits one multiplier, and the integrator removes the rounding.
 
 Drain after an outage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -625,32 +662,32 @@ the output column is the desynchronizer output against the tributary. Figures ar
 Tributary                  p-p      MTIE    MTIE    MTIE    MTIE    Source     Output
                                     20 µs   100 µs  1 ms    10 ms   p-p        p-p
 ========================== ======== ======= ======= ======= ======= ========== ==========
-−100 ppm                   101.4    48.4    73.4    92.2    96.7    0.0        1.3
-−30 ppm                    98.8     48.2    72.7    95.6    95.9    0.0        1.5
-0 ppm                      96.7     48.1    72.2    91.7    91.7    0.0        1.5
-+45 ppm                    94.4     48.0    71.8    90.0    90.5    0.0        1.9
-+100 ppm                   98.5     47.8    71.3    91.9    95.0    0.0        2.6
-±100 ppm at 40 ppm/ms      136.6    48.1    72.4    99.1    124.8   37.5       39.4
-−60 ppm, +0.01 ppm/ms      95.2     48.2    73.0    90.1    90.9    0.0        1.4
+−100 ppm                   44.7     16.4    35.7    40.9    43.0    0.0        0.5
+−30 ppm                    44.9     20.1    36.4    42.8    43.5    0.0        0.6
+0 ppm                      44.6     20.1    36.2    39.6    43.1    0.0        0.6
++45 ppm                    44.3     19.9    35.8    40.9    43.2    0.0        0.6
++100 ppm                   44.0     19.8    35.3    42.3    43.3    0.0        1.6
+±100 ppm at 40 ppm/ms      58.0     20.1    36.2    43.6    53.9    37.5       39.6
+−60 ppm, +0.01 ppm/ms      44.6     20.2    35.8    42.4    43.4    0.0        1.3
 ========================== ======== ======= ======= ======= ======= ========== ==========
 
-Every case exceeds the tolerance by about half. The error is the word count in flight
-between the tributary and the far end, and three terms of similar size make it up. The
-store fill dithers between 46 and 50 words, because the loop acts on a fill counted in
-whole words. The container frame starts jitter by about 260 ns, because the outer
-overhead and the outer justification place the container words unevenly, and the
-measured duration carries this jitter into the feed-forward term. The far end samples
-at the alignment word, which has the same unevenness. With the duration fixed at its
-nominal value and uniform sample instants, 52 UI remain. Lower gains alone do not reach
-the tolerance (73 UI at kp = 4,096, ki = 256). The output of the desynchronizer stays
-within 3 UI of the tributary for every constant offset.
+Every case is within the tolerance. The error is the word count in flight between the
+tributary and the far end, sampled at the far-end arrival of the container alignment
+word. That arrival jitters by 262 ns p-p (1.2 words), because the outer overhead, the
+outer justification and the lane groups of five words place the container words
+unevenly, and this jitter makes up nearly all of the remaining error. With the samples
+moved to uniform instants in the testbench's arithmetic, 5.7 to 7.3 UI p-p remain for
+the constant and slowly drifting offsets and 20.5 UI at 40 ppm/ms. The drifting case adds
+the tributary's own wander, 37.5 UI p-p at the far end for the tributary clock alone.
+With the measured rate and duration fed forward without their filters, the +45 ppm case
+reaches 68.2 UI and the drifting case 126.5 UI.
 
 A reference outage of 100 µs idles the link for 172 µs, and 100 µs of tributary LOS
 holds the loop for 5 updates. Either stops the slot, so the desynchronizer sees a phase
-hit of the stopped time at the tributary rate (26,290 UI and 15,869 UI p-p, with 808
+hit of the stopped time at the tributary rate (26,334 UI and 15,883 UI p-p, with 808
 and 517 words in the store at the peak). The tolerance does not cover such a hit.
-From 0.3 s after payload resumes the figures are those of the steady cases again
-(96.3 UI and 96.1 UI p-p).
+Before the event the wander is 42.8 UI p-p in both cases, and from 0.3 s after payload
+resumes it is 44.4 UI and 44.5 UI p-p.
 
 Container multiplexer
 ---------------------
@@ -2222,8 +2259,8 @@ Reset of one domain
        contents. A loop that updates while its crossing is not ready holds and
        announces Cm = 0. Data positions already announced find the store empty and
        carry zeros until the store refills. Each rate is invalid while its store is
-       not ready, and the loop keeps the rate of the last whole gate until a whole
-       gate has been measured again.
+       not ready, and the rate register keeps the rate of the last whole gate until a
+       whole gate has been measured again.
    * - core
      - Loops, multiplexers, framer, frame timers, transmit timing and every core-side
        synchronizer restart. The core alarm clears.

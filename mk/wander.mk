@@ -25,7 +25,6 @@ WANDER_ARGS_drift-40 := +offset_ppm=0 +drift_ppm_per_ms=40
 WANDER_ARGS_drift-0.01 := +offset_ppm=-60 +drift_ppm_per_ms=0.01
 WANDER_ARGS_holdover-100 := +offset_ppm=100 +outage_at_s=0.6 +outage_us=100 +run_s=1.6
 WANDER_ARGS_los-100 := +offset_ppm=100 +los_at_s=0.6 +los_us=100 +run_s=1.6
-WANDER_PLANT_TOLERANCE := +tolerance_ui=128
 
 .PHONY: wander
 
@@ -34,7 +33,7 @@ $(WANDER)/Vwander_tb: $(WANDER_SOURCES) mk/wander.mk
 	$(VERILATOR) $(WANDER_VFLAGS) --top-module wander_tb -Mdir $(WANDER)/obj -o ../Vwander_tb $(WANDER_SOURCES)
 
 # Every case runs, and a failed build fails them all. The planted pair shows that the tolerance
-# check turns on a fourfold kp: the tolerance is set between the two figures for this pair only.
+# check turns on the measured duration and rate fed forward without their filters in the model.
 # The planted ki step in the model must be caught by the RTL comparison.
 wander:
 	@mkdir -p $(WANDER); rm -f $(WANDER)/built; failed=0; \
@@ -46,9 +45,9 @@ wander:
 	    sed -n '/^  stretch/,/^  output offset/p' $(WANDER)/$(case).log; \
 	  else failed=$$((failed + 1)); fi;) \
 	$(TB_RUN) $(WANDER)/control-tolerance.log $(WANDER)/Vwander_tb \
-	  +name=control +offset_ppm=45 +run_s=1.0 $(WANDER_PLANT_TOLERANCE) || failed=$$((failed + 1)); \
+	  +name=control +offset_ppm=45 +run_s=1.0 || failed=$$((failed + 1)); \
 	$(TB_RUN) --expect-fail "planted wander within tolerance" $(WANDER)/negative-tolerance.log $(WANDER)/Vwander_tb \
-	  +name=planted +offset_ppm=45 +run_s=1.0 $(WANDER_PLANT_TOLERANCE) +kp=65536 || failed=$$((failed + 1)); \
+	  +name=planted +offset_ppm=45 +run_s=1.0 +feed_unfiltered=1 || failed=$$((failed + 1)); \
 	$(TB_RUN) --expect-fail "fault loop agrees with the RTL" $(WANDER)/negative-rtl.log $(WANDER)/Vwander_tb \
 	  +name=fault +offset_ppm=45 +run_s=1.0 +model_fault=1 || failed=$$((failed + 1)); \
 	echo "wander: $$failed failed"; \

@@ -6,6 +6,18 @@ package loop_pkg;
   localparam logic [17:0] TRIB_KI = 18'd2048;
   localparam logic [15:0] TRIB_SLEW = 16'd256;
 
+  // feed-forward filters
+  // Each is an exponential average over 2^LOG2 updates of the deviation from nominal. The duration
+  // keeps ten guard bits below its step so that the rounding of the shift leaves a bias under
+  // 2^-10 ticks, and the multiplier reads it to DURATION_PRODUCT fraction bits.
+  localparam int RATE_FILTER_LOG2 = 12;
+  localparam int RATE_FRACTION = RATE_FILTER_LOG2;
+  localparam int DURATION_FILTER_LOG2 = 10;
+  localparam int DURATION_FRACTION = DURATION_FILTER_LOG2 + 10;
+  localparam int DURATION_PRODUCT = 7;
+  localparam int TRIB_RATE_W = 15 + RATE_FRACTION;
+  localparam int TRIB_DURATION_W = 10 + DURATION_FRACTION;
+
   // update step, {pass, offset}
   // Pass 0 holds idle, latch, commit and done. Passes 1 to 3 run copies 0 to 2, and the issue
   // at offset o reaches staging at offset o + STAGE_DELAY.
@@ -49,6 +61,7 @@ package loop_pkg;
 
   // tributary loop state
   typedef struct packed {
+    logic [TRIB_RATE_W-1:0] rate;
     logic [24:0] integral;
     logic [24:0] target;
     logic [15:0] residue;
@@ -57,7 +70,7 @@ package loop_pkg;
   } trib_record_t;
 
   localparam int TRIB_RECORD_W = $bits(trib_record_t);
-  localparam int TRIB_STAGE_W = 4 * TRIB_RECORD_W;
+  localparam int TRIB_STAGE_W = 4 * TRIB_RECORD_W + TRIB_DURATION_W;
   localparam int TRIB_STATE_W = TRIB_STAGE_W + STEP_W;
 
   // Tributary words in a container frame at its nominal 640 Mb/s, CONT_WORDS x 150/640, in
@@ -68,12 +81,13 @@ package loop_pkg;
 
   function automatic logic [TRIB_STATE_W-1:0] trib_state_init(input int cont_words);
     trib_record_t record;
+    record.rate = '0;
     record.integral = '0;
     record.target = target_nominal(cont_words);
     record.residue = '0;
     record.cm = '0;
     record.frac = '0;
-    return {record, record, record, record, STEP_IDLE};
+    return {TRIB_DURATION_W'(0), record, record, record, record, STEP_IDLE};
   endfunction
 
   // container loop state

@@ -18,8 +18,8 @@ module trib_engine #(
 
   localparam int SLOT_POS = (CONT_WORDS - corvina_pkg::CONT_OH) / 4;
 
-  // A rate outside 1/16 of nominal is replaced by nominal, and so is a duration outside 1/4 of
-  // the container frame at 640 Mb/s (timer not yet valid, or a frame stretched by idle).
+  // A rate outside 1/16 of nominal or a duration outside 1/4 of the container frame at 640 Mb/s
+  // (timer not yet valid, or a frame stretched by idle) leaves its filter unchanged.
   localparam int RATE_NOMINAL_INT = 3 << RATE_GATE_LOG2;
   localparam logic [17:0] RATE_NOMINAL = 18'(RATE_NOMINAL_INT);
   localparam logic [17:0] RATE_LOW = 18'(RATE_NOMINAL_INT - RATE_NOMINAL_INT / 16);
@@ -28,14 +28,23 @@ module trib_engine #(
   localparam logic [15:0] DURATION_NOMINAL = 16'(DURATION_NOMINAL_INT);
   localparam logic [15:0] DURATION_LOW = 16'(DURATION_NOMINAL_INT - DURATION_NOMINAL_INT / 4);
   localparam logic [15:0] DURATION_HIGH = 16'(DURATION_NOMINAL_INT + DURATION_NOMINAL_INT / 4);
+  localparam int DURATION_W = 11 + DURATION_PRODUCT;
+  localparam logic [DURATION_W-1:0] DURATION_BASE = DURATION_W'(DURATION_NOMINAL_INT) << DURATION_PRODUCT;
 
-  // feed-forward scale 2^16 / (32 * 2^RATE_GATE_LOG2)
-  localparam int FEED_LEFT = RATE_GATE_LOG2 < 11 ? 11 - RATE_GATE_LOG2 : 0;
-  localparam int FEED_RIGHT = RATE_GATE_LOG2 > 11 ? RATE_GATE_LOG2 - 11 : 0;
+  // feed-forward in 2^-16 words, rate x duration x 2^11 / 2^RATE_GATE_LOG2
+  localparam int FEED_SHIFT = RATE_GATE_LOG2 + DURATION_PRODUCT - 11;
+
+  // Within WINDOW words of the setpoint the gains drop to kp / 2^FINE_P_SHIFT and
+  // ki / 2^FINE_I_SHIFT, so the whole-word fill dither is not passed to the link.
+  localparam int WINDOW = 2;
+  localparam int FINE_P_SHIFT = 6;
+  localparam int FINE_I_SHIFT = 11;
 
   // the multipliers see the error offset by 2048 so that both operands are unsigned
   localparam logic [11:0] ERROR_OFFSET = 12'(2048 - corvina_pkg::STORE_SETPOINT);
   localparam logic [10:0] SETPOINT = 11'(corvina_pkg::STORE_SETPOINT);
+  localparam logic [10:0] WINDOW_HIGH = SETPOINT + 11'(WINDOW);
+  localparam logic [10:0] WINDOW_LOW = SETPOINT - 11'(WINDOW);
   localparam logic [26:0] TARGET_MAX = 27'(SLOT_POS) << 16;
 
   function automatic logic [24:0] clip25(input logic [30:0] value);
@@ -46,9 +55,27 @@ module trib_engine #(
     return value[24:0];
   endfunction
 
+  // gain times the inner error, which is at most WINDOW = 2 in magnitude
+  function automatic logic [19:0] gain_times(input logic [17:0] gain, input logic [1:0] magnitude);
+    case (magnitude)
+      2'd1: return {2'b00, gain};
+      2'd2: return {1'b0, gain, 1'b0};
+      default: return '0;
+    endcase
+  endfunction
+
+  // record without its rate filter, which is staged apart
+  typedef struct packed {
+    logic [24:0] integral;
+    logic [24:0] target;
+    logic [15:0] residue;
+    logic [8:0]  cm;
+    logic [2:0]  frac;
+  } result_t;
+
   // schedule from the voted step
   logic [5:0] step;
-  trib_record_t result;
+  result_t result;
 
   tmr_majority #(.W(STEP_W)) step_vote (
     .a(state_all[0][STEP_W-1:0]), .b(state_all[1][STEP_W-1:0]), .c(state_all[2][STEP_W-1:0]), .y(step)
@@ -66,25 +93,32 @@ module trib_engine #(
   } snapshot_t;
 
   logic [15:0] snap_duration [3];
+  logic [71:0] snap_rate [3];
+  logic [TRIB_DURATION_W-1:0] state_duration [3];
   logic [17:0] snap_kp [3];
   logic [17:0] snap_ki [3];
   logic [15:0] snap_slew [3];
   logic [43:0] snap_fill [3];
-  logic [71:0] snap_rate [3];
   logic [3:0]  snap_hold [3];
-  logic [TRIB_STAGE_W-1:0] records [3];
+  logic [4*TRIB_RECORD_W-1:0] records [3];
+  logic [TRIB_RATE_W-1:0] rate_filter;
+  logic [TRIB_DURATION_W-1:0] duration_filter;
 
   for (genvar k = 0; k < 3; k++) begin : copy
     logic [5:0] own_step;
-    logic latch_en, issue_en;
-    logic [1:0] issue_index;
+    logic latch_en, issue_en, filter_en, own_pass;
+    logic [1:0] issue_index, filter_index;
     assign latch_en = own_step == STEP_LATCH;
+    assign own_pass = own_step[5:4] == 2'(k + 1);
     assign issue_en = issue_valid(own_step, TRIB_STAGE_DELAY);
     assign issue_index = issue_loop(own_step[1:0], 2'(TRIB_STAGE_DELAY));
+    assign filter_en = issue_valid(own_step, 4'd2);
+    assign filter_index = issue_loop(own_step[1:0], 2'd2);
     snapshot_t snapshot;
 
     assign own_step = state_all[k][STEP_W-1:0];
-    assign records[k] = state_all[k][TRIB_STATE_W-1:STEP_W];
+    assign records[k] = state_all[k][STEP_W +: 4*TRIB_RECORD_W];
+    assign state_duration[k] = state_all[k][TRIB_STATE_W-1 -: TRIB_DURATION_W];
 
     // Copy k latches and writes staging on its own step, so that a fault in one decode reaches
     // one copy only.
@@ -95,20 +129,31 @@ module trib_engine #(
     );
 
     assign snap_duration[k] = snapshot.duration;
+    assign snap_rate[k] = snapshot.rate;
     assign snap_kp[k] = snapshot.kp;
     assign snap_ki[k] = snapshot.ki;
     assign snap_slew[k] = snapshot.slew;
     assign snap_fill[k] = snapshot.fill;
-    assign snap_rate[k] = snapshot.rate;
     assign snap_hold[k] = snapshot.hold;
 
+    // The filters leave the pipeline at stage 2 and are staged there, every loop of a pass
+    // carrying the same duration.
     for (genvar j = 0; j < 4; j++) begin : loop
-      loop_reg #(.W(TRIB_RECORD_W)) staging_reg (
-        .clk(clk), .en(issue_en && own_step[5:4] == 2'(k + 1)
-            && issue_index == 2'(j)),
-        .d(result), .q(staging[k][TRIB_RECORD_W*j +: TRIB_RECORD_W])
+      loop_reg #(.W(TRIB_RECORD_W - TRIB_RATE_W)) staging_reg (
+        .clk(clk), .en(issue_en && own_pass && issue_index == 2'(j)),
+        .d(result), .q(staging[k][TRIB_RECORD_W*j +: TRIB_RECORD_W-TRIB_RATE_W])
+      );
+
+      loop_reg #(.W(TRIB_RATE_W)) rate_staging (
+        .clk(clk), .en(filter_en && own_pass && filter_index == 2'(j)),
+        .d(rate_filter), .q(staging[k][TRIB_RECORD_W*j + TRIB_RECORD_W-TRIB_RATE_W +: TRIB_RATE_W])
       );
     end
+
+    loop_reg #(.W(TRIB_DURATION_W)) duration_staging (
+      .clk(clk), .en(filter_en && own_pass && filter_index == 2'd0),
+      .d(duration_filter), .q(staging[k][4*TRIB_RECORD_W +: TRIB_DURATION_W])
+    );
   end
 
   // issue
@@ -148,9 +193,11 @@ module trib_engine #(
 
   typedef struct packed {
     logic [10:0] fill;
-    logic [17:0] rate;
     logic        hold;
+    logic [17:0] rate;
+    logic [TRIB_RATE_W-1:0] rate_filter;
     logic [15:0] duration;
+    logic [TRIB_DURATION_W-1:0] duration_filter;
     logic [17:0] kp;
     logic [17:0] ki;
   } stage1_t;
@@ -159,31 +206,36 @@ module trib_engine #(
 
   // each read takes one field of the record
   /* verilator lint_off UNUSEDSIGNAL */
-  trib_record_t issued1, issued2, issued6;
+  trib_record_t issued0, issued1, issued2, issued6;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign issued0 = records[pass][TRIB_RECORD_W*loop0 +: TRIB_RECORD_W];
   assign issued1 = records[pass][TRIB_RECORD_W*loop1 +: TRIB_RECORD_W];
   assign issued2 = records[pass][TRIB_RECORD_W*loop2 +: TRIB_RECORD_W];
   assign issued6 = records[pass][TRIB_RECORD_W*loop6 +: TRIB_RECORD_W];
 
   always_comb begin
     s1_d.fill = snap_fill[pass][11*loop0 +: 11];
-    s1_d.rate = snap_rate[pass][18*loop0 +: 18];
     s1_d.hold = snap_hold[pass][loop0];
+    s1_d.rate = snap_rate[pass][18*loop0 +: 18];
+    s1_d.rate_filter = issued0.rate;
     s1_d.duration = snap_duration[pass];
+    s1_d.duration_filter = state_duration[pass];
     s1_d.kp = snap_kp[pass];
     s1_d.ki = snap_ki[pass];
   end
 
   loop_reg #(.W($bits(stage1_t))) stage1 (.clk(clk), .en(1'b1), .d(s1_d), .q(s1));
 
-  // substitutes, multiplier operands and the slew inputs
-  // The rate register loads only at the end of a valid gate, so it always holds the last
-  // valid rate and needs no valid flag here.
+  // filters, error split into the part inside the window and the part beyond it, slew inputs
+  // A held loop keeps its rate filter. The duration filter belongs to the engine and runs
+  // whatever the hold.
   typedef struct packed {
-    logic [17:0] rate;
-    logic [15:0] duration;
+    logic [TRIB_RATE_W-1:0] rate_filter;
+    logic [TRIB_DURATION_W-1:0] duration_filter;
     logic [11:0] error;
+    logic        inner_negative;
+    logic [1:0]  inner;
     logic        above;
     logic        below;
     logic        hold;
@@ -194,15 +246,33 @@ module trib_engine #(
   } stage2_t;
 
   stage2_t s2_d, s2;
+  logic [1:0] inner_high, inner_low;
   logic rate_ok, duration_ok;
+  logic [TRIB_RATE_W:0] rate_step;
+  logic [TRIB_DURATION_W:0] duration_step;
 
   assign rate_ok = s1.rate >= RATE_LOW && s1.rate <= RATE_HIGH;
   assign duration_ok = s1.duration >= DURATION_LOW && s1.duration <= DURATION_HIGH;
+  assign rate_step = (TRIB_RATE_W + 1)'($signed({1'b0, s1.rate} - {1'b0, RATE_NOMINAL}) <<< RATE_FRACTION)
+                   - {s1.rate_filter[TRIB_RATE_W-1], s1.rate_filter};
+  assign duration_step = (TRIB_DURATION_W + 1)'($signed({1'b0, s1.duration} - {1'b0, DURATION_NOMINAL})
+                                                <<< DURATION_FRACTION)
+                       - {s1.duration_filter[TRIB_DURATION_W-1], s1.duration_filter};
+
+  assign inner_high = s1.fill > WINDOW_HIGH ? 2'(WINDOW) : 2'(s1.fill - SETPOINT);
+  assign inner_low = s1.fill < WINDOW_LOW ? 2'(WINDOW) : 2'(SETPOINT - s1.fill);
 
   always_comb begin
-    s2_d.rate = rate_ok ? s1.rate : RATE_NOMINAL;
-    s2_d.duration = duration_ok ? s1.duration : DURATION_NOMINAL;
-    s2_d.error = {1'b0, s1.fill} + ERROR_OFFSET;
+    s2_d.rate_filter = s1.rate_filter;
+    if (rate_ok && !s1.hold)
+      s2_d.rate_filter = s1.rate_filter + TRIB_RATE_W'($signed(rate_step) >>> RATE_FILTER_LOG2);
+    s2_d.duration_filter = s1.duration_filter;
+    if (duration_ok)
+      s2_d.duration_filter = s1.duration_filter + TRIB_DURATION_W'($signed(duration_step) >>> DURATION_FILTER_LOG2);
+    s2_d.inner_negative = s1.fill < SETPOINT;
+    s2_d.inner = s1.fill < SETPOINT ? inner_low : inner_high;
+    s2_d.error = s1.fill < SETPOINT ? {1'b0, s1.fill} + ERROR_OFFSET + 12'(inner_low)
+                                    : {1'b0, s1.fill} + ERROR_OFFSET - 12'(inner_high);
     s2_d.above = s1.fill > SETPOINT;
     s2_d.below = s1.fill < SETPOINT;
     s2_d.hold = s1.hold;
@@ -214,11 +284,17 @@ module trib_engine #(
 
   loop_reg #(.W($bits(stage2_t))) stage2 (.clk(clk), .en(1'b1), .d(s2_d), .q(s2));
 
-  // products and the slew window
+  assign rate_filter = s2.rate_filter;
+  assign duration_filter = s2.duration_filter;
+
+  // products, feed-forward operands and the slew window
   typedef struct packed {
-    logic [33:0] feed;
+    logic [17:0] rate;
+    logic [DURATION_W-1:0] duration;
     logic [29:0] prop;
     logic [29:0] integ;
+    logic [20:0] fine_p;
+    logic [20:0] fine_i;
     logic [17:0] kp;
     logic [17:0] ki;
     logic [26:0] high;
@@ -233,9 +309,13 @@ module trib_engine #(
   stage3_t s3_d, s3;
 
   always_comb begin
-    s3_d.feed = s2.rate * s2.duration;
+    s3_d.rate = RATE_NOMINAL + 18'($signed(s2.rate_filter) >>> RATE_FRACTION);
+    s3_d.duration = DURATION_BASE
+                  + DURATION_W'($signed(s2.duration_filter) >>> (DURATION_FRACTION - DURATION_PRODUCT));
     s3_d.prop = s2.kp * s2.error;
     s3_d.integ = s2.ki * s2.error;
+    s3_d.fine_p = s2.inner_negative ? -{1'b0, gain_times(s2.kp, s2.inner)} : {1'b0, gain_times(s2.kp, s2.inner)};
+    s3_d.fine_i = s2.inner_negative ? -{1'b0, gain_times(s2.ki, s2.inner)} : {1'b0, gain_times(s2.ki, s2.inner)};
     s3_d.kp = s2.kp;
     s3_d.ki = s2.ki;
     s3_d.high = {2'b00, s2.target} + {3'b000, s2.slew, 8'h00};
@@ -249,7 +329,9 @@ module trib_engine #(
 
   loop_reg #(.W($bits(stage3_t))) stage3 (.clk(clk), .en(1'b1), .d(s3_d), .q(s3));
 
-  // scale, remove the error offset, limit the window to the slot
+  // feed-forward product, remove the error offset, add the inner terms, limit the window to the slot
+  // Within the rate and duration windows the feed-forward stays below 1.33 times nominal, so it
+  // needs no limit.
   typedef struct packed {
     logic [23:0] feed;
     logic [24:0] prop;
@@ -264,14 +346,20 @@ module trib_engine #(
   } stage4_t;
 
   stage4_t s4_d, s4;
-  logic [47:0] feed_wide;
+  logic [30:0] fine_p_scaled, fine_i_scaled;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [DURATION_W+17:0] feed_product;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign feed_wide = (48'(s3.feed) << FEED_LEFT) >> FEED_RIGHT;
+  assign feed_product = s3.rate * s3.duration;
+
+  assign fine_p_scaled = 31'($signed(s3.fine_p) >>> FINE_P_SHIFT);
+  assign fine_i_scaled = 31'($signed(s3.fine_i) >>> FINE_I_SHIFT);
 
   always_comb begin
-    s4_d.feed = (|feed_wide[47:24]) ? 24'hFF_FFFF : feed_wide[23:0];
-    s4_d.prop = clip25({1'b0, s3.prop} - {2'b00, s3.kp, 11'h000});
-    s4_d.integ = clip25({1'b0, s3.integ} - {2'b00, s3.ki, 11'h000});
+    s4_d.feed = feed_product[FEED_SHIFT +: 24];
+    s4_d.prop = clip25({1'b0, s3.prop} - {2'b00, s3.kp, 11'h000} + fine_p_scaled);
+    s4_d.integ = clip25({1'b0, s3.integ} - {2'b00, s3.ki, 11'h000} + fine_i_scaled);
     s4_d.upper = $signed(s3.high) > $signed(TARGET_MAX) ? TARGET_MAX : s3.high;
     s4_d.lower = s3.low[26] ? '0 : s3.low;
     s4_d.above = s3.above;

@@ -172,6 +172,7 @@ module loop_tb;
 
   // reference loops, written from the formulas of the specification
   typedef struct {
+    longint rate;
     longint integral;
     longint target;
     longint residue;
@@ -195,6 +196,7 @@ module loop_tb;
 
   function automatic trib_ref_t trib_reset(input int cont_words, input int gate_log2);
     trib_ref_t state;
+    state.rate = 0;
     state.integral = 0;
     state.target = longint'(cont_words) * 150 * 65536 / 640;
     state.residue = 0;
@@ -203,21 +205,27 @@ module loop_tb;
     return state;
   endfunction
 
+  // The duration filter belongs to the engine. It is given here as its deviation from the nominal
+  // frame in 2^-20 ticks, and the rate filter as the deviation from 3 x 2^G in 2^-12 counts.
+  function automatic longint duration_model(input longint last, input int cont_words, input longint ticks);
+    longint nominal;
+    nominal = longint'(cont_words) * 5 / 2;
+    if (ticks < nominal - nominal / 4 || ticks > nominal + nominal / 4) return last;
+    return last + ((((ticks - nominal) <<< 20) - last) >>> 10);
+  endfunction
+
   function automatic trib_ref_t trib_model(input trib_ref_t last, input int cont_words, input int gate_log2,
-                                           input int fill_words, input longint rate_count,
-                                           input bit held, input longint ticks, input longint gain_p,
+                                           input int fill_words, input longint rate_count, input bit held,
+                                           input longint duration_filter, input longint gain_p,
                                            input longint gain_i, input longint slew_step);
     trib_ref_t next;
-    longint nominal_rate, nominal_ticks, slot, error, rate_used, feed, proportional, integral_new;
+    longint nominal_rate, nominal_ticks, rate_used, ticks_used;
+    longint slot, error, inner, beyond, feed, proportional, integral_new;
     longint raw, upper, lower, target, sum;
     next = last;
-    nominal_rate = 3 * (64'sd1 << gate_log2);
     slot = cont_words / 4 - 2;
-    nominal_ticks = 10 * slot + 20;
-    rate_used = (rate_count < nominal_rate - nominal_rate / 16 || rate_count > nominal_rate + nominal_rate / 16)
-                ? nominal_rate : rate_count;
-    if (ticks < nominal_ticks - nominal_ticks / 4 || ticks > nominal_ticks + nominal_ticks / 4)
-      ticks = nominal_ticks;
+    nominal_rate = 3 * (64'sd1 << gate_log2);
+    nominal_ticks = longint'(cont_words) * 5 / 2;
     if (held) begin
       next.cm = 0;
       next.frac = 0;
@@ -225,10 +233,15 @@ module loop_tb;
     end
     error = fill_words;
     error -= SETPOINT;
-    feed = (rate_used * ticks * 2048) >>> gate_log2;
-    if (feed > (64'sd1 << 24) - 1) feed = (64'sd1 << 24) - 1;
-    proportional = saturate(gain_p * error);
-    integral_new = saturate(last.integral + saturate(gain_i * error));
+    inner = error > 2 ? 2 : (error < -2 ? -2 : error);
+    beyond = error - inner;
+    if (rate_count >= nominal_rate - nominal_rate / 16 && rate_count <= nominal_rate + nominal_rate / 16)
+      next.rate = last.rate + ((((rate_count - nominal_rate) <<< 12) - last.rate) >>> 12);
+    rate_used = nominal_rate + (next.rate >>> 12);
+    ticks_used = (nominal_ticks <<< 7) + (duration_filter >>> 13);
+    feed = (rate_used * ticks_used) >>> (gate_log2 - 4);
+    proportional = saturate(gain_p * beyond + ((gain_p * inner) >>> 6));
+    integral_new = saturate(last.integral + saturate(gain_i * beyond + ((gain_i * inner) >>> 11)));
     raw = feed + proportional + integral_new;
     upper = last.target + slew_step * 256;
     if (upper > slot * 65536) upper = slot * 65536;
@@ -290,7 +303,7 @@ module loop_tb;
   endfunction
 
   function automatic bit trib_matches(input trib_record_t record, input trib_ref_t expected);
-    return record.integral == 25'(expected.integral) && record.target == 25'(expected.target)
+    return record.rate == TRIB_RATE_W'(expected.rate) && record.integral == 25'(expected.integral) && record.target == 25'(expected.target)
         && record.residue == 16'(expected.residue)
         && record.cm == 9'(expected.cm) && record.frac == 3'(expected.frac);
   endfunction
@@ -409,8 +422,12 @@ module loop_tb;
   trib_ref_t full_ref [4];
   trib_ref_t short_ref [4];
   cont_ref_t cont_ref [4];
+  longint full_duration_ref;
+  longint short_duration_ref;
 
   task automatic reference_reset();
+    full_duration_ref = 0;
+    short_duration_ref = 0;
     for (int j = 0; j < 4; j++) begin
       full_ref[j] = trib_reset(FULL_WORDS, 16);
       short_ref[j] = trib_reset(SHORT_WORDS, 12);
@@ -419,12 +436,13 @@ module loop_tb;
   endtask
 
   task automatic reference_step(input longint kp_model);
+    full_duration_ref = duration_model(full_duration_ref, FULL_WORDS, longint'(duration));
+    short_duration_ref = duration_model(short_duration_ref, SHORT_WORDS, longint'(short_duration));
     for (int j = 0; j < 4; j++) begin
-      full_ref[j] = trib_model(full_ref[j], FULL_WORDS, 16, int'(fill[j]), longint'(rate[j]),
-                               hold[j], longint'(duration), kp_model, longint'(ki), longint'(slew));
+      full_ref[j] = trib_model(full_ref[j], FULL_WORDS, 16, int'(fill[j]), longint'(rate[j]), hold[j],
+                               full_duration_ref, kp_model, longint'(ki), longint'(slew));
       short_ref[j] = trib_model(short_ref[j], SHORT_WORDS, 12, int'(short_fill[j]), longint'(short_rate[j]),
-                                short_hold[j], longint'(short_duration), kp_model,
-                                longint'(ki), longint'(slew));
+                                short_hold[j], short_duration_ref, kp_model, longint'(ki), longint'(slew));
       cont_ref[j] = cont_model(cont_ref[j], int'(outer_duration), outer_hold);
     end
   endtask
@@ -433,6 +451,10 @@ module loop_tb;
   function automatic int reference_misses();
     int misses;
     misses = 0;
+    for (int k = 0; k < 3; k++) begin
+      if (dut_state[k][TRIB_STATE_W-1 -: TRIB_DURATION_W] != TRIB_DURATION_W'(full_duration_ref)) misses++;
+      if (short_state[k][TRIB_STATE_W-1 -: TRIB_DURATION_W] != TRIB_DURATION_W'(short_duration_ref)) misses++;
+    end
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < 3; k++) begin
         if (!trib_matches(trib_record(dut_state, k, j), full_ref[j])) misses++;
@@ -549,6 +571,28 @@ module loop_tb;
     report("every loop and copy equals the reference over 600 updates", misses == 0,
            $sformatf("%0d mismatching records", misses));
 
+    // the measured rate and duration reach the count through their filters
+    restart();
+    reference_reset();
+    nominal_inputs();
+    for (int j = 0; j < 4; j++) begin
+      rate[j] = 18'((3 << 16) + 3 * 2048);
+      short_rate[j] = 18'((3 << 12) + 3 * 128);
+    end
+    duration = 16'd1010;
+    short_duration = 16'd364;
+    misses = 0;
+    repeat (64) begin
+      update();
+      reference_step(longint'(kp));
+      misses += reference_misses();
+    end
+    record = trib_record(dut_state, 0, 0);
+    report("filtered rate and duration raise the word target", misses == 0
+           && longint'(record.target) > longint'(target_nominal(FULL_WORDS)) + 3000,
+           $sformatf("target %0d against nominal %0d, %0d mismatching records", record.target,
+                     target_nominal(FULL_WORDS), misses));
+
     // the comparison sees a gain one count off
     kp = kp ^ 18'h1;
     slew = 16'hFFFF;
@@ -598,7 +642,8 @@ module loop_tb;
     record = trib_record(dut_state, 0, 0);
     report("hold announces zero and keeps the loop state",
            dut_cm == '0 && dut_frac == '0 && record.integral == held_before.integral
-           && record.target == held_before.target && record.residue == held_before.residue,
+           && record.target == held_before.target && record.residue == held_before.residue
+           && record.rate == held_before.rate,
            $sformatf("Cm %0d, target %0d kept as %0d", dut_cm[0], held_before.target, record.target));
     hold = '0;
     short_hold = '0;

@@ -21,9 +21,26 @@ package wander_pkg;
   localparam longint TARGET_MAX = longint'(SLOT_POS) << 16;
   localparam longint LIMIT_HIGH = (64'sd1 << 24) - 1;
   localparam longint LIMIT_LOW = -(64'sd1 << 24);
+  localparam longint TARGET_NOMINAL = longint'(CONT_WORDS) * 15360;
+  localparam longint WINDOW = 2;
+  localparam int FINE_P_SHIFT = 6;
+  localparam int FINE_I_SHIFT = 11;
+
+  // feed-forward filters, as in the engine
+  localparam int RATE_FILTER_LOG2 = loop_pkg::RATE_FILTER_LOG2;
+  localparam int RATE_FRACTION = loop_pkg::RATE_FRACTION;
+  localparam int DURATION_FILTER_LOG2 = loop_pkg::DURATION_FILTER_LOG2;
+  localparam int DURATION_FRACTION = loop_pkg::DURATION_FRACTION;
+  localparam int DURATION_PRODUCT = loop_pkg::DURATION_PRODUCT;
 
   typedef struct {
     longint fill;
+    longint fill_bits;
+    bit     fill_exact;
+    bit     feed_nominal;
+    bit     feed_unfiltered;
+    int     rate_log2;
+    int     duration_log2;
     longint rate;
     bit     rate_valid;
     longint duration;
@@ -38,6 +55,8 @@ package wander_pkg;
     longint target;
     longint residue;
     longint rate_last;
+    longint rate_filter;
+    longint duration_filter;
     bit     primed;
     int     cm;
     int     frac;
@@ -49,38 +68,55 @@ package wander_pkg;
     return value;
   endfunction
 
-  function automatic loop_state_t loop_reset(bit engine_rule);
+  function automatic loop_state_t loop_reset(bit engine_rule, int rate_log2 = RATE_FILTER_LOG2,
+                                             int duration_log2 = DURATION_FILTER_LOG2);
     loop_state_t state;
     state.integral = 0;
-    state.target = engine_rule ? longint'(CONT_WORDS) * 15360 : 0;
+    state.target = engine_rule ? TARGET_NOMINAL : 0;
     state.residue = 0;
     state.rate_last = RATE_NOMINAL;
+    state.rate_filter = RATE_NOMINAL << rate_log2;
+    state.duration_filter = DURATION_NOMINAL << (duration_log2 + DURATION_FRACTION - DURATION_FILTER_LOG2);
     state.primed = 1'b0;
     state.cm = 0;
     state.frac = 0;
     return state;
   endfunction
 
-  // The engine rule keeps the last rate through an invalid gate and limits every update to the
-  // slew window. The earlier loop takes the nominal rate instead and opens the window to the whole
-  // slot on the first update after a reset or a hold.
+  // The engine rule feeds forward the filtered rate times the filtered duration, lowers the gains
+  // within WINDOW words of the setpoint and limits every update to the slew window. The earlier
+  // loop feeds forward the measured rate and duration, and opens the window to the whole slot on
+  // the first update after a reset or a hold.
   function automatic loop_state_t loop_update(bit engine_rule, loop_input_t in, loop_state_t state);
     longint rate, duration, error, feed, proportional, integral, target, upper, lower, sum;
-    bit     high, low;
+    longint error_bits, inner, beyond;
+    longint rate_fraction, duration_fraction, rate_whole, duration_fine;
+    bit     high, low, rate_ok, duration_ok;
     loop_state_t next;
 
     next = state;
 
     if (!in.rate_valid)
       rate = engine_rule ? state.rate_last : RATE_NOMINAL;
-    else if (in.rate < RATE_NOMINAL - RATE_NOMINAL / 16 || in.rate > RATE_NOMINAL + RATE_NOMINAL / 16)
-      rate = RATE_NOMINAL;
     else
       rate = in.rate;
+    rate_ok = rate >= RATE_NOMINAL - RATE_NOMINAL / 16 && rate <= RATE_NOMINAL + RATE_NOMINAL / 16;
     duration = in.duration;
-    if (duration < DURATION_NOMINAL - DURATION_NOMINAL / 4 || duration > DURATION_NOMINAL + DURATION_NOMINAL / 4)
-      duration = DURATION_NOMINAL;
-    next.rate_last = rate;
+    duration_ok = duration >= DURATION_NOMINAL - DURATION_NOMINAL / 4
+                  && duration <= DURATION_NOMINAL + DURATION_NOMINAL / 4;
+    next.rate_last = engine_rule ? rate : (rate_ok ? rate : RATE_NOMINAL);
+    if (!rate_ok) rate = RATE_NOMINAL;
+    if (!duration_ok) duration = DURATION_NOMINAL;
+
+    // The duration filter belongs to the engine and runs whatever the hold of the loop. Either
+    // filter keeps its value on an input outside its window.
+    rate_fraction = in.rate_log2;
+    duration_fraction = in.duration_log2 + DURATION_FRACTION - DURATION_FILTER_LOG2;
+    if (engine_rule && duration_ok)
+      next.duration_filter = state.duration_filter
+                             + (((in.duration << duration_fraction) - state.duration_filter) >>> in.duration_log2);
+    if (engine_rule && rate_ok && !in.hold)
+      next.rate_filter = state.rate_filter + (((rate << rate_fraction) - state.rate_filter) >>> in.rate_log2);
 
     if (in.hold) begin
       next.primed = 1'b0;
@@ -94,6 +130,23 @@ package wander_pkg;
     if (feed > LIMIT_HIGH) feed = LIMIT_HIGH;
     proportional = saturate(in.kp * error);
     integral = saturate(state.integral + saturate(in.ki * error));
+
+    // error in 1/32 words, which equals the engine for a whole-word fill
+    if (engine_rule) begin
+      error_bits = in.fill_exact ? in.fill_bits - 32 * longint'(SETPOINT) : 32 * error;
+      inner = error_bits > 32 * WINDOW ? 32 * WINDOW : (error_bits < -32 * WINDOW ? -32 * WINDOW : error_bits);
+      beyond = error_bits - inner;
+      rate_whole = next.rate_filter >>> rate_fraction;
+      duration_fine = next.duration_filter >>> (duration_fraction - DURATION_PRODUCT);
+      if (in.feed_nominal)
+        feed = TARGET_NOMINAL;
+      else if (!in.feed_unfiltered)
+        feed = (rate_whole * duration_fine) >>> (GATE_LOG2 + DURATION_PRODUCT - 11);
+      if (feed > LIMIT_HIGH) feed = LIMIT_HIGH;
+      proportional = saturate(((in.kp * beyond) >>> 5) + ((in.kp * inner) >>> (5 + FINE_P_SHIFT)));
+      integral = saturate(state.integral + saturate(((in.ki * beyond) >>> 5) + ((in.ki * inner) >>> (5 + FINE_I_SHIFT))));
+      if (in.fill_exact) error = error_bits;
+    end
     target = feed + proportional + integral;
 
     upper = state.target + in.slew * 256;
@@ -122,9 +175,13 @@ package wander_pkg;
     real slope;
     real limit;
     real start_position;
+    real step_ns;
+    real step_ppm;
 
-    function new(real offset, real drift_ppm_per_ms, real limit_ppm);
+    function new(real offset, real drift_ppm_per_ms, real limit_ppm, real step_at_ns = -1.0, real step = 0.0);
       offset_ppm = offset;
+      step_ns = step_at_ns;
+      step_ppm = step;
       slope = (drift_ppm_per_ms < 0.0 ? -drift_ppm_per_ms : drift_ppm_per_ms) * 1.0e-6;
       limit = limit_ppm;
       start_position = drift_ppm_per_ms >= 0.0 ? offset + limit : 3.0 * limit - offset;
@@ -156,6 +213,7 @@ package wander_pkg;
         ppm_ns = offset_ppm * time_ns;
       else
         ppm_ns = (folded_integral(start_position + slope * time_ns) - folded_integral(start_position)) / slope;
+      if (step_ns >= 0.0 && time_ns > step_ns) ppm_ns += step_ppm * (time_ns - step_ns);
       return TRIB_BPS * 1.0e-9 * (time_ns + 1.0e-6 * ppm_ns);
     endfunction
   endclass

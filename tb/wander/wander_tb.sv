@@ -52,12 +52,23 @@ module wander_tb;
   real los_at_s = -1.0;
   real los_us = 0.0;
   real recovery_s = 0.3;
+  real step_at_s = -1.0;
+  real step_ppm = 0.0;
   real tolerance_ui = 64.0;
   longint kp = longint'(loop_pkg::TRIB_KP);
   longint ki = longint'(loop_pkg::TRIB_KI);
   longint slew = longint'(loop_pkg::TRIB_SLEW);
   longint rtl_updates = -1;
   int  model_fault = 0;
+
+  // analysis switches, each removes one contribution from the bench arithmetic
+  bit  fill_exact = 1'b0;
+  bit  sample_uniform = 1'b0;
+  bit  latch_uniform = 1'b0;
+  bit  feed_nominal = 1'b0;
+  bit  feed_unfiltered = 1'b0;
+  int  rate_filter_log2 = RATE_FILTER_LOG2;
+  int  duration_filter_log2 = DURATION_FILTER_LOG2;
 
   // loop under comparison
   logic clk = 1'b0;
@@ -237,6 +248,9 @@ module wander_tb;
     real    latch_ns;
     real    pop_ns;
     real    far_ns;
+    real    far_first_ns;
+    real    walk_first_ns;
+    real    frame_ns;
     real    stretch_from;
     real    last_far_s;
     longint ticks;
@@ -280,8 +294,18 @@ module wander_tb;
     void'($value$plusargs("slew=%d", slew));
     void'($value$plusargs("rtl_updates=%d", rtl_updates));
     void'($value$plusargs("model_fault=%d", model_fault));
+    void'($value$plusargs("fill_exact=%d", fill_exact));
+    void'($value$plusargs("sample_uniform=%d", sample_uniform));
+    void'($value$plusargs("latch_uniform=%d", latch_uniform));
+    void'($value$plusargs("feed_nominal=%d", feed_nominal));
+    void'($value$plusargs("feed_unfiltered=%d", feed_unfiltered));
+    void'($value$plusargs("rate_filter_log2=%d", rate_filter_log2));
+    void'($value$plusargs("duration_filter_log2=%d", duration_filter_log2));
+    void'($value$plusargs("step_at_s=%f", step_at_s));
+    void'($value$plusargs("step_ppm=%f", step_ppm));
 
     run_ns = run_s * 1.0e9;
+    frame_ns = real'(DURATION_NOMINAL) * TICK_NS / (1.0 + osc_ppm * 1.0e-6);
     loss_at_ns = -1.0;
     payload_at_ns = -1.0;
     if (outage_at_s >= 0.0) begin
@@ -301,6 +325,14 @@ module wander_tb;
              name, offset_ppm, drift_ppm_per_ms, drift_limit_ppm, osc_ppm, ref_ppm);
     $display("  %0.3f s, %0s rule, kp %0d, ki %0d, slew %0d, tolerance %0.1f UI p-p", run_s,
              ENGINE_RULE ? "engine" : "trib_loop", kp, ki, slew, tolerance_ui);
+    if (fill_exact || sample_uniform || latch_uniform || feed_nominal || feed_unfiltered
+        || rate_filter_log2 != RATE_FILTER_LOG2 || duration_filter_log2 != DURATION_FILTER_LOG2)
+      $display({"  analysis: fill exact %0d, far-end samples uniform %0d, latch uniform %0d, nominal feed-forward %0d, ",
+                "unfiltered feed-forward %0d, rate filter 2^%0d, duration filter 2^%0d"},
+               fill_exact, sample_uniform, latch_uniform, feed_nominal, feed_unfiltered, rate_filter_log2,
+               duration_filter_log2);
+    if (step_at_s >= 0.0)
+      $display("  tributary offset steps by %0.1f ppm at %0.3f s", step_ppm, step_at_s);
     if (outage_at_s >= 0.0)
       $display("  reference outage of %0.1f us at %0.3f s, idle from %0.3f us to %0.3f us", outage_us, outage_at_s,
                loss_at_ns / 1.0e3, payload_at_ns / 1.0e3);
@@ -308,12 +340,12 @@ module wander_tb;
       $display("  tributary LOS of %0.1f us at %0.3f s, loop held from %0.3f us to %0.3f us", los_us, los_at_s,
                hold_from_ns / 1.0e3, hold_to_ns / 1.0e3);
 
-    source = new(offset_ppm, drift_ppm_per_ms, drift_limit_ppm);
+    source = new(offset_ppm, drift_ppm_per_ms, drift_limit_ppm, step_at_s * 1.0e9, step_ppm);
     map = new(osc_ppm, ref_ppm, loss_at_ns, payload_at_ns);
     mapped = new(DESYNC_BANDWIDTH_HZ, DESYNC_ACQUIRE_HZ, DESYNC_DAMPING, TRIB_BPS / 32.0, tolerance_ui, MTIE_WINDOW_S);
     reference = new(DESYNC_BANDWIDTH_HZ, DESYNC_ACQUIRE_HZ, DESYNC_DAMPING, TRIB_BPS / 32.0, tolerance_ui,
                     MTIE_WINDOW_S);
-    state = loop_reset(ENGINE_RULE);
+    state = loop_reset(ENGINE_RULE, rate_filter_log2, duration_filter_log2);
     for (int w = 0; w < WINDOWS; w++) output_windows[w] = new(MTIE_WINDOW_S[w]);
 
     repeat (3) @(posedge clk);
@@ -350,6 +382,8 @@ module wander_tb;
         walk_ns = pop_ns + CORE_NS;
       end
       if (walk_ns > run_ns) break;
+      if (latch_uniform && n == 1) walk_first_ns = walk_ns;
+      if (latch_uniform && n > 1) walk_ns = walk_first_ns + real'(n - 1) * frame_ns;
       latch_ns = walk_ns + CORE_NS;
 
       // loop inputs at the latch cycle
@@ -361,6 +395,12 @@ module wander_tb;
       fill_raw = written - read_total;
       if (fill_raw > STORE_DEPTH) overflows++;
       in.fill = fill_raw < 0 ? 0 : (fill_raw > STORE_DEPTH ? STORE_DEPTH : fill_raw);
+      in.fill_exact = fill_exact;
+      in.feed_nominal = feed_nominal;
+      in.feed_unfiltered = feed_unfiltered;
+      in.rate_log2 = rate_filter_log2;
+      in.duration_log2 = duration_filter_log2;
+      in.fill_bits = longint'($floor(source.bits_at(latch_ns - WRITE_DELAY_NS))) - 32 * read_total;
       if (n > 0 && fill_raw < fill_min) fill_min = fill_raw;
       if (fill_raw > fill_max) fill_max = fill_raw;
       if (mapped.settled && fill_raw < settled_min) settled_min = fill_raw;
@@ -415,6 +455,10 @@ module wander_tb;
       read_total += longint'(cm_now);
       phase_words += longint'(cm_now);
       map.word_time(longint'(CONT_WORDS) * (n + 1), pop_ns, far_ns);
+      if (sample_uniform) begin
+        if (n == 0) far_first_ns = far_ns;
+        far_ns = far_first_ns + real'(n) * frame_ns;
+      end
 
       // stretches around an outage: before it, the hit and its recovery, after
       if (stage == 0 && mapped.settled) begin

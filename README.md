@@ -82,7 +82,8 @@ have not been run again.
 | Planted faults in CI | 3 of 3 caught | `make mutants` |
 | Synthesis | 73,760 LUT4 equivalent, 47,605 FF, 56 DP16KD, 13 MULT18X18D; split per unit in the specification | `make synth`, `make unit-utilization` |
 | Out-of-context timing | trib_rx 239.01 MHz (200 required), core_control 155.13, control_check 226.86, monitor_unit 132.98 (125 required), reg_bus 149.03 (67 required) | `runs/2026-12-21-ooc-slip-toggles.md`, `runs/2026-12-21-core-shrink.md`, `runs/2026-12-21-monitor-shrink.md` |
-| Wander model against the RTL | 74,997 to 79,997 updates per case, every one equal to the RTL engine | `make wander` on 00a6a48 |
+| Far-end wander | 42.8 to 58.0 UI p-p against 64 UI in every case, 58.0 UI at the testbench's drift of 40 ppm/ms, with the filtered measured rate and duration fed forward | `make wander`, `runs/2026-12-21-wander-window.md` |
+| Wander model against the RTL | 74,997 to 79,997 updates per case, every one equal to the RTL engine | `make wander`, the same run |
 | reg and term_ref clocks | 95.92 and 118.78 MHz on seed 1, 105.67 and 101.63 MHz on seed 2 | `runs/2026-12-21-pnr-control.md`, netlist of 344531a |
 | Hold | no violation reported by nextpnr on seeds 1 and 2 | the same |
 
@@ -93,7 +94,6 @@ have not been run again.
 | core, rx_a, rx_b and tx clocks | Not met on seeds 1 and 2 without regions (netlist of 344531a): core 91.37 and 85.02, rx_a 121.64 and 101.72, rx_b 113.56 and 101.90, tx 138.43 and 143.37 MHz against 96.67, 152.28, 152.28 and 157.27 (`runs/2026-12-21-pnr-control.md`). The worst core path runs from the gearbox's write-ready copies through the framer's pop into a multiplexer's reservation count, the worst tx path is the gearbox's SEC and DED classification, and the rx paths run across the die because the receivers and stores are not held against the left I/O. Seeds 3 and 4 were not run. |
 | Separated regions for the three control blocks, receivers against the left I/O | Not in the image. With the control blocks bound in three squares, the static placer's solve needed 3.4 times the wire and did not legalise in 25 minutes, HeAP found no legal placement, and the annealing placer had not converged after 68 minutes (`runs/2026-12-21-pnr-control.md`). |
 | Release 1.0 | Not run. sim-full, the full campaign set, coverage, gate-level smoke, the crossing check on a routed image and the bitstream have not been run on this image. |
-| Wander | Not met: 92 to 137 UI p-p against the 64 UI tolerance in every case of `make wander` (`runs/2026-12-21-wander.md`). |
 | Planted faults of the new units | Of the 13 rows run, 6 were caught, 5 are equivalent (a constant or port widened with the same value) and 2 survived (M011, M012); the 5 rows drawn to replace the equivalent ones have not been run. |
 
 ## Known issues
@@ -108,11 +108,15 @@ have not been run again.
    voters, so separated squares put about three long nets on each of the 8,166 control
    flip-flops. Three attempts on this structure did not give a placement (see Open), and
    the earlier attempts on the old structure are in `runs/2026-12-20-pnr-routed.md`.
-3. The far-end wander exceeds its tolerance by about half (92 to 101 UI p-p for
-   constant offsets, 137 UI at the testbench's drift). The fill dither on a whole-word
-   fill, the container frame start jitter that the measured duration carries into the
-   feed-forward term, and the uneven arrival of the container alignment word add up to
-   it, and no gain setting alone reaches 64 UI (`runs/2026-12-21-wander.md`).
+3. The far-end wander is within its tolerance with a margin of 6 UI in the drifting
+   case (58.0 UI p-p against 64 UI at 40 ppm/ms, 44.0 to 44.9 UI for constant
+   offsets). Nearly all of it is the uneven far-end arrival of the container alignment
+   word (262 ns p-p), which the loop cannot see in advance. The margin depends on the
+   filters of the measured rate (82 ms) and duration (20 ms), and without them the
+   drifting case reaches 126.5 UI. The filters add 138 state bits to each tributary engine's
+   loop state, so each control copy grows by 552 flip-flops, and the whole image has
+   not been synthesized with them (`runs/2026-12-21-wander-window.md`). The bench is not
+   cycle accurate (see that record).
 4. Two planted faults survive the short-frame runs: a wrong reset target of the
    container loops (M011) and a broken feed-forward shift in the tributary engine
    (M012). Those runs judge every tributary bit for bit, and the loops correct both
