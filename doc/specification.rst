@@ -331,7 +331,10 @@ A gate boundary is a change of the gate index, bits 19 to G of the core view of 
 time. The core view moves by at most one tick per core cycle, because its 50 MHz source
 changes at most once per core period and its Gray code crosses one step at a time. It
 jumps only when it reloads from 0 after a core reset. A change of index in the cycle
-after the view read 0 is not a boundary, so the reload never ends a gate.
+after the view read 0 is not a boundary, so the reload never ends a gate. One triplicated
+register beside local time (rate_gate) detects the boundary for every tributary and
+sends its three copies to the sixteen rate crossings, each of which votes them beside
+itself, so every gate ends one core cycle after its index changed.
 
 The rate is held in a triplicated register with a valid flag. The first boundary after a
 core reset only records the count, so the first rate is valid one to two gates after the

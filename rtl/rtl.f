@@ -50,5 +50,6 @@ rtl/monitor/event_trace.sv
 rtl/monitor/ram_scrubber.sv
 rtl/monitor/monitor_unit.sv
 rtl/monitor/monitor_sources.sv
+rtl/top/rate_gate.sv
 rtl/top/rate_capture.sv
 rtl/top/corvina_top.sv

@@ -64,13 +64,23 @@ module corvina_top #(
   // local time
   logic [19:0] local_time_core;
   logic [2:0][19:0] local_time_copies;
-  logic time_err_reg, time_err_core;
+  logic time_err_reg, time_err_core, time_base_err, gate_err;
 
   local_time #(.W(20)) time_base (
     .clk_reg(clk_reg), .rst_reg(rst_reg_hard), .clk_core(clk_core), .rst_core(rst_core),
     .time_reg(), .gray_copies(), .time_core(local_time_core), .time_core_copies(local_time_copies),
-    .tmr_err_reg(time_err_reg), .tmr_err_core(time_err_core)
+    .tmr_err_reg(time_err_reg), .tmr_err_core(time_base_err)
   );
+
+  // rate gate boundaries for every tributary
+  logic [2:0] gate_boundary_copies;
+
+  rate_gate #(.RATE_GATE_LOG2(RATE_GATE_LOG2)) gate (
+    .clk(clk_core), .rst(rst_core), .local_time(local_time_core), .boundary_copies(gate_boundary_copies),
+    .tmr_err(gate_err)
+  );
+
+  assign time_err_core = time_base_err | gate_err;
 
   // terminal reference and transmit timing
   logic [2:0][15:0] ref_count_copies;
@@ -158,7 +168,7 @@ module corvina_top #(
     );
 
     rate_capture #(.RATE_GATE_LOG2(RATE_GATE_LOG2)) rate_cross (
-      .clk(clk_core), .rst(rst_core), .slip_toggle_copies(slip_toggle_copies), .local_time(local_time_core),
+      .clk(clk_core), .rst(rst_core), .slip_toggle_copies(slip_toggle_copies), .boundary_copies(gate_boundary_copies),
       .restart(~ready), .los_async(los), .rate(), .rate_valid(),
       .rate_copies(rate_copies[t]), .valid_copies(), .los(trib_los[t]),
       .tmr_err(rate_err[t])

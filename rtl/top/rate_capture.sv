@@ -4,7 +4,7 @@ module rate_capture #(
   input  logic              clk,
   input  logic [2:0]        rst,
   input  logic [2:0][1:0]   slip_toggle_copies,
-  input  logic [19:0]       local_time,
+  input  logic [2:0]        boundary_copies,
   input  logic              restart,
   input  logic              los_async,
   output logic [17:0]       rate,
@@ -15,7 +15,6 @@ module rate_capture #(
   output logic              tmr_err
 );
 
-  localparam int INDEX_W = 20 - RATE_GATE_LOG2;
   localparam logic [17:0] RATE_NOMINAL = 18'(3 << RATE_GATE_LOG2);
 
   // slip toggles into core
@@ -43,21 +42,12 @@ module rate_capture #(
     .q(slips), .copies(), .err(count_err)
   );
 
-  // gate boundaries
-  // The core view of local time moves by at most one tick per core cycle, but it jumps from 0
-  // to the present time when it reloads after a core reset. A change of gate index counts as
-  // a boundary only if the time was not 0 in the cycle before, so the reload is never one.
-  logic [INDEX_W-1:0] index_last;
-  logic time_zero, boundary;
-  logic index_err;
+  // gate boundary, one cycle after the gate index changed
+  logic boundary;
 
-  tmr_reg #(.W(INDEX_W + 1), .INIT({1'b1, INDEX_W'(0)})) index_reg (
-    .clk(clk), .rst(rst), .en(1'b1),
-    .d({local_time == '0, local_time[19:RATE_GATE_LOG2]}), .q({time_zero, index_last}),
-    .copies(), .err(index_err)
+  tmr_majority #(.W(1)) boundary_vote (
+    .a(boundary_copies[0]), .b(boundary_copies[1]), .c(boundary_copies[2]), .y(boundary)
   );
-
-  assign boundary = local_time[19:RATE_GATE_LOG2] != index_last && !time_zero;
 
   // rate over the last gate
   // The first boundary after a reset or a store restart only records the count, because a
@@ -104,7 +94,7 @@ module rate_capture #(
     .clk(clk), .rst(rst), .async_in({3{los_async}}), .q(los), .err(los_err)
   );
 
-  assign tmr_err = sync_err | toggle_err | count_err | index_err | last_err | primed_err | rate_err
+  assign tmr_err = sync_err | toggle_err | count_err | last_err | primed_err | rate_err
                  | valid_err | los_err;
 
 endmodule

@@ -70,14 +70,21 @@ module rate_tb;
 
   logic restart = 1'b0;
   logic [17:0] rate;
-  logic rate_valid, tmr_err;
+  logic [2:0] boundary_copies;
+  logic rate_valid, tmr_err, capture_err, gate_err;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  rate_capture #(.RATE_GATE_LOG2(G)) dut (
-    .clk(clk), .rst(rst), .slip_toggle_copies(toggle_copies), .local_time(local_time), .restart(restart),
-    .los_async(1'b0), .rate(rate), .rate_valid(rate_valid), .rate_copies(), .valid_copies(), .los(),
-    .tmr_err(tmr_err)
+  rate_gate #(.RATE_GATE_LOG2(G)) gate (
+    .clk(clk), .rst(rst), .local_time(local_time), .boundary_copies(boundary_copies), .tmr_err(gate_err)
   );
+
+  rate_capture #(.RATE_GATE_LOG2(G)) dut (
+    .clk(clk), .rst(rst), .slip_toggle_copies(toggle_copies), .boundary_copies(boundary_copies),
+    .restart(restart), .los_async(1'b0), .rate(rate), .rate_valid(rate_valid), .rate_copies(),
+    .valid_copies(), .los(), .tmr_err(capture_err)
+  );
+
+  assign tmr_err = capture_err | gate_err;
   /* verilator lint_on PINCONNECTEMPTY */
 
   // a receiver in front of a second rate capture
@@ -95,7 +102,7 @@ module rate_tb;
   );
 
   rate_capture #(.RATE_GATE_LOG2(G)) chain (
-    .clk(clk), .rst(rst), .slip_toggle_copies(rx_toggle_copies), .local_time(local_time),
+    .clk(clk), .rst(rst), .slip_toggle_copies(rx_toggle_copies), .boundary_copies(boundary_copies),
     .restart(chain_restart), .los_async(1'b0), .rate(chain_rate), .rate_valid(chain_valid),
     .rate_copies(), .valid_copies(), .los(), .tmr_err(chain_err)
   );
