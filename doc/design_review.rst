@@ -316,15 +316,30 @@ No finding breaks a rate, buffer, crossing or pin budget.
        (524.3 µs), so a trace that the host does not read fills in 268 ms and later
        events are lost.
      - Minor
-     - Not fixed. Listed in the known issues.
-     - A run with a double error left in the snapshot bank for 300 ms does not exist.
+     - The scrubber writes an uncorrectable word back with its data as read and the
+       check bits of syndrome 0x7F, which no single or double error gives, and skips
+       such a word on later passes. It is counted and traced once until its owner
+       rewrites it, and owner reads still report it.
+     - ``tb/unit/monitor_tb.sv`` (``make unit-test``): a double error in a snapshot
+       word and one in a trace word are flagged and traced once in three scrub
+       passes, the marked word keeps its data, a host read of it is flagged, and a
+       new double error after the owner rewrote the word is reported again. The
+       same bench on the earlier scrubber traced the snapshot word on every pass.
    * - LR-4
      - A second event of a shared trace input that is still waiting is neither written
        nor counted as lost, so two uncorrectable words of one store 20 cycles apart
        give two counts, one entry and no loss.
      - Minor
-     - Not fixed. Listed in the known issues.
-     - None yet.
+     - Such an event is counted as lost. The losses of each cycle are summed and sent
+       on the input of counter 116, which the trace adds to TRACE_LOST and counter
+       116. An event in the cycle that its input is sent now waits again with its own
+       word address, where the store kept the address of the event sent.
+     - ``tb/unit/monitor_sources_tb.sv`` (``make unit-test``): two uncorrectable words
+       of store 5 20 cycles apart give one entry and one loss, sixteen second events
+       in one cycle give sixteen losses, an event one cycle before its input is sent
+       is lost, and one in the cycle it is sent is written with its own address.
+       Against the earlier sources every loss was 0 and the second entry carried the
+       first address.
    * - LR-5
      - The dropped-bit counts wrap or saturate after 28.6 s of continuous drops.
      - Minor
@@ -381,15 +396,21 @@ after they were built.
        and a field that control_check flags in the same cycle. Their flags reach the
        group two cycles apart, so the group counter steps by two.
      - Minor
-     - Not fixed. Listed in the known issues.
-     - None yet.
+     - A rise less than 16 core cycles after the last counted rise of its group is
+       neither counted nor traced, so the flags of one upset count once in a group.
+     - ``tb/unit/monitor_sources_tb.sv`` (``make unit-test``): rises of one group 2
+       and 15 cycles apart count once, 16 cycles apart twice, and a rise every other
+       cycle for 35 cycles three times. The earlier sources counted 2, 2 and 18.
    * - LL-3
      - One upset in a source copy of a clock crossing can be counted both in the source
        group and, behind the synchronizers, in the destination group (3 of 5 core
        cycles for the gearbox write pointer).
      - Minor
-     - Not fixed. Listed in the known issues.
-     - None yet.
+     - Not changed, because the two groups name two units that both saw the upset.
+       The specification (Counting disagreements) lists the crossings whose sides are
+       in different groups, with the share of source upsets that each counts twice.
+     - None. The shares are derived from the clock periods and have not been
+       measured.
    * - LL-4
      - An upset in a synchronizer stage is masked but counted nowhere, because it lasts
        one destination cycle and the two-cycle rule discards it.

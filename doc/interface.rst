@@ -472,7 +472,8 @@ order is fixed by construction the table says so.
        earlier ones wait
      - Every one is written, lowest input first (stores, buffers, gearbox, overflows,
        groups), one every 128 core cycles. A second event of an input that still
-       waits is not kept and not counted as lost.
+       waits is lost and counted in TRACE_LOST and counter 116. One in the cycle that
+       its input is sent waits again like a new event.
    * - Monitor counter
      - A PLL lock loss within 8 reg cycles of the last one
      - Not counted and not traced.
@@ -487,6 +488,14 @@ order is fixed by construction the table says so.
    * - Monitor or trace RAM
      - A scrub read or write-back and an owner access in the same cycle
      - Cannot meet. The scrubber uses only the owner's free slot.
+   * - Monitor or trace RAM
+     - Later scrub passes and an uncorrectable word that the scrubber has reported
+     - The word is marked and skipped, so it is counted and traced once until the
+       owner rewrites it. Each owner read of it (a host read, the sweep) is flagged,
+       counted and traced.
+   * - Monitor counters 94 to 109
+     - Two rises of one group less than 16 core cycles apart
+     - The second is neither counted nor traced.
 
 Monitor and trace registers
 ---------------------------
@@ -535,8 +544,9 @@ sections Performance monitor and Event trace.
      - TRACE_LOST
      - RO
      - 0
-     - Events not kept, because the trace was full or the source's previous event
-       was still pending. 32 bits, saturating.
+     - Events not kept, because the trace was full, the source's previous event was
+       still pending, or an input of the shared source still waited. 32 bits,
+       saturating.
    * - 0x2002
      - TRACE_TIME
      - RO

@@ -1170,7 +1170,7 @@ reserved index is ignored.
      - 1
      - monitor_unit
    * - 94 to 109
-     - Voter disagreements of group g (rising edges)
+     - Voter disagreements of group g (counted rises, see `Counting disagreements`_)
      - 32
      - 2^32 − 1
      - 1
@@ -1212,7 +1212,7 @@ reserved index is ignored.
      - 1
      - reg, pulse crossing
    * - 116
-     - Trace events lost because the trace was full
+     - Trace events lost (trace full, source pending, or shared input still waiting)
      - 32
      - 2^32 − 1
      - 1
@@ -1230,10 +1230,11 @@ reserved index is ignored.
      -
      - none
 
-The pulse inputs of counters 90 to 93 and 116 on monitor_unit are not used, because
-the unit raises these itself. A RAM error is counted by every read that finds it, so
-one upset can be counted by the sweep or a host read and again by the scrubber before
-it is repaired.
+The pulse inputs of counters 90 to 93 on monitor_unit are not used, because the unit
+raises these itself. The pulse input of counter 116 carries events lost before they
+reach the trace, which the unit adds to its own (`Full trace and lost events`_). A RAM
+error is counted by every owner read that finds it and once by the scrubber, so one
+upset can be counted by the sweep or a host read and again by the scrubber.
 
 Snapshot and clear
 ~~~~~~~~~~~~~~~~~~
@@ -1298,8 +1299,8 @@ so a pending bin waits at most 64 cycles and none is lost.
 
 That addition is about 200 flip-flops and 150 LUTs (the pending bins with their voters,
 a 16-way priority pick, the index compare and the write multiplexer). The monitor unit
-placed out of context takes 4,122 flip-flops and 7,255 logic cells, so the histograms
-grow it by about 5 % in flip-flops and 2 % in logic. Per-bin pending counters would
+placed out of context takes 6,081 flip-flops and 9,685 logic cells, so the histograms
+grow it by about 3 % in flip-flops and 2 % in logic. Per-bin pending counters would
 have added 128 counters of 8 bits, about 1,000 flip-flops and 2,000 LUTs.
 
 Event trace
@@ -1376,6 +1377,10 @@ of one cycle on its way, so they are plain. An upset there changes TRACE_LOST an
 counter 116 once, by at most 63, and is gone two cycles later. TRACE_LOST and the
 backlog themselves are triplicated.
 
+Events can also be lost before they reach the trace, at an input of the shared source
+(`Trace sources`_). Each such loss arrives as one pulse on count_pulse[116] and is
+counted with the events refused in that cycle, if the trace is enabled then.
+
 Reading TRACE_EVENT returns the event word of the oldest entry and removes it. TRACE_TIME
 returns its time word without removing it. Both read 0 from an empty trace. The host
 reads the trace RAMs on even cycles and the scrubber on odd ones.
@@ -1436,7 +1441,7 @@ the reason that each source keeps to it.
      - One pulse_xing for each flag
      - One pulse of each kind leaves every 16 tx cycles (107 ns)
    * - 94 to 109, 0x20
-     - group_err_pulse[g]
+     - group_err_pulse[g], unless less than 16 core cycles after the last counted rise
      - core
      - None, the group levels are in core
      -
@@ -1494,7 +1499,8 @@ count that is full loses further flags of its kind.
 The crossings from rx and tx have no reset on their source toggles. The toggles start at 0
 from configuration and the vote repairs an upset, so an rx or tx reset cannot raise a
 false event. The crossings from reg use the reg hard reset, as the alarm clears do. A
-core reset clears the pending bits, the edge detectors and the first-disagreement state.
+core reset clears the pending bits, the edge detectors, the lost backlog, the rise
+timers and the first-disagreement state.
 A core soft reset also empties the trace, so its own domain-reset event is not kept.
 
 Trace sources
@@ -1521,15 +1527,22 @@ disagreements of groups 0 to 15, in that order of priority. Every 128 core cycle
 (1.37 µs) the lowest pending input is sent. Sources 0 to 6 fire rarely, and the trace
 writes every source within 2 × 32 + 4 cycles, so the shared source is free again when it
 next fires. Events that arrive together therefore all reach the trace, each with a time
-word up to 1.37 µs later than the one before. A second event of an input that still waits is neither kept nor counted as
-lost. A store keeps the word address of its first waiting event. The container buffers
-and the gearbox report word address 0, because their read addresses are not brought out
-of their units.
+word up to 1.37 µs later than the one before. The container buffers and the gearbox
+report word address 0, because their read addresses are not brought out of their units.
+
+A second event of an input that still waits is lost. An event in the cycle that its
+input is sent sets the pending bit again and waits like a new event, and a store then
+keeps the word address of that event. The losses of one cycle (at most 53) pass three
+plain registers, as in the trace, and a triplicated 16-bit backlog sends them on
+count_pulse[116] at one per cycle, so a loss reaches TRACE_LOST a few cycles after it
+occurs, and later while earlier losses wait in the backlog. An upset in the plain
+registers changes the lost count once, by at most 53.
 
 The first disagreement of each group is traced once. Its armed bit is set by a core reset
 and by the ALARM_CLEAR bit of the alarm that the group sets: bit 0 for group 0, bit 1 for
-group 1, bit 2 for group 2 and bit 3 for groups 3 to 15. Every rising edge is counted,
-armed or not.
+group 1, bit 2 for group 2 and bit 3 for groups 3 to 15. Every counted rise
+(`Counting disagreements`_) steps its counter, armed or not, and a rise that is not
+counted is not traced either.
 
 The voters of monitor_sources in rx_a, rx_b, tx and reg reach core through flag_sync, and
 together with the voters in core and those of monitor_unit they form group 12. In core the
@@ -1758,10 +1771,51 @@ alarm or cross (err_collect). The first stage registers each unit's bit, the sec
 registers the OR of groups of four, and the alarm follows a disagreement two cycles
 later. Without the stages, the synthesized OR tree ran from voters on one side of the
 die through the voters of other units, and it was the worst path of every clock.
-Each rising edge of a group is counted (counters 94 to 109), and the first one since a
-core reset or the group's ALARM_CLEAR bit is traced (code 0x20, see `Monitor sources`_).
-A group level in core comes from err_collect without a stretch, so it can rise every other
-cycle, and the pending counters of counters 94 to 109 have 9 bits for that rate.
+A group level in core comes from err_collect without a stretch, so it can rise every
+other cycle, and the pending counters of counters 94 to 109 have 9 bits for that rate.
+
+Counting disagreements
+~~~~~~~~~~~~~~~~~~~~~~
+
+A rise of a group level is counted (counters 94 to 109) unless it comes less than 16
+core cycles after the last counted rise of the same group. A counted rise is traced
+(code 0x20) if it is the first since a core reset or the group's ALARM_CLEAR bit (see
+`Monitor sources`_). One upset can reach a group by paths of different length, and the
+level can fall between them. A glitch in one core_control instance, for example, can
+reach a field voted beside the datapath and a field that control_check compares, and
+their flags reach group 3 in different cycles (design review, LL-2). Flags of one upset
+that reach a group within 16 core cycles of each other are therefore counted once. Two
+upsets in one group less than 16 cycles apart count once, and a level that keeps rising
+(a copy stuck at a wrong value that changes) counts once every 16 cycles.
+
+An upset is counted once in each group that it reaches, and some upsets reach two
+groups (design review, LL-3). A copy of a triplicated register differs for one cycle of
+its clock before the vote restores it. Where that register is the source of a clock
+crossing, the destination's tmr_sync also flags the difference if two successive
+destination edges take it (`Disagreement`_). With a source period Ts and a destination
+period Td this happens for a share Ts / Td − 1 of the upsets (all of them when Ts is at
+least 2 Td), and never from a faster to a slower clock. Where both sides are in one
+group, the 16-cycle rule merges the two flags if they reach the group within 16 core
+cycles of each other. The crossings whose sides are in different groups are:
+
+================================================================ =========== =========== ======
+Crossing                                                         Source      Destination Share
+================================================================ =========== =========== ======
+Store read pointer and crossing reset level, core to rx          5           4           60 %
+Gearbox write pointer and crossing reset level, core to tx       6           7           60 %
+Host and configuration requests and trace enable, reg to core    11          13          87.5 %
+Reference edge count, term_ref to the transmit timing loop       9           10          25 %
+Stretch register of a group flag synchronizer from reg           Its flag's  14          87.5 %
+Stretch register of the group flag synchronizer from term_ref    9           14          25 %
+================================================================ =========== =========== ======
+
+A stretch copy raises the flag that it carries, so its upset is counted in that flag's
+group, and in group 14 when the copies' difference is taken in core. The flag
+synchronizers of the monitor's own sources have both sides in group 12. The
+configuration value is copied from each reg copy into its core copy, so an upset of a
+reg copy in the cycle it is copied is counted in groups 11 and 13. Every other crossing
+either runs from a faster to a slower clock or has both sides in one group. A host that
+compares the groups' counts with an upset rate counts the pairs above once.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
@@ -1839,17 +1893,26 @@ scrub_address   in       Word under scrub, held from the read until the write-ba
 scrub_read      in       Read the word in this slot
 scrub_rdata     out      The codeword, two cycles after the read
 scrub_write     in       Write scrub_wdata to the word in this slot
-scrub_wdata     in       Corrected codeword
+scrub_wdata     in       Corrected or marked codeword
 scrub_clash     out      The owner writes the word under scrub in this cycle
 ded_address     out      Word address of the owner's own uncorrectable read, valid with ram_ded
 =============== ======== ======================================================================
 
 The scrubber decodes the word two cycles after it arrives. A single error is written back
 corrected in the slot four cycles after the read, unless the owner reported a write of
-the same word in between, because the owner's word is then newer. A double error is not
-written back. Each finding pulses the owner's corrected or uncorrectable counter (90 to
-93), and an uncorrectable word is traced (code 0x10) on every pass until the owner
-overwrites it.
+the same word in between, because the owner's word is then newer. Each finding pulses
+the owner's corrected or uncorrectable counter (90 to 93), and an uncorrectable word is
+traced (code 0x10).
+
+An uncorrectable word is reported once until its owner rewrites it. The scrubber writes
+it back as it writes back a correction, with its data as read and check bits that give
+syndrome 0x7F. Every column of the code has odd weight, so a double error
+gives a syndrome of even weight and no single or double error gives 0x7F. Later passes
+skip a word with that syndrome, without a count or a trace. An owner read of a marked
+word still flags, counts and traces it, because that read delivers a wrong word, and a
+marked word that takes a further upset has another syndrome and is reported again.
+The mark hides from the scrubber a triple error whose syndrome is 0x7F, which the code
+does not detect reliably in any case.
 
 The sweep rewrites every live word once per sweep, with the correction of its own read,
 so a single error in the live bank rarely lives long enough for the scrubber to find it.

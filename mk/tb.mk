@@ -4,7 +4,7 @@ TB_VFLAGS := --binary --timing --timescale 1ns/1fs -j $(VJOBS) -O3 -CFLAGS -O2 +
 TB_SOURCES := $(ECP5_SIM_FILES) $(RTL_FILES) $(MODEL_FILES) tb/prbs_pkg.sv tb/transport_delay.sv tb/spi_host.sv tb/tb_top.sv
 TB_INPUTS := $(TB_SOURCES) tb/tb_paths.svh rtl/rtl.f sim/ecp5/models.f model/model.f mk/tb.mk
 UNIT_SOURCES := $(ECP5_SIM_FILES) $(RTL_FILES)
-UNIT_TESTS := tmr_tb store_reset_tb gearbox_reset_tb loop_tb rate_tb monitor_smoke_tb monitor_tb regbus_tb
+UNIT_TESTS := tmr_tb store_reset_tb gearbox_reset_tb loop_tb rate_tb monitor_smoke_tb monitor_tb monitor_sources_tb regbus_tb
 
 .PHONY: sim-short sim-full sim-campaign unit-test
 

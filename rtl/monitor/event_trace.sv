@@ -9,6 +9,7 @@ module event_trace #(
   input  logic                   enable,
   input  logic [N_SRC-1:0]       event_pulse,
   input  logic [N_SRC-1:0][31:0] event_word,
+  input  logic                   source_lost,
   input  logic                   bus_sel,
   input  logic                   bus_write,
   input  logic [11:0]            bus_addr,
@@ -38,7 +39,7 @@ module event_trace #(
   import ecc_pkg::ecc_double;
 
   localparam int SW = N_SRC > 1 ? $clog2(N_SRC) : 1;
-  localparam int LW = $clog2(N_SRC + 2);
+  localparam int LW = $clog2(N_SRC + 3);
 
   logic [15:0] err;
 
@@ -162,9 +163,9 @@ module event_trace #(
 
   // The refused events and their partial counts are plain registers, because they are the
   // lost count of one cycle on its way into TRACE_LOST and the backlog.
-  logic [N_SRC:0] refused;
+  logic [N_SRC+1:0] refused;
 
-  localparam int PARTS = (N_SRC + 8) / 8;
+  localparam int PARTS = (N_SRC + 9) / 8;
 
   logic [PARTS-1:0][3:0] part_now, part;
 
@@ -172,7 +173,7 @@ module event_trace #(
     for (int g = 0; g < PARTS; g++) begin
       part_now[g] = '0;
       for (int b = 0; b < 8; b++)
-        if (g * 8 + b <= N_SRC) part_now[g] = part_now[g] + 4'(refused[g * 8 + b]);
+        if (g * 8 + b <= N_SRC + 1) part_now[g] = part_now[g] + 4'(refused[g * 8 + b]);
     end
 
   always_comb begin
@@ -187,7 +188,7 @@ module event_trace #(
       part <= '0;
       lost_add <= '0;
     end else begin
-      refused <= {dropped, refuse};
+      refused <= {enable && source_lost, dropped, refuse};
       part <= part_now;
       lost_add <= lost_now;
     end

@@ -206,13 +206,30 @@ module monitor_sources (
     .clk(clk_core), .rst(rst_core), .en(1'b1), .d(trib_los), .q(los_last), .copies(), .err(los_err)
   );
 
+  // group rises
+  // A rise less than 16 cycles after the last counted rise of its group is not counted,
+  // because the flags of one upset can reach a group by paths of different length.
+  logic [15:0]      group_rise;
+  logic [15:0][3:0] quiet, quiet_next;
+  logic             quiet_err;
+
+  always_comb
+    for (int g = 0; g < 16; g++) begin
+      group_rise[g] = group_err_pulse[g] && quiet[g] == 4'd0;
+      quiet_next[g] = group_rise[g] ? 4'd15 : quiet[g] != 4'd0 ? quiet[g] - 4'd1 : 4'd0;
+    end
+
+  tmr_reg #(.W(64)) quiet_reg (
+    .clk(clk_core), .rst(rst_core), .en(1'b1), .d(quiet_next), .q(quiet), .copies(), .err(quiet_err)
+  );
+
   // first disagreement of each group
   // ALARM_CLEAR re-arms the groups of the alarm it clears: rx_a group 0, rx_b group 1,
   // reg group 2 and core groups 3 to 15.
   logic [15:0] armed, first_err, rearm;
   logic        armed_err;
 
-  assign first_err = group_err_pulse & armed;
+  assign first_err = group_rise & armed;
   assign rearm = reg_pulse[7] ? {{13{cleared[3]}}, cleared[2:0]} : 16'd0;
 
   tmr_reg #(.W(16), .INIT(16'hFFFF)) armed_reg (
@@ -234,8 +251,7 @@ module monitor_sources (
   // Uncorrectable words of the stores, buffers and gearbox, store overflows and first
   // disagreements wait in one pending bit each and leave lowest first, one every 128 core
   // cycles. That is longer than the trace takes to write every source once, so the shared
-  // source is always free when it fires. A second event of an input that is still waiting
-  // is not kept. Each store keeps the word address of its first waiting event.
+  // source is always free when it fires.
   localparam int MERGED = 53;
   localparam int FIRST_GEAR = 20;
   localparam int FIRST_OVERFLOW = 21;
@@ -250,9 +266,11 @@ module monitor_sources (
 
   assign merge_in = {first_err, drop_pulse & drop_first, gear_ded_pulse, buffer_ded, store_ded};
 
+  // an event in the cycle that its input leaves waits again, with its own address
   always_ff @(posedge clk_core)
     for (int store = 0; store < 16; store++)
-      if (store_ded[store] && !pending[store]) held_address[store] <= store_address[store];
+      if (store_ded[store] && (!pending[store] || chosen_hot[store]))
+        held_address[store] <= store_address[store];
 
   always_comb begin
     lowest = '0;
@@ -295,6 +313,58 @@ module monitor_sources (
   always_ff @(posedge clk_core)
     if (emit) merged_word <= chosen_word;
 
+  // second events of a waiting input
+  // Such an event is lost. The losses of a cycle pass three plain registers, as in the
+  // trace, and a backlog sends them to the trace's lost count at one per cycle.
+  localparam int REFUSED_PARTS = (MERGED + 7) / 8;
+
+  logic [MERGED-1:0]             refused_now, refused;
+  logic [REFUSED_PARTS-1:0][3:0] refused_part_now, refused_part;
+  logic [5:0]                    refused_now_count, refused_add;
+  logic [15:0]                   refused_backlog;
+  logic [16:0]                   refused_sum;
+  logic                          refused_send, refused_pulse, backlog_err, refused_pulse_err;
+
+  assign refused_now = merge_in & pending & ~chosen_hot;
+
+  always_comb
+    for (int g = 0; g < REFUSED_PARTS; g++) begin
+      refused_part_now[g] = '0;
+      for (int b = 0; b < 8; b++)
+        if (g * 8 + b < MERGED) refused_part_now[g] = refused_part_now[g] + 4'(refused[g * 8 + b]);
+    end
+
+  always_comb begin
+    refused_now_count = '0;
+    for (int g = 0; g < REFUSED_PARTS; g++)
+      refused_now_count = refused_now_count + 6'(refused_part[g]);
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core[0])
+    if (rst_core[0]) begin
+      refused <= '0;
+      refused_part <= '0;
+      refused_add <= '0;
+    end else begin
+      refused <= refused_now;
+      refused_part <= refused_part_now;
+      refused_add <= refused_now_count;
+    end
+
+  assign refused_sum = {1'b0, refused_backlog} + 17'(refused_add);
+  assign refused_send = refused_backlog != 16'd0;
+
+  tmr_reg #(.W(16)) refused_backlog_reg (
+    .clk(clk_core), .rst(rst_core), .en(1'b1),
+    .d((refused_sum[16] ? 16'hFFFF : refused_sum[15:0]) - 16'(refused_send)),
+    .q(refused_backlog), .copies(), .err(backlog_err)
+  );
+
+  tmr_reg #(.W(1)) refused_pulse_reg (
+    .clk(clk_core), .rst(rst_core), .en(1'b1), .d(refused_send), .q(refused_pulse), .copies(),
+    .err(refused_pulse_err)
+  );
+
   // trace sources, lowest first
   assign event_pulse = {20'd0, merged_pulse, reg_pulse[4], reg_pulse[6], holdover_exit, reg_pulse[5],
                         reg_pulse[0], reg_pulse[1], reg_pulse[0]};
@@ -310,9 +380,11 @@ module monitor_sources (
   assign event_word[27:8] = '0;
 
   // counters
-  assign count_pulse = {12'd0, reg_pulse[5], reg_pulse[4], reg_pulse[3], reg_pulse[2], reg_pulse[1], reg_pulse[0],
-                        group_err_pulse, 4'd0, gear_ded_pulse, gear_sec_pulse, buffer_ded, buffer_sec, store_ded,
-                        store_sec, los_rise, drop_pulse & drop_first, drop_pulse};
+  // the input of counter 116 carries the losses of the shared source into the trace
+  assign count_pulse = {11'd0, refused_pulse, reg_pulse[5], reg_pulse[4], reg_pulse[3], reg_pulse[2],
+                        reg_pulse[1], reg_pulse[0], group_rise, 4'd0, gear_ded_pulse, gear_sec_pulse,
+                        buffer_ded, buffer_sec, store_ded, store_sec, los_rise, drop_pulse & drop_first,
+                        drop_pulse};
 
   // disagreement of the source-side state, into core
   logic rxa_flagged, rxb_flagged;
@@ -352,11 +424,11 @@ module monitor_sources (
   // the flags of each row of crossings are merged before they are registered
   logic core_flagged, core_stage_err;
 
-  err_collect #(.N(13), .GROUP(4)) core_collect (
+  err_collect #(.N(16), .GROUP(4)) core_collect (
     .clk(clk_core), .rst(rst_core),
     .err_in({|level, |level_err, |drop_dst_err[7:0], |drop_dst_err[15:8], |gear_dst_err, |reg_dst_err,
              los_err, armed_err, exit_err, pending_err, pace_core_err, merged_err,
-             chosen_err}),
+             chosen_err, quiet_err, backlog_err, refused_pulse_err}),
     .err_groups(), .err_out(core_flagged), .stage_err(core_stage_err)
   );
 

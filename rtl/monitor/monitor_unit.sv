@@ -95,7 +95,7 @@ module monitor_unit #(
 
   event_trace #(.N_SRC(N_SRC)) trace (
     .clk(clk), .rst(rst), .local_time(local_time), .enable(trace_enable),
-    .event_pulse(sources), .event_word(words),
+    .event_pulse(sources), .event_word(words), .source_lost(count_pulse[116]),
     .bus_sel(trace_sel), .bus_write(bus_write), .bus_addr(bus_addr[11:0]), .bus_wdata(bus_wdata),
     .bus_ack(trace_ack), .bus_rdata(trace_rdata), .lost_pulse(lost_pulse),
     .ram_sec(trace_sec), .ram_ded(trace_ded), .tmr_err(trace_err),

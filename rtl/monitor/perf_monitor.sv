@@ -41,7 +41,7 @@ module perf_monitor #(
   localparam int COPY = 1;
   localparam int CLEAR = 0;
 
-  logic [12:0] err;
+  logic [11:0] err;
   logic [N-1:0] pending_err;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -168,16 +168,27 @@ module perf_monitor #(
 
   // The pending value is picked in two steps. In the odd cycle before a visit each group
   // registers its member at the sweep position with that cycle's pulses, and the visit
-  // picks the group and adds the pulses.
-  logic [15:0][9:0] ahead_count;
-  logic [15:0][1:0] ahead_add;
+  // picks the group and adds the pulses. The member is selected by the registered one-hot
+  // decode, which equals the sweep position after every visit, to keep the sweep voter
+  // off a wide multiplexer.
+  logic [15:0][9:0] member_count, ahead_count;
+  logic [15:0][1:0] member_add, ahead_add;
   logic [9:0]       taken;
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int g = 0; g < 16; g++) begin
-      ahead_count[g] <= g < GROUPS ? counts[g * 16 + int'(sweep[3:0])] : '0;
-      ahead_add[g] <= g < GROUPS ? adds[g * 16 + int'(sweep[3:0])] : '0;
+      member_count[g] = '0;
+      member_add[g] = '0;
+      if (g < GROUPS)
+        for (int m = 0; m < 16; m++) begin
+          member_count[g] = member_count[g] | (counts[g * 16 + m] & {10{member_hot[m]}});
+          member_add[g] = member_add[g] | (adds[g * 16 + m] & {2{member_hot[m]}});
+        end
     end
+
+  always_ff @(posedge clk) begin
+    ahead_count <= member_count;
+    ahead_add <= member_add;
     taken <= ahead_count[sweep[7:4]] + 10'(ahead_add[sweep[7:4]]);
   end
 
@@ -311,12 +322,18 @@ module perf_monitor #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   logic err_merged, err_stages;
+  logic [GROUPS-1:0] pending_group_err;
+
+  // one flag per group of 16 pending counters, so no OR tree over all of them precedes
+  // the first collection stage
+  always_comb
+    for (int g = 0; g < GROUPS; g++)
+      pending_group_err[g] = |pending_err[g * 16 +: 16];
 
   /* verilator lint_off PINCONNECTEMPTY */
-  assign err[12] = |pending_err;
-
-  err_collect #(.N(13), .GROUP(4)) collect (
-    .clk(clk), .rst(rst), .err_in(err), .err_groups(), .err_out(err_merged), .stage_err(err_stages)
+  err_collect #(.N(12 + GROUPS), .GROUP(4)) collect (
+    .clk(clk), .rst(rst), .err_in({pending_group_err, err}), .err_groups(), .err_out(err_merged),
+    .stage_err(err_stages)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -66,7 +66,7 @@ module ram_scrubber #(
   // word sequence
   logic [2:0] state_bits;
   state_t     state, state_next;
-  logic       single, clash_seen, write_back;
+  logic       single, double, clash_seen, write_back;
 
   assign state = state_t'(state_bits);
   assign write_back = state == WRITE && slot && !clash_seen;
@@ -80,7 +80,7 @@ module ram_scrubber #(
       WAIT: state_next = CAPTURE;
       CAPTURE: state_next = DECODE;
       DECODE:
-        if (single) begin
+        if (single || double) begin
           state_next = WRITE;
         end else begin
           state_next = IDLE;
@@ -107,10 +107,16 @@ module ram_scrubber #(
   );
 
   // decode
-  logic [38:0] word, corrected;
+  // An uncorrectable word is written back with its data as read and check bits that give
+  // syndrome 0x7F, which no single or double error can produce. Later passes skip such a
+  // word, so it is counted and traced once until its owner rewrites it.
+  localparam logic [6:0] REPORTED = 7'h7F;
+
+  logic [38:0] word, rewrite;
   logic [6:0]  syndrome;
 
   assign single = ecc_single(syndrome);
+  assign double = ecc_double(syndrome) && syndrome != REPORTED;
 
   always_ff @(posedge clk) begin
     if (state == CAPTURE) begin
@@ -118,15 +124,16 @@ module ram_scrubber #(
       syndrome <= ecc_syndrome(target ? trace_rdata : monitor_rdata);
     end
     if (state == DECODE) begin
-      corrected <= ecc_encode(ecc_correct(word, syndrome));
+      rewrite <= single ? ecc_encode(ecc_correct(word, syndrome))
+                          : {word[38:32] ^ syndrome ^ REPORTED, word[31:0]};
       error_word <= {CODE_RAM_ERROR, target ? TRACE_RAM_ID : MONITOR_RAM_ID, 6'd0, address};
     end
   end
 
   tmr_reg #(.W(4)) flag_reg (
     .clk(clk), .rst(rst), .en(1'b1),
-    .d({state == DECODE && !target && single, state == DECODE && !target && ecc_double(syndrome),
-        state == DECODE && target && single, state == DECODE && target && ecc_double(syndrome)}),
+    .d({state == DECODE && !target && single, state == DECODE && !target && double,
+        state == DECODE && target && single, state == DECODE && target && double}),
     .q({monitor_sec, monitor_ded, trace_sec, trace_ded}), .copies(), .err(err[4])
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -138,8 +145,8 @@ module ram_scrubber #(
   assign trace_write = write_back && target;
   assign monitor_address = address[8:0];
   assign trace_address = address;
-  assign monitor_wdata = corrected;
-  assign trace_wdata = corrected;
+  assign monitor_wdata = rewrite;
+  assign trace_wdata = rewrite;
 
   always_ff @(posedge clk or posedge rst[0])
     if (rst[0])

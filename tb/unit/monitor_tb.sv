@@ -500,6 +500,7 @@ module monitor_tb;
     // weights, spares and reserved indices
     for (int i = 0; i < 128; i++) pulses(i, 1 + (i * 7) % 13, 4, i);
     wait_pulses_done();
+    lost += sent[116];
     wait_cycles(SWEEP + 100);
     snapshot(1'b0);
     read_counters(256);
@@ -513,7 +514,7 @@ module monitor_tb;
     count = 0;
     for (int i = 117; i < 256; i++) if (counter[i] != 32'd0) count++;
     check("spare and reserved counters read 0", count, 0);
-    check_true("pulse inputs 90 to 93 and 116 are not counted",
+    check_true("pulse inputs 90 to 93 are not counted and input 116 counts as lost events",
                counter[90] == 0 && counter[91] == 0 && counter[92] == 0 && counter[93] == 0 && counter[116] == 32'(lost),
                $sformatf("90..93 %0d %0d %0d %0d, 116 %0d", counter[90], counter[91], counter[92], counter[93], counter[116]));
 
@@ -865,8 +866,17 @@ module monitor_tb;
     check_true("scrubber corrects a snapshot word before the host reads it",
                value == 32'd100 && sec_cycles == sec_before, $sformatf("counter 20 %0d", value));
 
-    wait_until(planted_at + SCRUB_PASS + 64);
-    check("uncorrectable word is found again on the next pass", ded_cycles - ded_before, 4);
+    wait_until(planted_at + 3 * SCRUB_PASS + 64);
+    check("uncorrectable words are reported once in three scrub passes", ded_cycles - ded_before, 3);
+    check_true("scrubber marks an uncorrectable word and keeps its data",
+               ecc_pkg::ecc_syndrome(dut.monitor.snapshot_ram.mem[21]) == 7'h7F
+               && dut.monitor.snapshot_ram.mem[21][31:0] == (32'd50 ^ (32'd1 << 3) ^ (32'd1 << 17)),
+               $sformatf("word %h", dut.monitor.snapshot_ram.mem[21]));
+    read(MON_COUNTER + 15'd21, value);
+    wait_cycles(8);
+    check_true("host read of a marked word returns it uncorrected and flags it",
+               value == (32'd50 ^ (32'd1 << 3) ^ (32'd1 << 17)) && ded_cycles - ded_before == 4,
+               $sformatf("counter 21 %h", value));
     sec_before = sec_cycles;
     drain();
     ok = entry_word.size() == 7 && sec_cycles == sec_before;
@@ -896,6 +906,13 @@ module monitor_tb;
     while (!(dut.monitor.scrub_read && dut.monitor.scrub_address == 9'd277)) @(negedge clk);
     wait_cycles(8);
     check("overwritten uncorrectable word is not traced again", ded_cycles - ded_before, 0);
+    drain();
+    plant(snapshot_id, 21, (64'd1 << 4) | (64'd1 << 9));
+    wait_cycles(SCRUB_PASS);
+    drain();
+    check_true("new uncorrectable error in a rewritten word is reported again",
+               ded_cycles - ded_before == 1 && entry_word.size() == 1 && entry_word[0] == 32'h1015_0115,
+               $sformatf("%0d flags, %0d entries", ded_cycles - ded_before, entry_word.size()));
 
     // host reads of uncorrectable words, planted where the scrubber has just been
     drain();
@@ -922,7 +939,7 @@ module monitor_tb;
     snapshot(1'b0);
     read(MON_COUNTER + 15'd91, value);
     read(MON_COUNTER + 15'd93, word);
-    check_true("host reads count in 91 and 93", value == base[1] + 4 && word == base[3] + 2,
+    check_true("host reads count in 91 and 93", value == base[1] + 5 && word == base[3] + 2,
                $sformatf("91 %0d, 93 %0d", value, word));
 
     // entry written between a scrub read and its write-back
@@ -1078,6 +1095,7 @@ module scrub_observer #(
   logic [AW-1:0] word = '0;
   bit          clash = 1'b0;
   bit          single = 1'b0;
+  bit          double = 1'b0;
   bit          written = 1'b0;
   logic [38:0] codeword = '0;
   logic [6:0]  syndrome = '0;
@@ -1121,19 +1139,22 @@ module scrub_observer #(
         codeword = rdata;
         syndrome = ecc_syndrome(rdata);
         single = ecc_single(syndrome);
+        double = ecc_double(syndrome) && syndrome != 7'h7F;
       end
 
       if (write) begin
         if (cycle != read_at + 4 || address != word) problem("write-back not 4 cycles after its read");
         else if (clash) problem("write-back after an owner write");
-        else if (!single) problem("write-back of a word without a single error");
-        else if (wdata != ecc_encode(ecc_correct(codeword, syndrome))) problem("write-back data");
+        else if (!single && !double) problem("write-back of a word without a new error");
+        else if (single && wdata != ecc_encode(ecc_correct(codeword, syndrome))) problem("write-back data");
+        else if (double && (wdata[31:0] != codeword[31:0] || ecc_syndrome(wdata) != 7'h7F))
+          problem("uncorrectable word not marked with its data as read");
         written = 1'b1;
       end
 
-      if (cycle == read_at + 5 && single && !written) begin
+      if (cycle == read_at + 5 && (single || double) && !written) begin
         if (clash) drops++;
-        else problem("single error not written back");
+        else problem(single ? "single error not written back" : "uncorrectable word not marked");
       end
 
       if (read) begin
@@ -1153,6 +1174,7 @@ module scrub_observer #(
         word = address;
         clash = 1'b0;
         single = 1'b0;
+        double = 1'b0;
         written = 1'b0;
       end
     end

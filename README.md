@@ -75,13 +75,13 @@ have not been run again.
 | Reference outage of 50 µs | every tributary exact; one loss, one return, holdover time and trace order as expected | run outage-50 on 00a6a48 |
 | Reference ramped to 1,600 ppm in mid-traffic | holdover and framed idle, every tributary exact | `make sim-short`, run ref-ramp |
 | Icarus four-state run of the image, short frames | 165 passed, 0 failed | `make fourstate` on 00a6a48 |
-| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 17, rate crossing 46, monitor smoke 22, monitor 56, register bus 188, all passed | `make unit-test` |
+| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 17, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed | `make unit-test` |
 | Clock-domain unit tests | 30 passed, 0 failed | `make unit-clock` |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 2,722 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
 | Planted faults in CI | 3 of 3 caught | `make mutants` |
 | Synthesis | 73,760 LUT4 equivalent, 47,605 FF, 56 DP16KD, 13 MULT18X18D; split per unit in the specification | `make synth`, `make unit-utilization` |
-| Out-of-context timing | trib_rx 239.01 MHz (200 required), core_control 155.13, control_check 226.86, monitor_unit 132.98 (125 required), reg_bus 149.03 (67 required) | `runs/2026-12-21-ooc-slip-toggles.md`, `runs/2026-12-21-core-shrink.md`, `runs/2026-12-21-monitor-shrink.md` |
+| Out-of-context timing | trib_rx 239.01 MHz (200 required), core_control 155.13, control_check 226.86, monitor_unit 145.50 (125 required), reg_bus 149.03 (67 required) | `runs/2026-12-21-ooc-slip-toggles.md`, `runs/2026-12-21-core-shrink.md`; monitor_unit from `make ooc UNIT=monitor_unit FREQ=125` with the pending flags collected by group |
 | Wander model against the RTL | 74,997 to 79,997 updates per case, every one equal to the RTL engine | `make wander` on 00a6a48 |
 | reg and term_ref clocks | 95.92 and 118.78 MHz on seed 1, 105.67 and 101.63 MHz on seed 2 | `runs/2026-12-21-pnr-control.md`, netlist of 344531a |
 | Hold | no violation reported by nextpnr on seeds 1 and 2 | the same |
@@ -117,33 +117,30 @@ have not been run again.
    container loops (M011) and a broken feed-forward shift in the tributary engine
    (M012). Those runs judge every tributary bit for bit, and the loops correct both
    faults by their fill error, so no check sees them. The loop unit test would.
-5. The trace is not protected against flooding: an uncorrectable word left in the
-   monitor's snapshot bank is traced on every scrub pass and fills an unread trace in
-   268 ms (design review, LR-3). A second event of a shared trace input that is still
-   waiting is neither written nor counted as lost (LR-4).
-6. The utilization is far above the estimates in the triplicated state (44,125 LUT4
+5. The utilization is far above the estimates in the triplicated state (44,125 LUT4
    equivalent against 9,000), because each control block votes all three copies and
    computes its own next state.
-7. Hold is taken from nextpnr's report, which models the global clock networks without
+6. Hold is taken from nextpnr's report, which models the global clock networks without
    skew.
-8. Line coverage counts only the lines that Verilator instruments (procedural blocks and
+7. Line coverage counts only the lines that Verilator instruments (procedural blocks and
    conditional operators), not continuous assignments, and has not been measured on
    this image.
-9. The gate-level smoke test cannot inject upsets or RAM errors or flip JC bits, its
+8. The gate-level smoke test cannot inject upsets or RAM errors or flip JC bits, its
    DP16KD and MULT18X18D models are the project's own, and its probe paths
    (`tb/tb_paths_gate.svh`) have not been brought up to date with the control blocks and
    the monitor.
-10. The synchronizers have no per-bit skew model in the top-level, store and gearbox
-    benches, so those benches check the crossing reset handshake but not mixed captures.
-    The clock-domain unit test of the synchronizer does model it.
-11. A reference offset between 266 and 1,333 ppm can alternate between qualified and
+9. The synchronizers have no per-bit skew model in the top-level, store and gearbox
+   benches, so those benches check the crossing reset handshake but not mixed captures.
+   The clock-domain unit test of the synchronizer does model it.
+10. A reference offset between 266 and 1,333 ppm can alternate between qualified and
     out of range, because one edge of the 50 µs gate is 267 ppm. Only offsets beyond
     1,333 ppm are always declared out of range.
-12. A disagreement can be counted twice in its group when one voter glitch reaches
-    fields flagged in two places, or in two groups across a crossing (design review,
-    LL-2, LL-3).
-13. The monitor readout is skipped in the runs that reset a domain, because a soft reset
+11. An upset in the source copy of some clock crossings is counted in two voter groups,
+    the source's and the destination's (design review, LL-3). The specification lists
+    those crossings with the share of upsets counted twice, derived from the clock
+    periods and not measured.
+12. The monitor readout is skipped in the runs that reset a domain, because a soft reset
     clears or disturbs the counters it compares.
-14. The demultiplexer model marks a gap for a container frame with an unknown JC only
+13. The demultiplexer model marks a gap for a container frame with an unknown JC only
     while the frame count is not 0, so a model that first locks on count 0 after a wrap
     (about 82 ms at full size) would not mark it.
