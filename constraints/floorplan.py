@@ -18,6 +18,8 @@ domain_mode = os.environ.get("CORVINA_DOMAIN_MODE", "bind")
 domain_logic = os.environ.get("CORVINA_DOMAIN_LOGIC", "1") == "1" and domain_mode == "region"
 domain_per_tile = int(os.environ.get("CORVINA_DOMAIN_FLOPS_PER_TILE", "4"))
 domain_band = int(os.environ.get("CORVINA_DOMAIN_BAND", "10"))
+# the cells of a domain that go to its region, by name (for example only the receivers)
+domain_match = re.compile(os.environ.get("CORVINA_DOMAIN_MATCH", ""))
 
 if gap < 3:
     raise RuntimeError(f"floorplan: gap of {gap} tiles, at least 3 needed")
@@ -289,7 +291,7 @@ for name, cell in ctx.cells:
         domain = next(iter(touched)) if len(touched) == 1 else None
     else:
         continue
-    if domain in domains:
+    if domain in domains and domain_match.search(name):
         domain_cells.setdefault(domain, []).append(name)
 
 domain_boxes = {}

@@ -407,8 +407,10 @@ Read side and latency
 ~~~~~~~~~~~~~~~~~~~~~
 
 A read request pops one word when the store is not empty and is ignored otherwise. The
-data, the valid strobe and the SEC and DED flags appear exactly 3 core cycles after an
-accepted request (block RAM output register, fabric register, decode register). The
+data and the valid strobe appear exactly 3 core cycles after an accepted request (block
+RAM output register, fabric register, decode register). The SEC and DED flags follow a
+cycle later with the word's address, because they are classified from a registered
+syndrome. The
 fill is the synchronized write pointer less the read pointer (0 to 1,024 words). While
 the crossing is not ready the store reads as empty with a fill of 0. A written word
 becomes visible to the read side once its pointer has passed the two-stage

@@ -45,7 +45,10 @@ synth: $(NETLIST)
 KEPT_MODULES := tmr_copy tmr_vote tmr_majority reset_chain
 COPY_MODULE := core_control
 kept_files = $(foreach module,$(KEPT_MODULES),$(filter %/$(module).sv,$(call file_list,$(1))))
-# SYNTH_OPTIONS adds options to synth_ecp5 for a trial in a build folder of its own
+# The image is mapped without wide LUTs. Their PFUMX and L6MUX21 cells need whole slices, and
+# the placer legalised voter trees built from them tens of tiles from their registers
+# (runs/2026-12-21-pnr-timing-fixes.md). SYNTH_OPTIONS adds options for a trial in a build
+# folder of its own.
 SYNTH_OPTIONS ?=
 synth_script = read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
   read_verilog -sv $(call kept_files,$(1)); \
@@ -54,7 +57,7 @@ synth_script = read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; 
   hierarchy -top $(2); \
   flatten; \
   tee -q -o $(3)/elaborated.txt select -list $(2)/t:*tmr_copy* $(2)/t:*reset_chain* $(COPY_MODULE)*/t:*tmr_copy*; \
-  synth_ecp5 $(SYNTH_OPTIONS) -top $(2) -json $(4)
+  synth_ecp5 -nowidelut $(SYNTH_OPTIONS) -top $(2) -json $(4)
 
 # the stamp leaves out the build folder, so that a netlist copied into another build stays current
 $(SYNTH)/inputs: FORCE

@@ -33,7 +33,7 @@ RULES = [
     ("ecc", rf"({TRIB}\.store|{CONT}\.mux|gear|monitoring\.(monitor|trace))\.{ECC_NAMES}", None, {"DP16KD"}),
     ("ecc", r"gear\.staged_syndrome|monitoring\.\w+\.(host|sweep)_syndrome|monitoring\.scrubber\.", None, {"DP16KD"}),
     ("bus", r"(bus|bus_stub|clear_(rxa|rxb|core)_xing)\.", None, None),
-    ("receivers", rf"{TRIB}\.(receiver|sampler|rate_cross)\b", None, None),
+    ("receivers", rf"({TRIB}\.(receiver|sampler|rate_cross)|gate)\b", None, None),
     ("mappers", rf"{TRIB}\.(store\.|fill)", None, None),
     ("loops", rf"({TRIB}|{CONT})\.loop\.|{CONT}\.engine\.|outer_engine\.", None, None),
     ("tmr", r"(control[0-2]|check)\b", None, None),

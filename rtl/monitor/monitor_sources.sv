@@ -272,17 +272,40 @@ module monitor_sources (
       if (store_ded[store] && (!pending[store] || chosen_hot[store]))
         held_address[store] <= store_address[store];
 
+  // The pick takes two registered steps, the lowest waiting bit of each group of eight and
+  // then the lowest group, because one priority encoder over all inputs mapped to a chain of
+  // 19 LUTs. Pending bits clear only when they leave, and a source leaves at most once in
+  // 128 cycles, so a bit picked two cycles earlier still waits when it is sent.
+  localparam int PICK_GROUPS = (MERGED + 7) / 8;
+
+  logic [PICK_GROUPS-1:0]      group_any, group_seen;
+  logic [PICK_GROUPS-1:0][2:0] group_low, group_low_seen;
+  logic                        group_err;
+
+  always_comb
+    for (int g = 0; g < PICK_GROUPS; g++) begin
+      group_any[g] = 1'b0;
+      group_low[g] = '0;
+      for (int i = 7; i >= 0; i--)
+        if (8 * g + i < MERGED && pending[8 * g + i]) begin
+          group_any[g] = 1'b1;
+          group_low[g] = 3'(i);
+        end
+    end
+
+  tmr_reg #(.W(4 * PICK_GROUPS)) group_reg (
+    .clk(clk_core), .rst(rst_core), .en(1'b1), .d({group_any, group_low}), .q({group_seen, group_low_seen}),
+    .copies(), .err(group_err)
+  );
+
   always_comb begin
     lowest = '0;
-    for (int i = MERGED - 1; i >= 0; i--)
-      if (pending[i]) lowest = 6'(i);
+    for (int g = PICK_GROUPS - 1; g >= 0; g--)
+      if (group_seen[g]) lowest = {3'(g), group_low_seen[g]};
   end
 
-  // The pick is registered a cycle ahead, so the priority encoder and the word multiplexer
-  // are not one path. Pending bits clear only when they leave, so a bit picked a cycle
-  // earlier still waits when it is sent.
   tmr_reg #(.W(7)) chosen_reg (
-    .clk(clk_core), .rst(rst_core), .en(1'b1), .d({|pending, lowest}), .q({waiting, chosen}),
+    .clk(clk_core), .rst(rst_core), .en(1'b1), .d({|group_seen, lowest}), .q({waiting, chosen}),
     .copies(), .err(chosen_err)
   );
 
@@ -424,11 +447,11 @@ module monitor_sources (
   // the flags of each row of crossings are merged before they are registered
   logic core_flagged, core_stage_err;
 
-  err_collect #(.N(16), .GROUP(4)) core_collect (
+  err_collect #(.N(17), .GROUP(4)) core_collect (
     .clk(clk_core), .rst(rst_core),
     .err_in({|level, |level_err, |drop_dst_err[7:0], |drop_dst_err[15:8], |gear_dst_err, |reg_dst_err,
              los_err, armed_err, exit_err, pending_err, pace_core_err, merged_err,
-             chosen_err, quiet_err, backlog_err, refused_pulse_err}),
+             chosen_err, group_err, quiet_err, backlog_err, refused_pulse_err}),
     .err_groups(), .err_out(core_flagged), .stage_err(core_stage_err)
   );
 

@@ -200,7 +200,7 @@ module trib_store (
   logic [38:0] codeword;
   logic [6:0]  syndrome;
   logic        stage_err;
-  logic [1:0][ADDR-1:0] address_stage;
+  logic [2:0][ADDR-1:0] address_stage;
 
   tmr_reg #(.W(3)) read_valid (
     .clk(rclk), .rst(rrst), .en(1'b1), .d({read_stage[1:0], read_en}), .q(read_stage),
@@ -210,17 +210,22 @@ module trib_store (
 
   assign syndrome = ecc_pkg::ecc_syndrome(codeword);
 
-  // the word address travels with the read, for the trace of an uncorrectable word
+  // The flags are classified from a registered syndrome, a cycle after the word, because the
+  // syndrome and its classification together are too deep for one core cycle. The word
+  // address travels with them, for the trace of an uncorrectable word.
+  logic [6:0] checked;
+
   always_ff @(posedge rclk) begin
-    address_stage <= {address_stage[0], read_count[ADDR-1:0]};
-    rd_address <= address_stage[1];
+    address_stage <= {address_stage[1:0], read_count[ADDR-1:0]};
+    rd_address <= address_stage[2];
   end
 
   always_ff @(posedge rclk) begin
     codeword <= stored;
     rd_data <= ecc_pkg::ecc_correct(codeword, syndrome);
-    rd_sec <= read_stage[1] && ecc_pkg::ecc_single(syndrome);
-    rd_ded <= read_stage[1] && ecc_pkg::ecc_double(syndrome);
+    checked <= syndrome;
+    rd_sec <= read_stage[2] && ecc_pkg::ecc_single(checked);
+    rd_ded <= read_stage[2] && ecc_pkg::ecc_double(checked);
   end
 
   assign rd_valid = read_stage[2];
