@@ -24,7 +24,7 @@ $(GATE)/inputs: $(GATE_NETLIST) FORCE
 	  rtl/rtl.f sim/ecp5/models.f model/model.f "=$(GATE_CONVERT)" "=$(GATE_VFLAGS)" \
 	  "=$$($(YOSYS) -V)" "=$$($(VERILATOR) --version)"
 
-# the build takes about 22 minutes and up to 10 GB with three jobs
+# the build takes about 35 minutes and 4.2 GB with two jobs
 $(GATE)/obj/Vtb_top: $(GATE)/inputs
 	$(YOSYS) -q -l $(GATE)/convert.log -p '$(GATE_CONVERT)'
 	mkdir -p $(GATE)/include
@@ -35,8 +35,8 @@ $(GATE)/obj/Vtb_top: $(GATE)/inputs
 
 # The image runs in full frames for 400 us, which frames the link and compares every
 # tributary for about 37,000 bits, but stops long before the stores settle. A second DP16KD
-# model, a frame length that differs from the netlist's, the planted source fault and a voter
-# input held inverted on the netlist must each fail.
+# model, a frame length that differs from the netlist's, the planted source fault, a voter
+# input held inverted and a store read bit held at zero on the netlist must each fail.
 gate-smoke: $(GATE)/obj/Vtb_top
 	! $(VERILATOR) --lint-only $(GATE_WARNINGS) +define+NO_INCLUDES -I$(GATE_CELLS) --top-module DP16KD \
 	  sim/gate/DP16KD.sv $(GATE_CELLS)/cells_sim.v > $(GATE)/duplicate.log 2>&1
@@ -49,12 +49,17 @@ gate-smoke: $(GATE)/obj/Vtb_top
 	$(GATE_RUN) $(GATE)/smoke.log $< +seed=1 +run_us=$(GATE_RUN_US) +stats=0 & smoke=$$!; \
 	$(GATE_RUN) --expect-fail "tributary 5 bit-exact" $(GATE)/negative.log $< +seed=2 +fault=source \
 	  +run_us=$(GATE_RUN_US) +stats=0 & negative=$$!; \
-	$(GATE_RUN) --expect-fail "no voter disagreement outside injected upsets" $(GATE)/negative-voter.log $< \
-	  +seed=3 +run_us=100 +stats=0 +netlist_upset_us=80 & voter=$$!; \
-	wait $$smoke || status=1; wait $$negative || status=1; wait $$voter || status=1; \
+	{ $(GATE_RUN) --expect-fail "no voter disagreement outside injected upsets" $(GATE)/negative-voter.log $< \
+	    +seed=3 +run_us=100 +stats=0 +netlist_upset_us=80 && \
+	  $(GATE_RUN) --expect-fail "no RAM error flags without injected errors" $(GATE)/negative-ram.log $< \
+	    +seed=4 +run_us=300 +stats=0 +netlist_ram_fault_us=250; } & probes=$$!; \
+	wait $$smoke || status=1; wait $$negative || status=1; wait $$probes || status=1; \
 	[ $$status -eq 0 ]
 	[ $$(grep -c '^pass  tributary [0-9]* bit-exact' $(GATE)/smoke.log) -eq 16 ]
 	grep -q '^pass  link keeps frame' $(GATE)/smoke.log
+	grep -q '^pass  no RAM error flags without injected errors' $(GATE)/smoke.log
+	grep -q '^pass  monitor snapshot and readout valid' $(GATE)/smoke.log
 	@echo "gate-smoke: not run at gate level: store fill near the setpoint and its statistics (the run ends"
-	@echo "  before 6 ms), upset and RAM error injection (no registry in the netlist), justification flip at the"
-	@echo "  framer output (no force point), RAM error flags (removed by synthesis, and the testbench skips them)"
+	@echo "  before 6 ms), store overflow (nothing is dropped, so the monitor's drop counts are compared at zero"
+	@echo "  only), upset and RAM error injection and the monitor's single-upset checks (no registry in the"
+	@echo "  netlist), justification flip at the framer output and domain resets (no force points)"

@@ -14,18 +14,14 @@
 `define TB_RELEASE_WRAP
 
 `define TB_TMR_FLAG netlist_tmr_flag
+`define TB_ECC_SEC netlist_ecc_sec
+`define TB_ECC_DED netlist_ecc_ded
 
-// The corrected and uncorrectable read flags have no load in the image and are removed by
-// synthesis, so they read as constant zero and no RAM error check means anything here.
-`define TB_NO_ECC_FLAGS
-`define TB_ECC_SEC 1'b0
-`define TB_ECC_DED 1'b0
-
-// The RAM error campaign has no registry in the netlist, so the sweep and scrubber positions
-// that place its monitor errors are never read.
-`define TB_MON_SWEEP 8'd0
-`define TB_SCRUB_TARGET 1'b0
-`define TB_SCRUB_ADDRESS 10'd0
+// The RAM error campaign has no registry in the netlist, so these positions are never used
+// to place an error.
+`define TB_MON_SWEEP (dut.netlist.\monitoring.monitor.sweep )
+`define TB_SCRUB_TARGET (dut.netlist.\monitoring.scrubber.target )
+`define TB_SCRUB_ADDRESS (dut.netlist.\monitoring.scrubber.address )
 `define TB_FORCE_MONITOR_BLIND $fatal(1, "gate level: +fault=monitor is not supported");
 
 `define TB_RESET_DOMAINS 6
@@ -40,26 +36,15 @@
 `define TB_LOOP_KP dut.netlist.loop_kp
 
 // voter flags
-// The top-level OR of the flags is unused and removed by synthesis, so it is rebuilt from the
-// flags that survive. The lock synchronizer's two-cycle qualifier merged into its consumer,
-// and it is rebuilt here on clk_reg from the raw disagreement.
-logic netlist_lock_disagree_last = 1'b0;
-
-always @(posedge dut.netlist.clk_reg) netlist_lock_disagree_last <= dut.netlist.\clocks.lock_sync.disagree ;
-
-wire netlist_tmr_flag = |{dut.netlist.rx_err, dut.netlist.store_err_write, dut.netlist.store_err_read,
-                          dut.netlist.rate_err, dut.netlist.loop_err, dut.netlist.mux_err, dut.netlist.cont_timer_err,
-                          dut.netlist.cont_loop_err, dut.netlist.outer_timer_err, dut.netlist.framer_err,
-                          dut.netlist.gear_err_write, dut.netlist.gear_err_read, dut.netlist.time_err_reg,
-                          dut.netlist.time_err_core, dut.netlist.monitor_err_ref, dut.netlist.monitor_err_reg,
-                          dut.netlist.monitor_err_core, dut.netlist.timing_err, dut.netlist.\clocks.state_err ,
-                          dut.netlist.\clocks.lock_sync.disagree & netlist_lock_disagree_last,
-                          dut.netlist.sticky_err, dut.netlist.collect_err, dut.netlist.sync_err, dut.netlist.edge_err};
+// The top-level OR of the unit flags has no load and is removed by synthesis. Every unit
+// flag reaches one of the 16 voter groups that set the alarm and feed the monitor, so the
+// flag is taken from the group levels, which follow a disagreement by a few core cycles.
+wire netlist_tmr_flag = |dut.netlist.group_level;
 
 // voter flag probe
 // With +netlist_upset_us one voter input of a core-domain register is held inverted for
-// 30 ns, so the rebuilt flag can be seen to rise on the netlist. The rate valid
-// flag is used because it stays constant for the first gate after start-up.
+// 30 ns, so the flag can be seen to rise on the netlist. The rate valid flag is used because
+// it stays constant for the first gate after start-up.
 real netlist_upset_us = -1.0;
 logic netlist_upset_value = 1'b0;
 
@@ -76,9 +61,37 @@ initial begin
   end
 end
 
+// RAM error flags
+// The image's own OR of the flags is removed, so they are taken from the monitor's count
+// inputs (stores, container buffers and gearbox) and from the monitor and trace RAM readers.
+wire [127:0] netlist_counts = dut.netlist.count_pulse;
+
+wire netlist_ecc_sec = |{netlist_counts[63:48], netlist_counts[83:80], netlist_counts[88],
+                         dut.netlist.\monitoring.monitor.sweep_sec , dut.netlist.\monitoring.monitor.host_sec_late ,
+                         dut.netlist.\monitoring.trace_sec , dut.netlist.\monitoring.scrub_monitor_sec ,
+                         dut.netlist.\monitoring.scrub_trace_sec };
+wire netlist_ecc_ded = |{netlist_counts[79:64], netlist_counts[87:84], netlist_counts[89],
+                         dut.netlist.\monitoring.monitor.sweep_ded , dut.netlist.\monitoring.monitor.host_ded_late ,
+                         dut.netlist.\monitoring.trace_ded , dut.netlist.\monitoring.scrub_monitor_ded ,
+                         dut.netlist.\monitoring.scrub_trace_ded };
+
+// store read fault probe
+// With +netlist_ram_fault_us one read data bit of store 5 is held at zero for 20 us, so the
+// corrected-error flags can be seen to rise on the netlist.
+real netlist_ram_fault_us = -1.0;
+
+initial begin
+  void'($value$plusargs("netlist_ram_fault_us=%f", netlist_ram_fault_us));
+  if (netlist_ram_fault_us >= 0.0) begin
+    #(netlist_ram_fault_us * 1000.0);
+    force dut.netlist.\trib[5].store.stored [3] = 1'b0;
+    $display("netlist store 5 read bit 3 held at 0 from %0.3f us", $realtime / 1000.0);
+    #20000.0;
+    release dut.netlist.\trib[5].store.stored [3];
+  end
+end
+
 // store fill
-// The live fill of each store feeds the snapshots of all three loop copies, so it keeps its
-// name in the netlist.
 wire [N_TRIB-1:0][10:0] netlist_fill;
 
 assign netlist_fill[0] = dut.netlist.\trib[0].store.fill ;
@@ -99,35 +112,31 @@ assign netlist_fill[14] = dut.netlist.\trib[14].store.fill ;
 assign netlist_fill[15] = dut.netlist.\trib[15].store.fill ;
 
 // dropped bits
+// Each dropped word is a one-cycle pulse on store_dropped in its rx domain, the pulse that
+// the monitor counts, and is taken here as 32 bits on the falling edge, away from the
+// netlist's own updates.
+wire [N_TRIB-1:0] netlist_drop_pulse = dut.netlist.store_dropped;
 wire [N_TRIB-1:0][31:0] netlist_dropped;
 
-assign netlist_dropped[0] = dut.netlist.\trib[0].store.dropped_bits ;
-assign netlist_dropped[1] = dut.netlist.\trib[1].store.dropped_bits ;
-assign netlist_dropped[2] = dut.netlist.\trib[2].store.dropped_bits ;
-assign netlist_dropped[3] = dut.netlist.\trib[3].store.dropped_bits ;
-assign netlist_dropped[4] = dut.netlist.\trib[4].store.dropped_bits ;
-assign netlist_dropped[5] = dut.netlist.\trib[5].store.dropped_bits ;
-assign netlist_dropped[6] = dut.netlist.\trib[6].store.dropped_bits ;
-assign netlist_dropped[7] = dut.netlist.\trib[7].store.dropped_bits ;
-assign netlist_dropped[8] = dut.netlist.\trib[8].store.dropped_bits ;
-assign netlist_dropped[9] = dut.netlist.\trib[9].store.dropped_bits ;
-assign netlist_dropped[10] = dut.netlist.\trib[10].store.dropped_bits ;
-assign netlist_dropped[11] = dut.netlist.\trib[11].store.dropped_bits ;
-assign netlist_dropped[12] = dut.netlist.\trib[12].store.dropped_bits ;
-assign netlist_dropped[13] = dut.netlist.\trib[13].store.dropped_bits ;
-assign netlist_dropped[14] = dut.netlist.\trib[14].store.dropped_bits ;
-assign netlist_dropped[15] = dut.netlist.\trib[15].store.dropped_bits ;
+for (genvar t = 0; t < N_TRIB; t++) begin : g_netlist_drop
+  wire clock = t < N_TRIB / 2 ? dut.netlist.clk_rxa : dut.netlist.clk_rxb;
+  logic [31:0] bits = '0;
+
+  always @(negedge clock) if (netlist_drop_pulse[t]) bits <= bits + 32'd32;
+
+  assign netlist_dropped[t] = bits;
+end
 
 // domain reset probes
 // The first-cycle probes force nets that synthesis renames or absorbs, so a run that asks
 // for a domain reset stops rather than passing without them.
 `define TB_NO_DOMAIN_RESET
-`define TB_REG_RESET 3'b000
-`define TB_SOFT_REQUESTS 6'b000000
-`define TB_ALARMS 4'h0
+`define TB_REG_RESET dut.netlist.rst_reg
+`define TB_SOFT_REQUESTS dut.netlist.soft_rst
+`define TB_ALARMS {dut.netlist.alarm_core, dut.netlist.alarm_reg, dut.netlist.alarm_rxb, dut.netlist.alarm_rxa}
 `define TB_FORCE_FLAGGED(domain) $fatal(1, "gate level: +domain_reset is not supported");
 `define TB_RELEASE_FLAGGED
-`define TB_RX_CLK(domain) dut.netlist.clk_rxa
+`define TB_RX_CLK(domain) (domain == 1 ? dut.netlist.clk_rxa : dut.netlist.clk_rxb)
 `define TB_TX_CLK dut.netlist.clk_tx
 `define TB_STORE_WRITE_TAKE(t) 1'b0
 `define TB_STORE_WRITE_VALID(t) 1'b0
@@ -141,7 +150,7 @@ assign netlist_dropped[15] = dut.netlist.\trib[15].store.dropped_bits ;
 `define TB_GEAR_WRITE_VALID 1'b0
 `define TB_FORCE_GEAR_VALID $fatal(1, "gate level: +domain_reset is not supported");
 `define TB_RELEASE_GEAR_VALID
-`define TB_GEAR_FETCH 1'b0
-`define TB_LANE_BITS 20'h0
+`define TB_GEAR_FETCH (dut.netlist.\gear.fetch )
+`define TB_LANE_BITS dut.netlist.lane_bits
 `define TB_FORCE_CONFIG_KP(value) $fatal(1, "gate level: +domain_reset is not supported");
 `define TB_RELEASE_CONFIG_KP

@@ -45,10 +45,15 @@ module DP16KD #(
   output wire DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-  // Only the 18-bit true dual-port form without output registers and with an
-  // asynchronous output reset is modelled, which is the form synth_ecp5 gives the image.
+  // Only the 18-bit true dual-port form and the 36-bit pseudo dual-port form, both without
+  // output registers and with an asynchronous output reset, are modelled. These are the
+  // forms synth_ecp5 gives the image.
+  localparam bit WIDE = DATA_WIDTH_A == 36;
+
   initial begin
-    if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18) $fatal(1, "%m: only DATA_WIDTH 18 is modelled");
+    if (!(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) && !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
+      $fatal(1, "%m: only DATA_WIDTH 18 and 36 are modelled");
+    if (WIDE && |INITVAL) $fatal(1, "%m: initial contents are not modelled at DATA_WIDTH 36");
     if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") $fatal(1, "%m: only REGMODE NOREG is modelled");
     if (RESETMODE != "ASYNC") $fatal(1, "%m: only RESETMODE ASYNC is modelled");
     if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB") $fatal(1, "%m: inverted clocks are not modelled");
@@ -82,7 +87,6 @@ module DP16KD #(
   wire selected_a = {CSA2, CSA1, CSA0} == SELECT_A;
   wire selected_b = {CSB2, CSB1, CSB0} == SELECT_B;
 
-  reg [17:0] memory [1024];
   reg [17:0] data_out_a;
   reg [17:0] data_out_b;
 
@@ -91,45 +95,69 @@ module DP16KD #(
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = data_out_b;
 
-  // each INITVAL word holds 16 entries of 20 bits, of which the low 18 are used
   initial begin
-    for (int word = 0; word < 1024; word++) memory[word] = INITVAL[word * 20 +: 18];
     data_out_a = '0;
     data_out_b = '0;
   end
 
-  // In 18-bit mode AD13..AD4 address the word and AD1..AD0 enable the two 9-bit
-  // halves of a write.
-  function automatic logic [17:0] merged(input logic [17:0] old, input logic [17:0] data, input logic [1:0] enables);
-    return {enables[1] ? data[17:9] : old[17:9], enables[0] ? data[8:0] : old[8:0]};
-  endfunction
+  if (!WIDE) begin : narrow
+    reg [17:0] memory [1024];
 
-  // port A
-  always @(posedge CLKA or posedge RSTA)
-    if (RSTA) begin
-      data_out_a <= '0;
-    end else if (CEA && selected_a) begin
-      if (WEA) begin
-        memory[address_a[13:4]] <= merged(memory[address_a[13:4]], data_in_a, address_a[1:0]);
-        if (WRITEMODE_A == "READBEFOREWRITE") data_out_a <= memory[address_a[13:4]];
-        else if (WRITEMODE_A == "WRITETHROUGH") data_out_a <= merged(memory[address_a[13:4]], data_in_a, address_a[1:0]);
-      end else begin
-        data_out_a <= memory[address_a[13:4]];
-      end
-    end
+    // each INITVAL word holds 16 entries of 20 bits, of which the low 18 are used
+    initial for (int word = 0; word < 1024; word++) memory[word] = INITVAL[word * 20 +: 18];
 
-  // port B
-  always @(posedge CLKB or posedge RSTB)
-    if (RSTB) begin
-      data_out_b <= '0;
-    end else if (CEB && selected_b) begin
-      if (WEB) begin
-        memory[address_b[13:4]] <= merged(memory[address_b[13:4]], data_in_b, address_b[1:0]);
-        if (WRITEMODE_B == "READBEFOREWRITE") data_out_b <= memory[address_b[13:4]];
-        else if (WRITEMODE_B == "WRITETHROUGH") data_out_b <= merged(memory[address_b[13:4]], data_in_b, address_b[1:0]);
-      end else begin
-        data_out_b <= memory[address_b[13:4]];
+    // AD13..AD4 address the word and AD1..AD0 enable the two 9-bit halves of a write
+    function automatic logic [17:0] merged(input logic [17:0] old, input logic [17:0] data, input logic [1:0] enables);
+      return {enables[1] ? data[17:9] : old[17:9], enables[0] ? data[8:0] : old[8:0]};
+    endfunction
+
+    // port A
+    always @(posedge CLKA or posedge RSTA)
+      if (RSTA) begin
+        data_out_a <= '0;
+      end else if (CEA && selected_a) begin
+        if (WEA) begin
+          memory[address_a[13:4]] <= merged(memory[address_a[13:4]], data_in_a, address_a[1:0]);
+          if (WRITEMODE_A == "READBEFOREWRITE") data_out_a <= memory[address_a[13:4]];
+          else if (WRITEMODE_A == "WRITETHROUGH") data_out_a <= merged(memory[address_a[13:4]], data_in_a, address_a[1:0]);
+        end else begin
+          data_out_a <= memory[address_a[13:4]];
+        end
       end
-    end
+
+    // port B
+    always @(posedge CLKB or posedge RSTB)
+      if (RSTB) begin
+        data_out_b <= '0;
+      end else if (CEB && selected_b) begin
+        if (WEB) begin
+          memory[address_b[13:4]] <= merged(memory[address_b[13:4]], data_in_b, address_b[1:0]);
+          if (WRITEMODE_B == "READBEFOREWRITE") data_out_b <= memory[address_b[13:4]];
+          else if (WRITEMODE_B == "WRITETHROUGH") data_out_b <= merged(memory[address_b[13:4]], data_in_b, address_b[1:0]);
+        end else begin
+          data_out_b <= memory[address_b[13:4]];
+        end
+      end
+  end else begin : wide
+    // Port A writes and port B reads. DIA and DOA carry bits 17..0, DIB and DOB bits 35..18,
+    // AD13..AD5 address the word and ADA3..ADA0 enable its four 9-bit bytes.
+    reg [35:0] memory [512];
+
+    initial for (int word = 0; word < 512; word++) memory[word] = '0;
+
+    function automatic logic [35:0] merged(input logic [35:0] old, input logic [35:0] data, input logic [3:0] enables);
+      for (int byte_index = 0; byte_index < 4; byte_index++)
+        if (enables[byte_index]) old[byte_index * 9 +: 9] = data[byte_index * 9 +: 9];
+      return old;
+    endfunction
+
+    always @(posedge CLKA)
+      if (CEA && selected_a && WEA)
+        memory[address_a[13:5]] <= merged(memory[address_a[13:5]], {data_in_b, data_in_a}, address_a[3:0]);
+
+    always @(posedge CLKB or posedge RSTB)
+      if (RSTB) {data_out_b, data_out_a} <= '0;
+      else if (CEB && selected_b) {data_out_b, data_out_a} <= memory[address_b[13:5]];
+  end
 
 endmodule

@@ -82,6 +82,7 @@ have not been run again.
 | Planted faults in CI | 3 of 3 caught | `make mutants` |
 | Synthesis | 73,760 LUT4 equivalent, 47,605 FF, 56 DP16KD, 13 MULT18X18D; split per unit in the specification | `make synth`, `make unit-utilization` |
 | Out-of-context timing | trib_rx 239.01 MHz (200 required), core_control 155.13, control_check 226.86, monitor_unit 132.98 (125 required), reg_bus 149.03 (67 required) | `runs/2026-12-21-ooc-slip-toggles.md`, `runs/2026-12-21-core-shrink.md`, `runs/2026-12-21-monitor-shrink.md` |
+| Gate-level smoke test | 43 passed, 0 failed, 37,321 bits per tributary, all exact; a planted source fault, a voter input held inverted and a store read bit held at zero each caught | `make gate-smoke` on the netlist of 32f3775 (RTL of 344531a), `runs/2026-12-21-gate-smoke.md` |
 | Wander model against the RTL | 74,997 to 79,997 updates per case, every one equal to the RTL engine | `make wander` on 00a6a48 |
 | reg and term_ref clocks | 95.92 and 118.78 MHz on seed 1, 105.67 and 101.63 MHz on seed 2 | `runs/2026-12-21-pnr-control.md`, netlist of 344531a |
 | Hold | no violation reported by nextpnr on seeds 1 and 2 | the same |
@@ -92,7 +93,7 @@ have not been run again.
 | --- | --- |
 | core, rx_a, rx_b and tx clocks | Not met on seeds 1 and 2 without regions (netlist of 344531a): core 91.37 and 85.02, rx_a 121.64 and 101.72, rx_b 113.56 and 101.90, tx 138.43 and 143.37 MHz against 96.67, 152.28, 152.28 and 157.27 (`runs/2026-12-21-pnr-control.md`). The worst core path runs from the gearbox's write-ready copies through the framer's pop into a multiplexer's reservation count, the worst tx path is the gearbox's SEC and DED classification, and the rx paths run across the die because the receivers and stores are not held against the left I/O. Seeds 3 and 4 were not run. |
 | Separated regions for the three control blocks, receivers against the left I/O | Not in the image. With the control blocks bound in three squares, the static placer's solve needed 3.4 times the wire and did not legalise in 25 minutes, HeAP found no legal placement, and the annealing placer had not converged after 68 minutes (`runs/2026-12-21-pnr-control.md`). |
-| Release 1.0 | Not run. sim-full, the full campaign set, coverage, gate-level smoke, the crossing check on a routed image and the bitstream have not been run on this image. |
+| Release 1.0 | Not run. sim-full, the full campaign set, coverage, the crossing check on a routed image and the bitstream have not been run on this image. |
 | Wander | Not met: 92 to 137 UI p-p against the 64 UI tolerance in every case of `make wander` (`runs/2026-12-21-wander.md`). |
 | Planted faults of the new units | Of the 13 rows run, 6 were caught, 5 are equivalent (a constant or port widened with the same value) and 2 survived (M011, M012); the 5 rows drawn to replace the equivalent ones have not been run. |
 
@@ -129,10 +130,13 @@ have not been run again.
 8. Line coverage counts only the lines that Verilator instruments (procedural blocks and
    conditional operators), not continuous assignments, and has not been measured on
    this image.
-9. The gate-level smoke test cannot inject upsets or RAM errors or flip JC bits, its
-   DP16KD and MULT18X18D models are the project's own, and its probe paths
-   (`tb/tb_paths_gate.svh`) have not been brought up to date with the control blocks and
-   the monitor.
+9. The gate-level smoke test cannot inject upsets or RAM errors, flip JC bits or reset a
+   domain, and its DP16KD and MULT18X18D models are the project's own. The 36-bit form of
+   DP16KD, which the monitor and trace RAMs take, follows the pin use that synth_ecp5
+   writes and has not been compared with a vendor model. The top-level voter flag is
+   removed by synthesis, so the test takes the flag from the 16 voter group levels, a few
+   cycles after the units' own flags. Dropped bits are counted from the stores' drop
+   pulses, and the run drops none.
 10. The synchronizers have no per-bit skew model in the top-level, store and gearbox
     benches, so those benches check the crossing reset handshake but not mixed captures.
     The clock-domain unit test of the synchronizer does model it.
