@@ -510,11 +510,11 @@ replaced by 3 × 2^G. The loop state holds no copy of the rate. A duration outsi
 of its nominal 10 × S + 20 ticks (1,000 at full size, 360 with short frames) is replaced by the
 nominal value.
 
-The word target is reset to the nominal count, which is the tributary bits in a
-container frame at its nominal 640 Mb/s divided by 32, W × 150/640 words. In 2^-16 words
-this is exactly W × 15,360: 6,144,000 (93.75 words) at full size and 2,211,840
-(33.75 words) with short frames. Every update, the first after a reset or a hold
-included, moves the target by at most the slew.
+A core reset clears I and r and sets the word target to the nominal count, which is
+the tributary bits in a container frame at its nominal 640 Mb/s divided by 32,
+W × 150/640 words. In 2^-16 words this is exactly W × 15,360: 6,144,000 (93.75 words)
+at full size and 2,211,840 (33.75 words) with short frames. Every update, the first
+after a reset or a hold included, moves the target by at most the slew.
 
 The loop is held while its store is not ready, while the tributary is in LOS or disabled,
 and before its container's frame timer has seen two frame starts. A held update announces
@@ -585,11 +585,11 @@ in ticks and r5 the remainder in fifths of a word::
 
 The division is a multiply by 52,429 / 2^18, which is exact below 2^18. A duration
 outside ±1/16 of its nominal value (811 ticks at full size, 85 with short frames) is
-replaced by the last accepted duration. In an idle frame, and on the first update
-after one, the last accepted duration is used because the measured one may span the
-idle time. While idle the output is still computed, so the last idle frame announces a
-usable count, but r5 does not advance. The container loop has no proportional or
-integral term and no slew limit.
+replaced by the last accepted duration, which a core reset sets to the nominal value.
+In an idle frame, and on the first update after one, the last accepted duration is used
+because the measured one may span the idle time. While idle the output is still
+computed, so the last idle frame announces a usable count, but r5 does not advance. The
+container loop has no proportional or integral term and no slew limit.
 
 The container engine uses one 18 × 18 product for the four loops. The product is
 pipelined and the loops are issued on consecutive cycles, so a second multiplier would

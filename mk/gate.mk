@@ -57,4 +57,5 @@ gate-smoke: $(GATE)/obj/Vtb_top
 	grep -q '^pass  link keeps frame' $(GATE)/smoke.log
 	@echo "gate-smoke: not run at gate level: store fill near the setpoint and its statistics (the run ends"
 	@echo "  before 6 ms), upset and RAM error injection (no registry in the netlist), justification flip at the"
-	@echo "  framer output (no force point), RAM error flags (removed by synthesis, and the testbench skips them)"
+	@echo "  framer output (no force point), RAM error flags (removed by synthesis, and the testbench skips them),"
+	@echo "  loop values against the reference arithmetic (no loop probes)"

@@ -25,7 +25,7 @@ $(TB)/full/Vtb_top: $(TB_INPUTS)
 # A run with SHORT_EXPECT_<run> set is a planted fault that must fail on exactly that check.
 SHORT_RUNS := nominal negative negative-holdover negative-miso ref-ramp negative-wrap \
   negative-reset-source negative-reset-alarm negative-reset-late $(addprefix reset-,$(RESET_DOMAINS)) \
-  ci-outage ci-upset ci-jc ci-ram negative-monitor
+  ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop
 SHORT_ARGS_nominal := +seed=1
 SHORT_ARGS_negative := +seed=2 +fault=source +run_us=300
 SHORT_EXPECT_negative := tributary 5 bit-exact
@@ -35,6 +35,8 @@ SHORT_ARGS_negative-miso := +seed=2 +fault=miso +run_us=150
 SHORT_EXPECT_negative-miso := register ID
 SHORT_ARGS_negative-monitor := +seed=2 +fault=monitor +run_us=300
 SHORT_EXPECT_negative-monitor := single upsets counted in their groups
+SHORT_ARGS_negative-loop := +seed=2 +fault=loop +run_us=250
+SHORT_EXPECT_negative-loop := tributary loops follow the reference arithmetic
 SHORT_ARGS_ref-ramp := +seed=18 +ref_ramp_at_us=200 +ref_ramp_ppm_per_us=20 +ref_ramp_to_ppm=1600
 SHORT_ARGS_negative-reset-source := +seed=26 +domain_reset=core +run_us=600 +fault=source +fault_bit=70000
 SHORT_EXPECT_negative-reset-source := tributary 5 bit-exact after recovery

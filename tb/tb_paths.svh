@@ -20,6 +20,23 @@
 `define TB_QUALIFIED_STATE dut.qualified_reg
 `define TB_LOOP_KP dut.loop_kp
 
+// loop state and the inputs of each engine's snapshot
+`define TB_CORE_RESET dut.rst_core
+`define TB_TRIB_LOOP_STATE(c) dut.trib_voted[c]
+`define TB_TRIB_FILL(c) dut.cont[c].fill
+`define TB_TRIB_RATE(c) dut.cont[c].rate
+`define TB_TRIB_HOLD(c) dut.cont[c].hold
+`define TB_TRIB_DURATION(c) dut.cont[c].duration
+`define TB_TRIB_KP(c) dut.cont[c].kp
+`define TB_TRIB_KI(c) dut.cont[c].ki
+`define TB_TRIB_SLEW(c) dut.cont[c].slew
+`define TB_CONT_LOOP_STATE dut.cont_voted
+`define TB_CONT_DURATION dut.outer_duration
+`define TB_CONT_HOLD dut.outer_hold
+`define TB_LOOP_STAGING dut.trib_staging
+`define TB_FORCE_LOOP_STAGING(value) force dut.trib_staging = value;
+`define TB_RELEASE_LOOP_STAGING release dut.trib_staging;
+
 // domain reset probes
 `define TB_REG_RESET dut.rst_reg
 `define TB_SOFT_REQUESTS dut.soft_rst

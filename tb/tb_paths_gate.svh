@@ -15,6 +15,9 @@
 
 `define TB_TMR_FLAG netlist_tmr_flag
 
+// the loop state and the engine inputs are not kept by name in the netlist
+`define TB_NO_LOOP_PROBES
+
 // The corrected and uncorrectable read flags have no load in the image and are removed by
 // synthesis, so they read as constant zero and no RAM error check means anything here.
 `define TB_NO_ECC_FLAGS

@@ -1810,6 +1810,285 @@ module tb_top #(
           $sformatf("groups 0 (twice), 3, 9 and 12, %0d first disagreements traced;%0s", trace_count(8'h20), detail));
   endtask
 
+  // loop values
+  // Every committed update is recomputed from the inputs that the snapshot latched, and the
+  // reference runs on from its own reset state, so a wrong initial value is seen as well.
+  // Inputs and results are taken as the majority of the three copies, so a masked upset does
+  // not count.
+  localparam int LOOP_GATE_LOG2 = SHORT ? 12 : 16;
+  localparam int SLOT_POS = (CONT_WORDS - CONT_OH) / 4;
+  localparam int OUTER_POS = (OUTER_WORDS - OUTER_OH) / 4;
+  localparam longint RATE_NOMINAL = 3 * (64'sd1 << LOOP_GATE_LOG2);
+  localparam longint TRIB_TICKS_NOMINAL = 10 * SLOT_POS + 20;
+  localparam longint OUTER_TICKS_NOMINAL = (OUTER_WORDS * 16 + 15) / 30;
+  localparam longint LIMIT_HIGH = (64'sd1 << 24) - 1;
+  localparam longint LIMIT_LOW = -(64'sd1 << 24);
+
+  typedef struct {
+    longint fill;
+    longint rate;
+    bit     hold;
+    longint duration;
+    longint kp;
+    longint ki;
+    longint slew;
+  } trib_input_t;
+
+  typedef struct {
+    longint integral;
+    longint target;
+    longint residue;
+    longint cm;
+    longint frac;
+  } trib_expect_t;
+
+  typedef struct {
+    longint last;
+    longint residue;
+    bit     resume;
+    longint cm;
+    longint frac;
+  } cont_expect_t;
+
+  function automatic longint vote3(input longint a, input longint b, input longint c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  function automatic longint limit25(input longint value);
+    if (value > LIMIT_HIGH) return LIMIT_HIGH;
+    if (value < LIMIT_LOW) return LIMIT_LOW;
+    return value;
+  endfunction
+
+  function automatic trib_expect_t trib_initial();
+    trib_expect_t state;
+    state.integral = 0;
+    state.target = longint'(CONT_WORDS) * 15360;
+    state.residue = 0;
+    state.cm = 0;
+    state.frac = 0;
+    return state;
+  endfunction
+
+  function automatic trib_expect_t trib_update(input trib_expect_t last, input trib_input_t in);
+    trib_expect_t next;
+    longint rate, duration, error, feed, integral, target, upper, lower, sum;
+    next = last;
+    rate = in.rate;
+    if (rate < RATE_NOMINAL - RATE_NOMINAL / 16 || rate > RATE_NOMINAL + RATE_NOMINAL / 16) rate = RATE_NOMINAL;
+    duration = in.duration;
+    if (duration < TRIB_TICKS_NOMINAL - TRIB_TICKS_NOMINAL / 4 || duration > TRIB_TICKS_NOMINAL + TRIB_TICKS_NOMINAL / 4)
+      duration = TRIB_TICKS_NOMINAL;
+    if (in.hold) begin
+      next.cm = 0;
+      next.frac = 0;
+      return next;
+    end
+
+    error = in.fill - longint'(STORE_SETPOINT);
+    feed = (rate * duration * 2048) >>> LOOP_GATE_LOG2;
+    if (feed > LIMIT_HIGH) feed = LIMIT_HIGH;
+    integral = limit25(last.integral + limit25(in.ki * error));
+    target = feed + limit25(in.kp * error) + integral;
+    upper = last.target + in.slew * 256;
+    if (upper > longint'(SLOT_POS) * 65536) upper = longint'(SLOT_POS) * 65536;
+    lower = last.target - in.slew * 256;
+    if (lower < 0) lower = 0;
+    if (target > upper) begin
+      target = upper;
+      if (error > 0) integral = last.integral;
+    end else if (target < lower) begin
+      target = lower;
+      if (error < 0) integral = last.integral;
+    end
+
+    sum = target + last.residue;
+    next.integral = integral;
+    next.target = target;
+    next.residue = sum % 65536;
+    next.cm = sum / 65536;
+    next.frac = (sum % 65536) / 8192;
+    return next;
+  endfunction
+
+  function automatic cont_expect_t cont_initial();
+    cont_expect_t state;
+    state.last = OUTER_TICKS_NOMINAL;
+    state.residue = 0;
+    state.resume = 1'b0;
+    state.cm = 0;
+    state.frac = 0;
+    return state;
+  endfunction
+
+  function automatic cont_expect_t cont_update(input cont_expect_t last, input longint duration, input bit hold);
+    cont_expect_t next;
+    longint used, count;
+    bit valid;
+    valid = duration >= OUTER_TICKS_NOMINAL - OUTER_TICKS_NOMINAL / 16
+            && duration <= OUTER_TICKS_NOMINAL + OUTER_TICKS_NOMINAL / 16;
+    used = valid && !hold && !last.resume ? duration : last.last;
+    count = 2 * used + last.residue;
+    next.last = used;
+    next.residue = hold ? last.residue : count % 5;
+    next.resume = hold;
+    next.cm = count / 5 > longint'(OUTER_POS) ? longint'(OUTER_POS) : count / 5;
+    next.frac = 8 * (count % 5) / 5;
+    return next;
+  endfunction
+
+  function automatic bit trib_equal(input loop_pkg::trib_record_t record, input trib_expect_t expected);
+    return record.integral == 25'(expected.integral) && record.target == 25'(expected.target)
+        && record.residue == 16'(expected.residue) && record.cm == 9'(expected.cm)
+        && record.frac == 3'(expected.frac);
+  endfunction
+
+  function automatic bit cont_equal(input loop_pkg::cont_record_t record, input cont_expect_t expected);
+    return record.last == 16'(expected.last) && record.residue == 3'(expected.residue)
+        && record.resume == expected.resume && record.cm == 9'(expected.cm) && record.frac == 3'(expected.frac);
+  endfunction
+
+  trib_expect_t trib_expected [N_TRIB];
+  cont_expect_t cont_expected [4];
+  longint trib_updates [N_CONT];
+  longint trib_misses [N_CONT];
+  longint cont_updates = 0;
+  longint cont_misses = 0;
+  string trib_first_miss = "";
+  string cont_first_miss = "";
+
+`ifndef TB_NO_LOOP_PROBES
+  wire [2:0] core_resets = `TB_CORE_RESET;
+  wire core_in_reset = $countones(core_resets) >= 2;
+
+  for (genvar c = 0; c < N_CONT; c++) begin : g_trib_loop
+    trib_input_t latched [4];
+    bit pending = 1'b0;
+
+    initial begin
+      trib_updates[c] = 0;
+      trib_misses[c] = 0;
+    end
+
+    always @(negedge `TB_CORE_CLK) begin
+      logic [loop_pkg::TRIB_STATE_W-1:0] state;
+      state = `TB_TRIB_LOOP_STATE(c);
+      if (core_in_reset) begin
+        for (int j = 0; j < 4; j++) trib_expected[4*c + j] = trib_initial();
+        pending = 1'b0;
+      end else if (state[loop_pkg::STEP_W-1:0] == loop_pkg::STEP_LATCH) begin
+        for (int j = 0; j < 4; j++) begin
+          latched[j].fill = longint'(`TB_TRIB_FILL(c)[0][j]);
+          latched[j].rate = vote3(longint'(`TB_TRIB_RATE(c)[0][j]), longint'(`TB_TRIB_RATE(c)[1][j]),
+                                  longint'(`TB_TRIB_RATE(c)[2][j]));
+          latched[j].hold = 1'(vote3(longint'(`TB_TRIB_HOLD(c)[0][j]), longint'(`TB_TRIB_HOLD(c)[1][j]),
+                                     longint'(`TB_TRIB_HOLD(c)[2][j])));
+          latched[j].duration = vote3(longint'(`TB_TRIB_DURATION(c)[0]), longint'(`TB_TRIB_DURATION(c)[1]),
+                                      longint'(`TB_TRIB_DURATION(c)[2]));
+          latched[j].kp = vote3(longint'(`TB_TRIB_KP(c)[0]), longint'(`TB_TRIB_KP(c)[1]),
+                                longint'(`TB_TRIB_KP(c)[2]));
+          latched[j].ki = vote3(longint'(`TB_TRIB_KI(c)[0]), longint'(`TB_TRIB_KI(c)[1]),
+                                longint'(`TB_TRIB_KI(c)[2]));
+          latched[j].slew = vote3(longint'(`TB_TRIB_SLEW(c)[0]), longint'(`TB_TRIB_SLEW(c)[1]),
+                                  longint'(`TB_TRIB_SLEW(c)[2]));
+        end
+        pending = 1'b1;
+      end else if (state[loop_pkg::STEP_W-1:0] == loop_pkg::STEP_DONE && pending) begin
+        pending = 1'b0;
+        for (int j = 0; j < 4; j++) begin
+          loop_pkg::trib_record_t record;
+          trib_expected[4*c + j] = trib_update(trib_expected[4*c + j], latched[j]);
+          record = state[loop_pkg::STEP_W + loop_pkg::TRIB_RECORD_W*j +: loop_pkg::TRIB_RECORD_W];
+          trib_updates[c]++;
+          if (!trib_equal(record, trib_expected[4*c + j])) begin
+            if (trib_misses[c] == 0 && trib_first_miss == "")
+              trib_first_miss = $sformatf("tributary %0d at %0.3f us: integral %0d target %0d Cm %0d.%0d/8, expected %0d %0d %0d.%0d/8",
+                                          4*c + j, $realtime / 1000.0, $signed(record.integral), record.target,
+                                          record.cm, record.frac, trib_expected[4*c + j].integral,
+                                          trib_expected[4*c + j].target, trib_expected[4*c + j].cm,
+                                          trib_expected[4*c + j].frac);
+            trib_misses[c]++;
+          end
+        end
+      end
+    end
+  end
+
+  bit cont_pending = 1'b0;
+  longint cont_duration;
+  bit cont_hold;
+
+  always @(negedge `TB_CORE_CLK) begin
+    logic [loop_pkg::CONT_STATE_W-1:0] state;
+    state = `TB_CONT_LOOP_STATE;
+    if (core_in_reset) begin
+      for (int j = 0; j < 4; j++) cont_expected[j] = cont_initial();
+      cont_pending = 1'b0;
+    end else if (state[loop_pkg::STEP_W-1:0] == loop_pkg::STEP_LATCH) begin
+      cont_duration = vote3(longint'(`TB_CONT_DURATION[0]), longint'(`TB_CONT_DURATION[1]),
+                            longint'(`TB_CONT_DURATION[2]));
+      cont_hold = 1'(vote3(longint'(`TB_CONT_HOLD[0]), longint'(`TB_CONT_HOLD[1]), longint'(`TB_CONT_HOLD[2])));
+      cont_pending = 1'b1;
+    end else if (state[loop_pkg::STEP_W-1:0] == loop_pkg::STEP_DONE && cont_pending) begin
+      cont_pending = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        loop_pkg::cont_record_t record;
+        cont_expected[j] = cont_update(cont_expected[j], cont_duration, cont_hold);
+        record = state[loop_pkg::STEP_W + loop_pkg::CONT_RECORD_W*j +: loop_pkg::CONT_RECORD_W];
+        cont_updates++;
+        if (!cont_equal(record, cont_expected[j])) begin
+          if (cont_misses == 0)
+            cont_first_miss = $sformatf("loop %0d at %0.3f us: last %0d residue %0d Cm %0d.%0d/8, expected %0d %0d %0d.%0d/8",
+                                        j, $realtime / 1000.0, record.last, record.residue, record.cm, record.frac,
+                                        cont_expected[j].last, cont_expected[j].residue, cont_expected[j].cm,
+                                        cont_expected[j].frac);
+          cont_misses++;
+        end
+      end
+    end
+  end
+
+  // staging of every copy held at a stale value with one integral bit flipped, which the
+  // comparison must see
+  initial begin
+    logic [2:0][N_CONT-1:0][loop_pkg::TRIB_STAGE_W-1:0] wrong;
+    #(150.0 * 1000.0);
+    if (fault == "loop") begin
+      wrong = `TB_LOOP_STAGING;
+      for (int k = 0; k < 3; k++)
+        for (int c = 0; c < N_CONT; c++) wrong[k][c][loop_pkg::TRIB_RECORD_W - 2] ^= 1'b1;
+      `TB_FORCE_LOOP_STAGING(wrong)
+      #(5000.0);
+      `TB_RELEASE_LOOP_STAGING
+    end
+  end
+`else
+  initial if (fault == "loop") $fatal(1, "gate level: +fault=loop is not supported");
+`endif
+
+  function automatic void loop_checks();
+    longint updates, misses;
+    bit every_engine;
+`ifdef TB_NO_LOOP_PROBES
+    $display("skip  loop values, because the netlist has no loop probes");
+`else
+    updates = 0;
+    misses = 0;
+    every_engine = 1'b1;
+    for (int c = 0; c < N_CONT; c++) begin
+      updates += trib_updates[c];
+      misses += trib_misses[c];
+      every_engine &= trib_updates[c] > 0;
+    end
+    check("tributary loops follow the reference arithmetic", every_engine && misses == 0,
+          $sformatf("%0d updates, %0d differ%0s%0s", updates, misses, trib_first_miss == "" ? "" : ", first ",
+                    trib_first_miss));
+    check("container loops follow the reference arithmetic", cont_updates > 0 && cont_misses == 0,
+          $sformatf("%0d updates, %0d differ%0s%0s", cont_updates, cont_misses, cont_first_miss == "" ? "" : ", first ",
+                    cont_first_miss));
+`endif
+  endfunction
+
   // end of run
   initial begin
     longint expected_parity;
@@ -1969,6 +2248,7 @@ module tb_top #(
       end
     end
 
+    loop_checks();
     monitor_checks();
 
     u_demux.report();

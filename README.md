@@ -69,7 +69,7 @@ have not been run again.
 | Item | Figure | Run |
 | --- | --- | --- |
 | CI from a clean checkout | 11 steps passed, 0 failed, 13 min 57 s on the shared machine | `bash .ci/run` on 5a06cc2 |
-| Short-frame top-level testbench, 20 runs | nominal 44 passed, 0 failed with every tributary bit-exact, the register checks and the monitor and trace readout; one soft reset of each domain alone in mid-traffic with an access in the first cycle after it at every port behind it; one outage, one upset, one JC flip and one RAM error; 8 planted faults caught | `make sim-short` |
+| Short-frame top-level testbench, 21 runs | nominal 46 passed, 0 failed with every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout; one soft reset of each domain alone in mid-traffic with an access in the first cycle after it at every port behind it; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short`, `runs/2026-12-21-loop-values.md` |
 | Upset in every triplicated copy, short frames | 3,768 planned, 3,768 applied; link output identical to the reference (320 of 320 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs, monitor and trace included | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged; counters and trace entries as expected | runs ram-single and ram-double on 00a6a48 |
 | Reference outage of 50 µs | every tributary exact; one loss, one return, holdover time and trace order as expected | run outage-50 on 00a6a48 |
@@ -80,6 +80,7 @@ have not been run again.
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 2,722 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
 | Planted faults in CI | 3 of 3 caught | `make mutants` |
+| Line coverage, short frames | 97.8 % (757 of 774 instrumented lines that synthesis sees), 97.4 % with simulation-only lines; lowest reg_file 75.0 %, xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` on 32f3775 |
 | Synthesis | 73,760 LUT4 equivalent, 47,605 FF, 56 DP16KD, 13 MULT18X18D; split per unit in the specification | `make synth`, `make unit-utilization` |
 | Out-of-context timing | trib_rx 239.01 MHz (200 required), core_control 155.13, control_check 226.86, monitor_unit 132.98 (125 required), reg_bus 149.03 (67 required) | `runs/2026-12-21-ooc-slip-toggles.md`, `runs/2026-12-21-core-shrink.md`, `runs/2026-12-21-monitor-shrink.md` |
 | Wander model against the RTL | 74,997 to 79,997 updates per case, every one equal to the RTL engine | `make wander` on 00a6a48 |
@@ -92,9 +93,9 @@ have not been run again.
 | --- | --- |
 | core, rx_a, rx_b and tx clocks | Not met on seeds 1 and 2 without regions (netlist of 344531a): core 91.37 and 85.02, rx_a 121.64 and 101.72, rx_b 113.56 and 101.90, tx 138.43 and 143.37 MHz against 96.67, 152.28, 152.28 and 157.27 (`runs/2026-12-21-pnr-control.md`). The worst core path runs from the gearbox's write-ready copies through the framer's pop into a multiplexer's reservation count, the worst tx path is the gearbox's SEC and DED classification, and the rx paths run across the die because the receivers and stores are not held against the left I/O. Seeds 3 and 4 were not run. |
 | Separated regions for the three control blocks, receivers against the left I/O | Not in the image. With the control blocks bound in three squares, the static placer's solve needed 3.4 times the wire and did not legalise in 25 minutes, HeAP found no legal placement, and the annealing placer had not converged after 68 minutes (`runs/2026-12-21-pnr-control.md`). |
-| Release 1.0 | Not run. sim-full, the full campaign set, coverage, gate-level smoke, the crossing check on a routed image and the bitstream have not been run on this image. |
+| Release 1.0 | Not run. sim-full, the full campaign set, gate-level smoke, the crossing check on a routed image and the bitstream have not been run on this image. |
 | Wander | Not met: 92 to 137 UI p-p against the 64 UI tolerance in every case of `make wander` (`runs/2026-12-21-wander.md`). |
-| Planted faults of the new units | Of the 13 rows run, 6 were caught, 5 are equivalent (a constant or port widened with the same value) and 2 survived (M011, M012); the 5 rows drawn to replace the equivalent ones have not been run. |
+| Planted faults of the new units | Of the 19 rows, 12 are caught, 6 are equivalent (a constant or port widened with the same value) and M019 survives its unit tests. M011, M012 and M014 to M019 were run on 32f3775 with the loop check (`runs/2026-12-21-loop-values.md`), and the other rows come from the earlier whole-table run. |
 
 ## Known issues
 
@@ -113,37 +114,43 @@ have not been run again.
    fill, the container frame start jitter that the measured duration carries into the
    feed-forward term, and the uneven arrival of the container alignment word add up to
    it, and no gain setting alone reaches 64 UI (`runs/2026-12-21-wander.md`).
-4. Two planted faults survive the short-frame runs: a wrong reset target of the
-   container loops (M011) and a broken feed-forward shift in the tributary engine
-   (M012). Those runs judge every tributary bit for bit, and the loops correct both
-   faults by their fill error, so no check sees them. The loop unit test would.
-5. The trace is not protected against flooding: an uncorrectable word left in the
+4. The planted fault M019 survives its unit tests. It moves the asynchronous reset of
+   the host crossing's request register from copy 0 to copy 1 of the reg reset, while
+   the register still clears on copy 0. The copies assert together in every test, and
+   only a lone upset of copy 1 would load the register away from a clock edge.
+   Synthesis rejects the mutated file (read_slang: the condition cannot be matched to
+   any signal from the event list), but the row is judged by the unit tests.
+5. The tributary loops of the short-frame runs stay at the slot capacity, because a
+   spare of 0.246 words per update drains the start-up fill (about 400 words at 200 µs)
+   in about 12 ms. The loop check therefore sees the feed-forward and PI terms only after
+   a receive-domain reset (runs reset-rx_a and reset-rx_b), and M012 is caught there and
+   not in nominal.
+6. The trace is not protected against flooding: an uncorrectable word left in the
    monitor's snapshot bank is traced on every scrub pass and fills an unread trace in
    268 ms (design review, LR-3). A second event of a shared trace input that is still
    waiting is neither written nor counted as lost (LR-4).
-6. The utilization is far above the estimates in the triplicated state (44,125 LUT4
+7. The utilization is far above the estimates in the triplicated state (44,125 LUT4
    equivalent against 9,000), because each control block votes all three copies and
    computes its own next state.
-7. Hold is taken from nextpnr's report, which models the global clock networks without
+8. Hold is taken from nextpnr's report, which models the global clock networks without
    skew.
-8. Line coverage counts only the lines that Verilator instruments (procedural blocks and
-   conditional operators), not continuous assignments, and has not been measured on
-   this image.
-9. The gate-level smoke test cannot inject upsets or RAM errors or flip JC bits, its
-   DP16KD and MULT18X18D models are the project's own, and its probe paths
-   (`tb/tb_paths_gate.svh`) have not been brought up to date with the control blocks and
-   the monitor.
-10. The synchronizers have no per-bit skew model in the top-level, store and gearbox
+9. Line coverage counts only the lines that Verilator instruments (procedural blocks and
+   conditional operators), not continuous assignments.
+10. The gate-level smoke test cannot inject upsets or RAM errors or flip JC bits, its
+    DP16KD and MULT18X18D models are the project's own, and its probe paths
+    (`tb/tb_paths_gate.svh`) have not been brought up to date with the control blocks and
+    the monitor.
+11. The synchronizers have no per-bit skew model in the top-level, store and gearbox
     benches, so those benches check the crossing reset handshake but not mixed captures.
     The clock-domain unit test of the synchronizer does model it.
-11. A reference offset between 266 and 1,333 ppm can alternate between qualified and
+12. A reference offset between 266 and 1,333 ppm can alternate between qualified and
     out of range, because one edge of the 50 µs gate is 267 ppm. Only offsets beyond
     1,333 ppm are always declared out of range.
-12. A disagreement can be counted twice in its group when one voter glitch reaches
+13. A disagreement can be counted twice in its group when one voter glitch reaches
     fields flagged in two places, or in two groups across a crossing (design review,
     LL-2, LL-3).
-13. The monitor readout is skipped in the runs that reset a domain, because a soft reset
+14. The monitor readout is skipped in the runs that reset a domain, because a soft reset
     clears or disturbs the counters it compares.
-14. The demultiplexer model marks a gap for a container frame with an unknown JC only
+15. The demultiplexer model marks a gap for a container frame with an unknown JC only
     while the frame count is not 0, so a model that first locks on count 0 after a wrap
     (about 82 ms at full size) would not mark it.
