@@ -62,4 +62,5 @@ gate-smoke: $(GATE)/obj/Vtb_top
 	@echo "gate-smoke: not run at gate level: store fill near the setpoint and its statistics (the run ends"
 	@echo "  before 6 ms), store overflow (nothing is dropped, so the monitor's drop counts are compared at zero"
 	@echo "  only), upset and RAM error injection and the monitor's single-upset checks (no registry in the"
-	@echo "  netlist), justification flip at the framer output and domain resets (no force points)"
+	@echo "  netlist), justification flip at the framer output and domain resets (no force points), loop"
+	@echo "  values against the reference arithmetic (no loop probes)"

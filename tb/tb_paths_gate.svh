@@ -17,6 +17,9 @@
 `define TB_ECC_SEC netlist_ecc_sec
 `define TB_ECC_DED netlist_ecc_ded
 
+// the loop state and the engine inputs are not kept by name in the netlist
+`define TB_NO_LOOP_PROBES
+
 // The RAM error campaign has no registry in the netlist, so these positions are never used
 // to place an error.
 `define TB_MON_SWEEP (dut.netlist.\monitoring.monitor.sweep )
