@@ -1821,8 +1821,10 @@ rx_a from group 0, rx_b from group 1, reg from the clock and reset unit and the 
 of the register bus, and core from groups 3 to 14. Each alarm clears with the reset of
 its own domain or with its ALARM_CLEAR bit.
 
-The status bits of a domain pass two triplicated register stages before they set an
-alarm or cross (err_collect). The first stage registers each unit's bit, the second
+The receivers and the store write sides register their own flags first, in two plain
+halves beside their voters, so an upset in one of those flip-flops raises the flag for a
+cycle as a disagreement would. The status bits of a domain then pass two triplicated
+register stages before they set an alarm or cross (err_collect). The first stage registers each unit's bit, the second
 registers the OR of groups of four, and the alarm follows a disagreement two cycles
 later. Without the stages, the synthesized OR tree ran from voters on one side of the
 die through the voters of other units, and it was the worst path of every clock.
@@ -2096,7 +2098,7 @@ is 10.67 ns into core, 6.67 ns into rx or tx and 20 ns into reg.
      - Level. Delay under 10.67 ns
    * - reg to core
      - Local time, 20-bit Gray, 3 copies
-     - tmr_sync, 2 stages, then a binary register
+     - tmr_sync, 2 stages, then two binary registers (upper half, then lower half)
      - Skew across all bits under 10.67 ns
    * - term_ref to reg
      - Reference edge count, 16-bit Gray, 3 copies

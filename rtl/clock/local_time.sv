@@ -38,12 +38,29 @@ module local_time #(
     .q(gray_core), .err(sync_err)
   );
 
+  // The Gray code is converted in two registered halves, because the whole conversion is a
+  // chain of W LUTs. The upper half is converted first and its lowest bit continues the
+  // chain through the lower half in the next cycle, so the core view is one cycle later.
+  localparam int HALF = W / 2;
+
+  logic [W-1:0] half_converted;
+  logic         half_err;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_reg #(.W(W)) core_half (
+    .clk(clk_core), .rst(rst_core), .en(1'b1),
+    .d({(W - HALF)'(gray2bin(32'(gray_core[W-1:HALF]))), gray_core[HALF-1:0]}),
+    .q(half_converted), .copies(), .err(half_err)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   tmr_reg #(.W(W)) core_binary (
-    .clk(clk_core), .rst(rst_core), .en(1'b1), .d(W'(gray2bin(32'(gray_core)))),
+    .clk(clk_core), .rst(rst_core), .en(1'b1),
+    .d({half_converted[W-1:HALF], HALF'(gray2bin(32'(half_converted[HALF:0])))}),
     .q(time_core), .copies(time_core_copies), .err(binary_err)
   );
 
   assign tmr_err_reg = count_err;
-  assign tmr_err_core = sync_err | binary_err;
+  assign tmr_err_core = sync_err | half_err | binary_err;
 
 endmodule

@@ -174,7 +174,16 @@ module trib_rx #(
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
-  assign tmr_err = vote_err | phase_err | emit_err | packer_err | valid_err | los_err | toggle_err;
+  // the flags are registered in two halves beside their voters, and an upset here raises the flag once
+  logic [1:0] err_halves;
+
+  always_ff @(posedge clk or posedge rst[0])
+    if (rst[0])
+      err_halves <= '0;
+    else
+      err_halves <= {vote_err | phase_err | emit_err, packer_err | valid_err | los_err | toggle_err};
+
+  assign tmr_err = |err_halves;
 
   /* verilator lint_on PINCONNECTEMPTY */
 

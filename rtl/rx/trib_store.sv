@@ -230,9 +230,18 @@ module trib_store (
 
   assign rd_valid = read_stage[2];
 
-  assign tmr_err_write = crossing_write_err | held_err | write_count_err | write_gray_err
-                       | write_ahead_err | pattern_err | open_err | read_seen_err | drop_err
-                       | run_err;
+  // The write-side flags are registered in two halves beside their voters, so the alarm's
+  // first stage is not at the end of every voter tree. An upset here raises the flag once.
+  logic [1:0] write_err_halves;
+
+  always_ff @(posedge wclk or posedge wrst[0])
+    if (wrst[0])
+      write_err_halves <= '0;
+    else
+      write_err_halves <= {crossing_write_err | held_err | write_count_err | write_gray_err | write_ahead_err,
+                           pattern_err | open_err | read_seen_err | drop_err | run_err};
+
+  assign tmr_err_write = |write_err_halves;
   assign tmr_err_read = crossing_read_err | read_count_err | read_gray_err | write_seen_err
                       | stage_err;
 
