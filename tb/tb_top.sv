@@ -1822,10 +1822,11 @@ module tb_top #(
   localparam int SLOT_POS = (CONT_WORDS - CONT_OH) / 4;
   localparam int OUTER_POS = (OUTER_WORDS - OUTER_OH) / 4;
   localparam longint RATE_NOMINAL = 3 * (64'sd1 << LOOP_GATE_LOG2);
-  localparam longint TRIB_TICKS_NOMINAL = 10 * SLOT_POS + 20;
+  localparam longint TRIB_TICKS_NOMINAL = longint'(CONT_WORDS) * 5 / 2;
   localparam longint OUTER_TICKS_NOMINAL = (OUTER_WORDS * 16 + 15) / 30;
   localparam longint LIMIT_HIGH = (64'sd1 << 24) - 1;
   localparam longint LIMIT_LOW = -(64'sd1 << 24);
+  localparam longint WINDOW = 2;
 
   typedef struct {
     longint fill;
@@ -1838,6 +1839,7 @@ module tb_top #(
   } trib_input_t;
 
   typedef struct {
+    longint rate_filter;
     longint integral;
     longint target;
     longint residue;
@@ -1863,8 +1865,18 @@ module tb_top #(
     return value;
   endfunction
 
+  // division by a power of two, rounded towards minus infinity
+  function automatic longint floor_div(input longint value, input int log2);
+    longint divisor, quotient;
+    divisor = 64'sd1 << log2;
+    quotient = value / divisor;
+    if (value % divisor != 0 && value < 0) quotient -= 1;
+    return quotient;
+  endfunction
+
   function automatic trib_expect_t trib_initial();
     trib_expect_t state;
+    state.rate_filter = 0;
     state.integral = 0;
     state.target = longint'(CONT_WORDS) * 15360;
     state.residue = 0;
@@ -1873,26 +1885,36 @@ module tb_top #(
     return state;
   endfunction
 
-  function automatic trib_expect_t trib_update(input trib_expect_t last, input trib_input_t in);
-    trib_expect_t next;
-    longint rate, duration, error, feed, integral, target, upper, lower, sum;
-    next = last;
-    rate = in.rate;
-    if (rate < RATE_NOMINAL - RATE_NOMINAL / 16 || rate > RATE_NOMINAL + RATE_NOMINAL / 16) rate = RATE_NOMINAL;
-    duration = in.duration;
+  // the duration filter of one engine, shared by its four loops
+  function automatic longint duration_update(input longint last, input longint duration);
     if (duration < TRIB_TICKS_NOMINAL - TRIB_TICKS_NOMINAL / 4 || duration > TRIB_TICKS_NOMINAL + TRIB_TICKS_NOMINAL / 4)
-      duration = TRIB_TICKS_NOMINAL;
+      return last;
+    return last + floor_div((duration - TRIB_TICKS_NOMINAL) * (64'sd1 << 20) - last, 10);
+  endfunction
+
+  function automatic trib_expect_t trib_update(input trib_expect_t last, input trib_input_t in,
+                                               input longint duration_filter);
+    trib_expect_t next;
+    longint rate, duration, error, inner, beyond, feed, proportional, integral, target, upper, lower, sum;
+    next = last;
     if (in.hold) begin
       next.cm = 0;
       next.frac = 0;
       return next;
     end
 
+    if (in.rate >= RATE_NOMINAL - RATE_NOMINAL / 16 && in.rate <= RATE_NOMINAL + RATE_NOMINAL / 16)
+      next.rate_filter = last.rate_filter + floor_div((in.rate - RATE_NOMINAL) * 4096 - last.rate_filter, 12);
+    rate = RATE_NOMINAL + floor_div(next.rate_filter, 12);
+    duration = TRIB_TICKS_NOMINAL * 128 + floor_div(duration_filter, 13);
+    feed = floor_div(rate * duration, LOOP_GATE_LOG2 - 4);
+
     error = in.fill - longint'(STORE_SETPOINT);
-    feed = (rate * duration * 2048) >>> LOOP_GATE_LOG2;
-    if (feed > LIMIT_HIGH) feed = LIMIT_HIGH;
-    integral = limit25(last.integral + limit25(in.ki * error));
-    target = feed + limit25(in.kp * error) + integral;
+    inner = error > WINDOW ? WINDOW : error < -WINDOW ? -WINDOW : error;
+    beyond = error - inner;
+    proportional = limit25(in.kp * beyond + floor_div(in.kp * inner, 6));
+    integral = limit25(last.integral + limit25(in.ki * beyond + floor_div(in.ki * inner, 11)));
+    target = feed + proportional + integral;
     upper = last.target + in.slew * 256;
     if (upper > longint'(SLOT_POS) * 65536) upper = longint'(SLOT_POS) * 65536;
     lower = last.target - in.slew * 256;
@@ -1941,7 +1963,8 @@ module tb_top #(
   endfunction
 
   function automatic bit trib_equal(input loop_pkg::trib_record_t record, input trib_expect_t expected);
-    return record.integral == 25'(expected.integral) && record.target == 25'(expected.target)
+    return record.rate == loop_pkg::TRIB_RATE_W'(expected.rate_filter)
+        && record.integral == 25'(expected.integral) && record.target == 25'(expected.target)
         && record.residue == 16'(expected.residue) && record.cm == 9'(expected.cm)
         && record.frac == 3'(expected.frac);
   endfunction
@@ -1952,9 +1975,11 @@ module tb_top #(
   endfunction
 
   trib_expect_t trib_expected [N_TRIB];
+  longint duration_expected [N_CONT];
   cont_expect_t cont_expected [4];
   longint trib_updates [N_CONT];
   longint trib_misses [N_CONT];
+  longint duration_misses [N_CONT];
   longint cont_updates = 0;
   longint cont_misses = 0;
   string trib_first_miss = "";
@@ -1971,6 +1996,7 @@ module tb_top #(
     initial begin
       trib_updates[c] = 0;
       trib_misses[c] = 0;
+      duration_misses[c] = 0;
     end
 
     always @(negedge `TB_CORE_CLK) begin
@@ -1978,6 +2004,7 @@ module tb_top #(
       state = `TB_TRIB_LOOP_STATE(c);
       if (core_in_reset) begin
         for (int j = 0; j < 4; j++) trib_expected[4*c + j] = trib_initial();
+        duration_expected[c] = 0;
         pending = 1'b0;
       end else if (state[loop_pkg::STEP_W-1:0] == loop_pkg::STEP_LATCH) begin
         for (int j = 0; j < 4; j++) begin
@@ -1997,19 +2024,28 @@ module tb_top #(
         end
         pending = 1'b1;
       end else if (state[loop_pkg::STEP_W-1:0] == loop_pkg::STEP_DONE && pending) begin
+        logic [loop_pkg::TRIB_DURATION_W-1:0] duration_filter;
         pending = 1'b0;
+        duration_expected[c] = duration_update(duration_expected[c], latched[0].duration);
+        duration_filter = state[loop_pkg::TRIB_STATE_W-1 -: loop_pkg::TRIB_DURATION_W];
+        if (duration_filter != loop_pkg::TRIB_DURATION_W'(duration_expected[c])) begin
+          if (trib_first_miss == "")
+            trib_first_miss = $sformatf("engine %0d at %0.3f us: duration filter %0d, expected %0d", c,
+                                        $realtime / 1000.0, $signed(duration_filter), duration_expected[c]);
+          duration_misses[c]++;
+        end
         for (int j = 0; j < 4; j++) begin
           loop_pkg::trib_record_t record;
-          trib_expected[4*c + j] = trib_update(trib_expected[4*c + j], latched[j]);
+          trib_expected[4*c + j] = trib_update(trib_expected[4*c + j], latched[j], duration_expected[c]);
           record = state[loop_pkg::STEP_W + loop_pkg::TRIB_RECORD_W*j +: loop_pkg::TRIB_RECORD_W];
           trib_updates[c]++;
           if (!trib_equal(record, trib_expected[4*c + j])) begin
-            if (trib_misses[c] == 0 && trib_first_miss == "")
-              trib_first_miss = $sformatf("tributary %0d at %0.3f us: integral %0d target %0d Cm %0d.%0d/8, expected %0d %0d %0d.%0d/8",
-                                          4*c + j, $realtime / 1000.0, $signed(record.integral), record.target,
-                                          record.cm, record.frac, trib_expected[4*c + j].integral,
-                                          trib_expected[4*c + j].target, trib_expected[4*c + j].cm,
-                                          trib_expected[4*c + j].frac);
+            if (trib_first_miss == "")
+              trib_first_miss = $sformatf("tributary %0d at %0.3f us: rate filter %0d integral %0d target %0d Cm %0d.%0d/8, expected %0d %0d %0d %0d.%0d/8",
+                                          4*c + j, $realtime / 1000.0, $signed(record.rate), $signed(record.integral),
+                                          record.target, record.cm, record.frac, trib_expected[4*c + j].rate_filter,
+                                          trib_expected[4*c + j].integral, trib_expected[4*c + j].target,
+                                          trib_expected[4*c + j].cm, trib_expected[4*c + j].frac);
             trib_misses[c]++;
           end
         end
@@ -2051,15 +2087,15 @@ module tb_top #(
     end
   end
 
-  // staging of every copy held at a stale value with one integral bit flipped, which the
-  // comparison must see
+  // staging of every copy held at a stale value with integral bit 23 of loop 0 flipped, which
+  // the comparison must see
   initial begin
     logic [2:0][N_CONT-1:0][loop_pkg::TRIB_STAGE_W-1:0] wrong;
     #(150.0 * 1000.0);
     if (fault == "loop") begin
       wrong = `TB_LOOP_STAGING;
       for (int k = 0; k < 3; k++)
-        for (int c = 0; c < N_CONT; c++) wrong[k][c][loop_pkg::TRIB_RECORD_W - 2] ^= 1'b1;
+        for (int c = 0; c < N_CONT; c++) wrong[k][c][loop_pkg::TRIB_RECORD_W - loop_pkg::TRIB_RATE_W - 2] ^= 1'b1;
       `TB_FORCE_LOOP_STAGING(wrong)
       #(5000.0);
       `TB_RELEASE_LOOP_STAGING
@@ -2070,22 +2106,24 @@ module tb_top #(
 `endif
 
   function automatic void loop_checks();
-    longint updates, misses;
+    longint updates, misses, filter_misses;
     bit every_engine;
 `ifdef TB_NO_LOOP_PROBES
     $display("skip  loop values, because the netlist has no loop probes");
 `else
     updates = 0;
     misses = 0;
+    filter_misses = 0;
     every_engine = 1'b1;
     for (int c = 0; c < N_CONT; c++) begin
       updates += trib_updates[c];
       misses += trib_misses[c];
+      filter_misses += duration_misses[c];
       every_engine &= trib_updates[c] > 0;
     end
-    check("tributary loops follow the reference arithmetic", every_engine && misses == 0,
-          $sformatf("%0d updates, %0d differ%0s%0s", updates, misses, trib_first_miss == "" ? "" : ", first ",
-                    trib_first_miss));
+    check("tributary loops follow the reference arithmetic", every_engine && misses == 0 && filter_misses == 0,
+          $sformatf("%0d updates, %0d differ, %0d duration filters differ%0s%0s", updates, misses, filter_misses,
+                    trib_first_miss == "" ? "" : ", first ", trib_first_miss));
     check("container loops follow the reference arithmetic", cont_updates > 0 && cont_misses == 0,
           $sformatf("%0d updates, %0d differ%0s%0s", cont_updates, cont_misses, cont_first_miss == "" ? "" : ", first ",
                     cont_first_miss));

@@ -96,7 +96,7 @@ have not been run again.
 | core, rx_a, rx_b and tx clocks | Not met on seeds 1 and 2 without regions (netlist of 344531a): core 91.37 and 85.02, rx_a 121.64 and 101.72, rx_b 113.56 and 101.90, tx 138.43 and 143.37 MHz against 96.67, 152.28, 152.28 and 157.27 (`runs/2026-12-21-pnr-control.md`). The worst core path runs from the gearbox's write-ready copies through the framer's pop into a multiplexer's reservation count, the worst tx path is the gearbox's SEC and DED classification, and the rx paths run across the die because the receivers and stores are not held against the left I/O. Seeds 3 and 4 were not run. |
 | Separated regions for the three control blocks, receivers against the left I/O | Not in the image. With the control blocks bound in three squares, the static placer's solve needed 3.4 times the wire and did not legalise in 25 minutes, HeAP found no legal placement, and the annealing placer had not converged after 68 minutes (`runs/2026-12-21-pnr-control.md`). |
 | Release 1.0 | Not run. sim-full, the full campaign set, coverage, the crossing check on a routed image and the bitstream have not been run on this image. |
-| Planted faults of the new units | Of the 19 rows, 12 are caught, 6 are equivalent (a constant or port widened with the same value) and M019 survives its unit tests. M011, M012 and M014 to M019 were run on 32f3775 with the loop check (`runs/2026-12-21-loop-values.md`), and the other rows come from the earlier whole-table run. |
+| Planted faults of the new units | Of the 22 rows, 13 are active and were caught in their last runs, 6 are equivalent (a constant or port widened with the same value) and 3 are retired (M012 because its line is gone, M019 and M021 because synthesis rejects them). M011, M020 and M022 were run and caught on the tree with the filtered feed-forward (`runs/2026-12-21-loop-values.md`), M014, M015, M017 and M018 on 32f3775, and the other rows come from the earlier whole-table run. |
 
 ## Known issues
 
@@ -119,17 +119,20 @@ have not been run again.
    loop state, so each control copy grows by 552 flip-flops, and the whole image has
    not been synthesized with them (`runs/2026-12-21-wander-window.md`). The bench is not
    cycle accurate (see that record).
-4. The planted fault M019 survives its unit tests. It moves the asynchronous reset of
-   the host crossing's request register from copy 0 to copy 1 of the reg reset, while
-   the register still clears on copy 0. The copies assert together in every test, and
-   only a lone upset of copy 1 would load the register away from a clock edge.
-   Synthesis rejects the mutated file (read_slang: the condition cannot be matched to
-   any signal from the event list), but the row is judged by the unit tests.
+4. The copies of a reset assert together in every unit test, so a register whose reset
+   event and condition name different copies is not seen there (M019 survived its unit
+   tests). The planted faults M019 and M021 did that to the host crossing's request
+   register, and both are retired because synthesis rejects them (read_slang: the
+   condition cannot be matched to any signal from the event list). M022, drawn in their
+   place in the same file, is caught by regbus_tb.
 5. The tributary loops of the short-frame runs stay at the slot capacity, because a
    spare of 0.246 words per update drains the start-up fill (about 400 words at 200 µs)
-   in about 12 ms. The loop check therefore sees the feed-forward and PI terms only after
-   a receive-domain reset (runs reset-rx_a and reset-rx_b), and M012 is caught there and
-   not in nominal.
+   in about 12 ms. The loop check therefore sees the filtered feed-forward, the gain
+   window and the PI terms only after a receive-domain reset (runs reset-rx_a and
+   reset-rx_b, 1,152 tributary updates each), while the rate and duration filters are
+   compared in every run. The planted fault M020 in the engine's pass decode is caught
+   by the voter disagreement check of nominal and not by the loop check, because the
+   vote hides the one copy that it leaves stale.
 5. The utilization is far above the estimates in the triplicated state (44,125 LUT4
    equivalent against 9,000), because each control block votes all three copies and
    computes its own next state.

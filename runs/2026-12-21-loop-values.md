@@ -109,3 +109,99 @@ The outage and RAM campaigns of `make sim-campaign` and the full-frame runs were
 with the new check, and neither was `make mutants`, so M001 to M010 and M013 were not
 planted again on this tree. The gate-level smoke test has no loop probes and skips the
 check.
+
+## Filtered feed-forward
+
+The tributary engine now feeds forward the filtered measured rate times the filtered
+measured duration and uses reduced gains within ±2 words of the setpoint (specification,
+"Tributary loop"). The reference of the top-level testbench still used the raw rate and
+duration and the full gains. On the tree with the new engine, `make sim-short` failed
+reset-rx_a and reset-rx_b on the tributary loop check, and negative-loop was no longer
+caught by the check it is meant for. Every other run passed, because their loops stay at
+the slot capacity.
+
+```
+FAIL  tributary loops follow the reference arithmetic  1152 updates, 376 differ, first tributary 0 at 265.389 us: integral -51202 target 1750526 Cm 26.5/8, expected -55296 1769656 27.0/8
+FAIL  no voter disagreement outside injected upsets  1 events, first at 150.121 us, 0 excused
+pass  tributary loops follow the reference arithmetic  368 updates, 0 differ
+```
+
+The first line is reset-rx_a. An error of −27 words gives −51,202 with the gain window
+(−25 × 2,048 − 2) and −55,296 without it. The other two lines are negative-loop. Its
+forced bit sat at TRIB_RECORD_W − 2, which is now bit 25 of the rate filter, a field
+that the comparison did not read, so the run failed only on the voter and alarm checks.
+
+The reference was rewritten from the formulas of the specification. It keeps ρ in each
+loop record and δ per engine, runs δ on every update whatever the hold, and forms F from
+the filtered R and D. The comparison at the done step now covers every field of the
+record, ρ included, and the engine's δ. The testbench and loop_tb keep two separate
+implementations. The testbench divides with its own rounding towards minus infinity
+instead of an arithmetic shift, and it shares no code with loop_tb. negative-loop flips
+integral bit 23 of loop 0 again, at its new offset below the rate filter.
+
+| Run | Before | After |
+| --- | --- | --- |
+| nominal | 46 passed, 704 and 908 updates equal | 46 passed, 704 and 908 updates equal, 0 duration filters differ |
+| reset-rx_a | 38 passed, 1 failed, 376 of 1,152 tributary updates differ | 39 passed, 1,152 updates equal |
+| reset-rx_b | 38 passed, 1 failed, 376 of 1,152 tributary updates differ | 39 passed, 1,152 updates equal |
+| reset-core | 39 passed, 1,104 tributary updates equal | 39 passed, 1,104 updates equal |
+| negative-loop | not caught by the loop check (35 passed, 2 failed) | caught, 56 of 368 updates differ (34 passed, 3 failed) |
+| every run of `make sim-short` | 18 of 21 as expected | 21 of 21 as expected |
+
+`make sim-short` stops at the first failed run, so the runs that it had not started on
+the old testbench were run with the same binary through `tb/run.sh` and their own
+arguments.
+
+### Planted faults
+
+M012 named the line of the old feed-forward shift, which is gone, so the row is retired
+and M020 was drawn in trib_engine.sv. M019 does not build, because read_slang rejects
+a reset condition that is not in the event list, so it is retired as well. The first
+draw in host_xing.sv (M021) changes the condition of the same register, and read_slang
+rejects it with the same error, so it is retired without a run and M022 was drawn.
+Every draw used seed 20261221 and `--files` with the one file. The rows were run with
+`scripts/mutate.py run --check-jobs 1`, one row at a time.
+
+| Row | Fault | Check | Result |
+| --- | --- | --- | --- |
+| M011 | container loop reset target (core_control) | sim-short | caught by the container loop check of nominal |
+| M012 | feed-forward shift (trib_engine) | sim-short | retired, line gone |
+| M019 | reset copy 1 in the event list (host_xing) | unit-test | retired, does not build |
+| M020 | pass of copy k taken as k − 1 (trib_engine) | sim-short | caught by the voter disagreement and alarm checks of nominal |
+| M021 | reset condition on copy 1 (host_xing) | unit-test | retired, does not build |
+| M022 | request synchronizer widened to 2 bits (host_xing) | unit-test | caught by regbus_tb |
+
+```
+M011 rtl/core/core_control.sv:37 const_inc -> sim-short: killed (539 s)
+FAIL  container loops follow the reference arithmetic  908 updates, 908 differ, first loop 0 at 13.412 us: last 68 residue 0 Cm 27.1/8, expected 85 0 34.0/8
+M020 rtl/core/trib_engine.sv:112 arith_add -> sim-short: killed (535 s)
+FAIL  no voter disagreement outside injected upsets  44 events, first at 12.543 us, 0 excused
+pass  tributary loops follow the reference arithmetic  704 updates, 0 differ, 0 duration filters differ
+M022 rtl/reg/host_xing.sv:114 const_inc -> unit-test: killed (730 s)
+FAIL  no voter flags  36791, expected 0
+```
+
+The line of M011 has moved from 39 to 37, and the script found it by its text. M020
+moves the staging write of each copy to the pass of the copy before it. Copies 0 and 2
+still write the same values, from snapshots 2 and 0, and copy 1 never writes its
+staging, so the vote keeps every committed record right and the loop check passes. The
+stale copy 1 is seen by the voter disagreement check instead. M022 widens the request
+synchronizer of host_xing to two bits on a three-bit input. The input is extended with
+zeros, so copy 2 of the synchronizer always sees 0 and its voter flags while a request
+is up.
+
+### Not run
+
+The message of the first tributary miss was corrected after the clean sim-short run,
+and only negative-loop was run again with it. The comparison of ρ was also run once on a
+copy of the testbench whose forced bit stays at the old offset, bit 25 of the rate
+filter. Both runs failed on the tributary loop check as intended.
+
+```
+FAIL  tributary loops follow the reference arithmetic  368 updates, 56 differ, 0 duration filters differ, first tributary 0 at 150.105 us: rate filter 0 integral 8388608 target 2228224 Cm 34.0/8, expected 0 0 2228224 34.0/8
+FAIL  tributary loops follow the reference arithmetic  368 updates, 56 differ, 0 duration filters differ, first tributary 0 at 150.105 us: rate filter 33554432 integral 0 target 2228224 Cm 34.0/8, expected 0 0 2228224 34.0/8
+```
+
+The campaigns of `make sim-campaign`, the full-frame runs and `make mutants` were not run
+with the new reference. The comparison of δ has not been seen to fail on a planted value
+of its own.
