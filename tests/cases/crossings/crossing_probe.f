@@ -4,6 +4,7 @@ rtl/common/tmr_inject_pkg.sv
 rtl/common/ram_inject_pkg.sv
 rtl/common/tmr_copy.sv
 rtl/common/tmr_vote.sv
+rtl/common/tmr_majority.sv
 rtl/common/tmr_reg.sv
 rtl/common/tmr_reg_split.sv
 rtl/common/tmr_sync.sv
@@ -15,5 +16,6 @@ rtl/common/err_collect.sv
 rtl/common/flag_sync.sv
 rtl/clock/local_time.sv
 rtl/rx/trib_store.sv
+rtl/top/rate_gate.sv
 rtl/top/rate_capture.sv
 tests/cases/crossings/crossing_probe.sv

@@ -48,7 +48,7 @@ module crossing_probe (
   logic empty, ready, store_err_write, store_err_read;
 
   trib_store store (
-    .wclk(clk_rxa), .wrst(rst_rxa), .wr_valid(word[0]), .wr_data(word), .dropped_bits(), .dropped(),
+    .wclk(clk_rxa), .wrst(rst_rxa), .wr_valid(word[0]), .wr_data(word), .dropped(),
     .drop_start(), .rclk(clk_core), .rrst(rst_core), .rd_en(~empty), .rd_data(rd_data),
     .rd_valid(), .rd_sec(), .rd_ded(), .rd_address(), .empty(empty), .fill(fill), .ready(ready),
     .tmr_err_write(store_err_write), .tmr_err_read(store_err_read)
@@ -63,12 +63,20 @@ module crossing_probe (
     .tmr_err_reg(time_err_reg), .tmr_err_core(time_err_core)
   );
 
+  logic [2:0] boundary_copies;
+  logic gate_err;
+
+  rate_gate #(.RATE_GATE_LOG2(4)) gate (
+    .clk(clk_core), .rst(rst_core), .local_time(time_core), .boundary_copies(boundary_copies), .tmr_err(gate_err)
+  );
+
   logic [17:0] rate_core;
   logic rate_valid, los_core, capture_err;
 
   rate_capture #(.RATE_GATE_LOG2(4)) rate_cross (
-    .clk(clk_core), .rst(rst_core), .slip_toggle_copies(slip_toggle_copies), .local_time(time_core), .restart(~ready),
-    .los_async(los), .rate(rate_core), .rate_valid(rate_valid), .los(los_core), .tmr_err(capture_err)
+    .clk(clk_core), .rst(rst_core), .slip_toggle_copies(slip_toggle_copies), .boundary_copies(boundary_copies),
+    .restart(~ready), .los_async(los), .rate(rate_core), .rate_valid(rate_valid), .rate_copies(), .valid_copies(),
+    .los(los_core), .tmr_err(capture_err)
   );
 
   // outputs sampled in core
@@ -93,9 +101,9 @@ module crossing_probe (
     .dst_clk(clk_core), .dst_rst(rst_core), .level(reg_level), .pulse(), .tmr_err()
   );
 
-  err_collect #(.N(5)) core_collect (
+  err_collect #(.N(6)) core_collect (
     .clk(clk_core), .rst(rst_core),
-    .err_in({rxa_level, reg_level, store_err_read, capture_err, time_err_core}),
+    .err_in({rxa_level, reg_level, store_err_read, capture_err, time_err_core, gate_err}),
     .err_groups(), .err_out(err), .stage_err()
   );
 
