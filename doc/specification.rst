@@ -411,8 +411,9 @@ data and the valid strobe appear exactly 3 core cycles after an accepted request
 RAM output register, fabric register, decode register). The SEC and DED flags follow a
 cycle later with the word's address, because they are classified from a registered
 syndrome. The
-fill is the synchronized write pointer less the read pointer (0 to 1,024 words). While
-the crossing is not ready the store reads as empty with a fill of 0. A written word
+fill is the synchronized write pointer less the read pointer (0 to 1,024 words),
+registered once, so it lags the pointers by a cycle. While the crossing is not ready the
+store reads as empty, and the fill reads 0 from the next cycle. A written word
 becomes visible to the read side once its pointer has passed the two-stage
 synchronizer.
 
@@ -790,7 +791,8 @@ Phase detector
 ~~~~~~~~~~~~~~
 
 The term_ref edge count R (a triplicated Gray counter in the term_ref domain) is
-synchronized into core, where C counts core cycles. Because 5 × 75 MHz = 4 × 93.75 MHz,
+synchronized into core and registered once more beside the detector, where C counts
+core cycles. Because 5 × 75 MHz = 4 × 93.75 MHz,
 the value 5R − 4C is constant when core is locked to term_ref, and one unit of it is
 2.667 ns. It is summed over an update interval of 80 core cycles (853.3 ns), which
 resolves 33.3 ps. An interval in which the sampled count advances by more than 2 in one

@@ -55,12 +55,20 @@ module tx_timing #(
 `endif
 
   // term_ref count in core
-  logic [COUNT_W-1:0] sampled_gray;
-  logic sync_err;
+  logic [COUNT_W-1:0] sampled_gray, staged_gray;
+  logic sync_err, stage_err;
 
   tmr_sync #(.W(COUNT_W)) ref_sync (
     .clk(clk), .rst(rst), .async_in(ref_count_copies),
     .q(sampled_gray), .err(sync_err)
+  );
+
+  // The synchronizer sits beside the reference pad and the detector beside the transmit
+  // PLL, so the count is registered once more between them. The phase detector takes the
+  // one cycle of latency as a constant offset.
+  tmr_reg #(.W(COUNT_W)) ref_stage (
+    .clk(clk), .rst(rst), .en(1'b1), .d(sampled_gray), .q(staged_gray),
+    .copies(), .err(stage_err)
   );
 
   // phase detector
@@ -92,7 +100,7 @@ module tx_timing #(
 
   always_comb begin
     detector_next = detector;
-    detector_next.ref_count = COUNT_W'(gray2bin(32'(sampled_gray)));
+    detector_next.ref_count = COUNT_W'(gray2bin(32'(staged_gray)));
     detector_next.ref_last = detector.ref_count;
     detector_next.core_count = detector.core_count + 1'b1;
     detector_next.sample = 16'((detector.ref_count << 2) + detector.ref_count - (detector.core_count << 2));
@@ -334,6 +342,6 @@ module tx_timing #(
   assign pllt_phasestep = stepper.tx_step;
   assign pllt_phaseloadreg = 1'b0;
 
-  assign tmr_err = sync_err | detector_err | loop_err | stepper_err;
+  assign tmr_err = sync_err | stage_err | detector_err | loop_err | stepper_err;
 
 endmodule

@@ -169,8 +169,17 @@ module trib_store (
   assign read_en = rd_en && !empty;
   assign read_count_next = read_count + 1'b1;
   assign stored_words = PTR'(corvina_pkg::gray2bin(32'(write_gray_seen))) - read_count;
-  assign fill = read_ready ? stored_words : '0;
   assign ready = read_ready;
+
+  // The fill is registered, because the pointer decode and the subtraction leave no time
+  // for the route to a loop engine's snapshot. The loops sample it once per update.
+  logic fill_err;
+
+  tmr_reg #(.W(PTR)) fill_reg (
+    .clk(rclk), .rst(rrst), .en(1'b1), .d(read_ready ? stored_words : '0), .q(fill),
+    .copies(),
+    .err(fill_err)
+  );
 
   tmr_reg #(.W(PTR)) read_counter (
     .clk(rclk), .rst(read_clear), .en(read_en), .d(read_count_next), .q(read_count),
@@ -243,7 +252,7 @@ module trib_store (
 
   assign tmr_err_write = |write_err_halves;
   assign tmr_err_read = crossing_read_err | read_count_err | read_gray_err | write_seen_err
-                      | stage_err;
+                      | stage_err | fill_err;
 
   /* verilator lint_on PINCONNECTEMPTY */
 
