@@ -1891,29 +1891,47 @@ copy uses 13,560 LUTs and 3,613 flip-flops, which at 80 % of the 8 LUTs of a til
 their gaps, span 119 of the 123 slice columns and 77 of the 85 slice rows, and hold 62 %
 of the 10,455 slice tiles.
 
-The image is placed without regions (make pnr, PNR_FLOORPLAN=0), because no run with
-regions has yet legalised and routed. The pre-place script (constraints/floorplan.py)
-holds two kinds of region for the runs that enable it. The pre-route script
-(scripts/check_floorplan.py) checks that every constrained cell lies in its region. A
-netlist check after synthesis counts the copies' flip-flops to show that none were
-merged, which holds with or without regions.
+The image is placed without regions (make pnr, PNR_FLOORPLAN=0), because no region
+scheme has yet given a placement that meets the clocks. The pre-place script
+(constraints/floorplan.py) holds three kinds of region for the runs that enable it. The
+pre-route script (scripts/check_floorplan.py) checks that every constrained cell lies in
+its region. A netlist check after synthesis counts the flip-flops of each core_control
+instance (3,274 each) to show that none were merged, which holds with or without
+regions.
+
+The control regions (CORVINA_CONTROL_REGIONS=1) give the three core_control instances
+three equal squares around the die centre, two side by side and one below, 4 tiles
+apart. Every flip-flop of instance k is bound in square k with the LUT that feeds it,
+and the rest of the instance's logic is constrained to the square. The static placer
+did not legalise, HeAP found no legal placement and the annealing placer did not
+converge (runs/2026-12-21-pnr-control.md). Every copy bit fans out to the voters of the
+other two instances and to the datapath voters, so the gap between squares puts about
+three long nets on each control flip-flop. Without regions the placer mixes the three
+instances over the right half of the die.
+
+The copy regions (CORVINA_COPY_REGIONS=1) come from the structure before the kept
+instances. They bind copy k of every triplicated core register, with the LUT that feeds
+it, into the kth of three slabs in the centre of the die. The last image with copy slabs
+needed three times the wire of the unconstrained one and did not route
+(runs/2026-12-20-pnr-routed.md).
 
 The I/O domain regions lie against the die edge beside the pads of their domain: rx_a
 beside the tributary pads of bank 7, rx_b beside bank 6 and tx beside the lane pads of
 bank 3. Each spans the pads' rows plus 8 tiles and is widened until it holds its
 flip-flops at 40 % of its sites. In the default bind mode the domain's flip-flops are
-bound into the region, tributary by tributary in pad order, column by column within
-bands of 10 rows. In region mode every cell whose flip-flops all lie in the domain is
-constrained to the region instead, and neither analytical placer then found a legal
-placement.
+bound into the region with the LUT that feeds each, tributary by tributary in pad order,
+column by column within bands of 10 rows. CORVINA_DOMAIN_MATCH limits the binding to
+the cells whose names match, for example the receivers and the gearbox. In region mode
+every cell whose flip-flops all lie in the domain is constrained to the region instead,
+and neither analytical placer then found a legal placement.
 
-The copy regions (CORVINA_COPY_REGIONS=1) bind each core-domain copy's control
-flip-flops, with the LUT that feeds each, into one of three equal slabs in the centre
-of the die, separated by 4 tiles (at least 3 is enforced), at the same place in each
-slab. A copy is recognised by the name of its tmr_copy instance, so the script does not
-yet place the core_control instances as whole regions around one point. The last image
-with copy slabs needed three times the wire of the unconstrained one and did not route.
-Without regions the placer separates the copies only by chance.
+With the whole rx and tx domains bound, the store read sides were pushed from their
+block RAMs and core fell from 95.01 to 84.25 MHz (runs/2026-12-21-pnr-timing-fixes.md).
+With only the receivers and the gearbox bound, the image placed and routed with every
+bound cell in its region, but the store write sides were pushed from their voters and
+rx_a fell from 139.72 to 121.14 MHz on the same seed (runs/2026-12-21-pnr-1c6ab41.md).
+Without binding, the placer kept 5,460 and 3,632 of the 6,783 receiver cells within 12
+columns of the left edge on seeds 1 and 2 of that netlist.
 
 RAM protection and scrubbing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

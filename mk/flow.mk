@@ -133,8 +133,8 @@ pnr: $(PNR)/timing.txt
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-# The image is placed without the floorplan script by default, because no run with domain
-# or copy regions has yet legalised and routed (runs/2026-12-20-pnr-routed.md).
+# The image is placed without the floorplan script by default. The control regions found no
+# placement, and binding the receivers cost rx_a 13 % (runs/2026-12-21-pnr-1c6ab41.md).
 PNR_PLACER ?= static
 PNR_ROUTER ?= router1
 PNR_FLOORPLAN ?= 0

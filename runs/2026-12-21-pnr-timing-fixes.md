@@ -56,3 +56,26 @@ monitor fixes were merged (160e85a), the netlist with wide LUTs no longer fitted
 | --- | --- | --- | --- |
 | with wide LUTs | 79,763 | 83,393 of 83,640 (99.7 %) | 1.45 M, stopped |
 | `synth_ecp5 -nowidelut` | 76,473 | 80,103 (95.8 %) | 0.75 M |
+
+Seeds 1 and 2 of the netlist without wide LUTs placed and routed in about 45 minutes
+each. Neither met core, and the two core paths that failed were fixed in 5cf6d49 and
+751819a.
+
+| Clock | Sign-off | 160e85a seed 1 | 160e85a seed 2 |
+| --- | --- | --- | --- |
+| core | 96.67 MHz | 77.07 | 79.52 |
+| rx_a | 152.28 MHz | 139.10 | 154.80 |
+| rx_b | 152.28 MHz | 143.08 | 116.21 |
+| tx | 157.27 MHz | 193.46 | 154.94 |
+| reg | 50.25 MHz | 83.91 | 88.77 |
+| term_ref | 75.57 MHz | 89.25 | 91.56 |
+
+```
+seed 1 core  monitor trace source pick, a chain of 19 LUTs from the pending flags to the pick register
+seed 2 core  local time, the Gray to binary decode of 20 bits in one core cycle
+```
+
+5cf6d49 picks the trace source in two registered steps and classifies the store's SEC
+and DED flags from a registered syndrome, and 751819a converts local time in two
+registered halves and registers the receivers' and stores' write flags beside their
+voters. The next runs are in `2026-12-21-pnr-1c6ab41.md`.
