@@ -797,6 +797,13 @@ module demux_model
     return total;
   endfunction
 
+  function automatic longint stuff_error_count();
+    longint total;
+    total = outer_stuff_errors;
+    for (int c = 0; c < CONTAINERS; c++) total += cont_stuff_errors[c];
+    return total;
+  endfunction
+
   function automatic longint parity_error_count();
     longint total;
     total = 0;

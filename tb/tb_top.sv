@@ -2194,14 +2194,18 @@ module tb_top #(
       check("no justification errors", u_demux.jc_error_count() == 0,
             $sformatf("%0d", u_demux.jc_error_count()));
     expected_parity = longint'(framer_flips) + longint'(lane_flips);
-    // an uncorrectable lane word also fails its lane parity, once or twice depending on where it lands
+    // An uncorrectable lane word also fails its lane parity, once or twice depending on where it
+    // lands, and an uncorrectable word that lands on a stuff position is also a stuff error.
     if (!link_lost_by_reset())
       check("no other link errors",
-            u_demux.error_count() - u_demux.parity_error_count() == 0 && (ram_error_bits == 2
-              ? u_demux.parity_error_count() <= expected_parity + 2 * ram_applied
-              : u_demux.parity_error_count() == expected_parity),
-            $sformatf("%0d errors, %0d parity (%0d expected)", u_demux.error_count(),
-                      u_demux.parity_error_count(), expected_parity));
+            ram_error_bits == 2
+              ? u_demux.error_count() - u_demux.parity_error_count() - u_demux.stuff_error_count() == 0
+                && u_demux.parity_error_count() <= expected_parity + 2 * ram_applied
+                && u_demux.stuff_error_count() <= ram_applied
+              : u_demux.error_count() - u_demux.parity_error_count() == 0
+                && u_demux.parity_error_count() == expected_parity,
+            $sformatf("%0d errors, %0d parity (%0d expected), %0d stuff", u_demux.error_count(),
+                      u_demux.parity_error_count(), expected_parity, u_demux.stuff_error_count()));
     if (ref_ramp_at_us < 0.0)
       check("transmit timing follows term_ref", distance(track_ppm(), ref_ppm) < distance(track_ppm(), osc_ppm),
             $sformatf("forwarded clock %0.2f ppm over the last %0.0f us, term_ref %0.2f ppm, oscillator %0.2f ppm",
