@@ -229,23 +229,47 @@ def clock_of(names, bit, clocks):
     return found.pop() if found else None
 
 
+# a name that synthesis made up from the cells a net connects, such as x_LUT4_Z_3_B
+DERIVED = re.compile(r"_(LUT4|TRELLIS_FF|TRELLIS_COMB|CCU2C|DP16KD|MULT18X18D|PFUMX|L6MUX21|TRELLIS_DPR16X4)_[A-Z]")
+
+
+def plain_name(name, kind):
+    name = re.sub(r"_TRELLIS_FF_(Q|DI|M)(_\d+)?(_TRELLIS_FF_Q(_\d+)?)?$", "", name)
+    name = name.split("$", 1)[0]
+    name = re.sub(r"\[\d+\]$", "", name)
+    if kind in ("DP16KD", "TRELLIS_COMB", "TRELLIS_DPR16X4"):
+        name = re.sub(r"(\.\d+)+$", "", name)
+    # triplicated copies, and the stages of a tmr_sync chain
+    name = re.sub(r"\.chain\[\d+\]\.flop\[(\d+)\]\.(first|next)\.copy\.q$", r".flop[\1]", name)
+    name = re.sub(r"\.copy[0-2]\.(q|chain|rst)$", "", name)
+    return name
+
+
 def register_name(cell, port, names, bit):
     name = cell["name"]
+    # A flip-flop named after its data input, or after another cell, takes the name of its
+    # output net instead where that net has a name from the source.
+    if DERIVED.search(re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", name)):
+        plain = [(label, prefix) for label, hidden, prefix in names.get(bit, [])
+                 if not hidden and not DERIVED.search(label)]
+        own = [label for label, prefix in plain if prefix == cell["prefix"]]
+        pool = own or [label for label, _ in plain]
+        if pool:
+            name = max(pool, key=lambda label: (label.count("."), label))
     if cell["hidden"] or name.startswith("$"):
         visible = [(label, prefix) for label, hidden, prefix in names.get(bit, []) if not hidden]
         own = [label for label, prefix in visible if prefix == cell["prefix"]]
         pool = own or [label for label, _ in visible]
         if pool:
             name = max(pool, key=lambda label: (label.count("."), label))
-    name = re.sub(r"_TRELLIS_FF_(Q|DI|M)(_\d+)?(_TRELLIS_FF_Q(_\d+)?)?$", "", name)
-    name = name.split("$", 1)[0]
-    name = re.sub(r"\[\d+\]$", "", name)
-    if cell["type"] in ("DP16KD", "TRELLIS_COMB", "TRELLIS_DPR16X4"):
-        name = re.sub(r"(\.\d+)+$", "", name)
-    # triplicated copies, and the stages of a tmr_sync chain
-    name = re.sub(r"\.chain\[\d+\]\.flop\[(\d+)\]\.(first|next)\.copy\.q$", r".flop[\1]", name)
-    name = re.sub(r"\.copy[0-2]\.(q|chain|rst)$", "", name)
-    return name
+    return plain_name(name, cell["type"])
+
+
+def register_aliases(cell, names, bit):
+    # Synthesis can name a flip-flop after any net that it drives or that drives it, so a
+    # destination is also matched by the source names of its output net.
+    return {plain_name(label, cell["type"]) for label, hidden, _ in names.get(bit, [])
+            if not hidden and not DERIVED.search(label)}
 
 
 # delays
@@ -466,7 +490,7 @@ RULES = [
     ("pulse toggle into rx", "tmr_sync", ("clk_reg",), RX,
      r"^(?P<unit>(.*\.)?\w+)\.toggle_view\.flop\[0\]$", r"\.source_toggle$", "delay", 6.67),
     ("pulse payload into core", "held", ("clk_reg", "clk_tx", "term_ref") + RX, ("clk_core",),
-     r"^(?P<unit>(.*\.)?\w+)\.dst_data$", r"\.payload$", "setup", 21.33),
+     r"^(?P<unit>(.*\.)?\w+)\.captured$", r"\.payload$", "setup", 21.33),
     ("disagreement flags", "tmr_sync", RX + ("clk_reg", "term_ref", "clk_tx"), ("clk_core",),
      r"^(?P<unit>(.*\.)?\w+_flags)\.level_view\.flop\[0\]$", r"_flags\.flag_bit\[\d+\]\.stretch$", "delay", 10.67),
 ]
@@ -479,6 +503,9 @@ def classify(crossing):
     for rule in RULES:
         name, kind, sources, targets, target, source, bound, figure = rule
         match = re.search(target, crossing["destination"])
+        if not match:
+            match = next((found for found in (re.search(target, alias) for alias in sorted(crossing["aliases"]))
+                          if found), None)
         if not match or ENDPOINT_ROLE[kind] != crossing["role"]:
             continue
         if crossing["from"] not in sources or crossing["to"] not in targets:
@@ -614,7 +641,7 @@ def analyse(cells, names, pins, clocks, delays):
         key = (source_domain, target_domain, target, role)
         if key not in groups:
             groups[key] = {"from": source_domain, "to": target_domain, "destination": target, "role": role,
-                           "sources": set(), "bits": set(), "depth": 0, "paths": []}
+                           "aliases": set(), "sources": set(), "bits": set(), "depth": 0, "paths": []}
         return groups[key]
 
     for name, cell in sorted(cells.items()):
@@ -632,6 +659,7 @@ def analyse(cells, names, pins, clocks, delays):
                 else:
                     state_bits = [q for p, r in roles[name].items() if "state" in r for q in cell["connections"][p]]
                     target = register_name(cell, port, names, state_bits[0] if state_bits else bit)
+                    aliases = register_aliases(cell, names, state_bits[0]) if state_bits else set()
                 for source, (depth, low, high) in trace(bit, endpoint_domain).items():
                     source_cell, source_port = driver.get(source, (None, None))
                     if source_cell is None:
@@ -646,6 +674,8 @@ def analyse(cells, names, pins, clocks, delays):
                         wire = delays.sdf.wire(driver[bit], (name, port))
                         low, high = (low + wire[0], high + wire[1]) if wire else (None, None)
                     group = group_for(source_domain, endpoint_domain, target, role[0])
+                    if role[0] != "async_in":
+                        group["aliases"] |= aliases
                     group["sources"].add(register)
                     group["bits"].add((name, port, bit))
                     group["depth"] = max(group["depth"], depth)

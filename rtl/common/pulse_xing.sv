@@ -27,7 +27,8 @@ module pulse_xing #(
   );
 
   // the payload travels with one event, so an upset in it corrupts that event only
-  logic [DW-1:0] payload;
+  // Both payload registers keep their names for the crossing check.
+  (* keep *) logic [DW-1:0] payload;
 
   always_ff @(posedge src_clk or posedge src_rst[0])
     if (src_rst[0])
@@ -62,11 +63,15 @@ module pulse_xing #(
   );
 
   // the payload has been stable for at least two destination cycles when the view changes
+  (* keep *) logic [DW-1:0] captured;
+
   always_ff @(posedge dst_clk or posedge dst_rst[0])
     if (dst_rst[0])
-      dst_data <= '0;
+      captured <= '0;
     else if (pulse_next)
-      dst_data <= payload;
+      captured <= payload;
+
+  assign dst_data = captured;
 
   /* verilator lint_on PINCONNECTEMPTY */
 

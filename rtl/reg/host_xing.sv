@@ -81,8 +81,10 @@ module host_xing #(
   );
 
   // request and answer words are held for one transfer, so they are plain registers
-  logic [47:0] request_word;
-  logic [32:0] answer_word, reply;
+  // The words keep their names through synthesis, because the crossing check finds the held
+  // crossings by them.
+  (* keep *) logic [47:0] request_word;
+  (* keep *) logic [32:0] answer_word, reply;
 
   always_ff @(posedge clk_reg or posedge rst_reg[0])
     if (rst_reg[0])
@@ -129,7 +131,7 @@ module host_xing #(
     assign answer_copies[k] = core_copies[k][3];
   end
 
-  logic [47:0] bus_word;
+  (* keep *) logic [47:0] bus_word;
 
   always_ff @(posedge clk_core or posedge rst_core[0])
     if (rst_core[0])
