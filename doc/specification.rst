@@ -1930,7 +1930,9 @@ block RAMs and core fell from 95.01 to 84.25 MHz (runs/2026-12-21-pnr-timing-fix
 With only the receivers and the gearbox bound, the image placed and routed with every
 bound cell in its region, but the store write sides were pushed from their voters and
 rx_a fell from 139.72 to 121.14 MHz on the same seed (runs/2026-12-21-pnr-1c6ab41.md).
-Without binding, the placer kept 5,460 and 3,632 of the 6,783 receiver cells within 12
+With the store write sides bound beside the receivers as well, the store read sides
+followed them to the left edge, away from the multiplexers, and core fell from 93.36 to
+79.30 MHz on seed 1 of 65f8deb (the same record). Without binding, the placer kept 5,460 and 3,632 of the 6,783 receiver cells within 12
 columns of the left edge on seeds 1 and 2 of that netlist.
 
 RAM protection and scrubbing

@@ -46,4 +46,33 @@ stays placed without the floorplan script by default.
 
 ![seed 1 with the receivers bound](2026-12-21-pnr-1c6ab41-seed1-bound-placement.png)
 
-Seeds 3 and 4 were not run on this netlist.
+## Receivers and store write sides bound, netlist of 65f8deb
+
+A third binding bound the rx-domain cells of the stores with the receivers
+(`CORVINA_DOMAIN_MATCH='^trib\[[0-9]+\]\.(receiver|store)\.|^gear\.'`), so that each
+store's write counter and its voter lie in one box with the receiver that feeds them. The
+boxes grew to 32 columns (2 to 33) to hold 3,720 cells each, and 3,672 units were bound in
+each receive domain. The pre-route check passed (4,936 cells in each receive box). The
+router needed 100 minutes against about 20 without binding and left:
+
+| Clock | Sign-off | 65f8deb seed 1, release run, unbound | 65f8deb seed 1, receivers and stores bound |
+| --- | --- | --- | --- |
+| core | 96.67 MHz | 93.36 | 79.30 |
+| rx_a | 152.28 MHz | 159.62 | 127.03 |
+| rx_b | 152.28 MHz | 156.05 | 148.30 |
+| tx | 157.27 MHz | 141.42 | 177.09 |
+
+```
+bound core  control2.walker[2] index copy (63,68) -> cont[2].mux go (60,71) -> 3.17 ns -> trib[10].store.read_counter (8,48)
+            -> 3.60 ns -> trib[10].store.read_pointer copy (37,90)                                        12.61 ns
+bound rx_a  trib[1].receiver.los_state copy (16,7) -> voter (15,14) -> quiet count -> copy (15,14)          7.87 ns
+```
+
+The store read sides, which are core logic, followed their write sides to the left edge
+and away from the multiplexers that request their words, and the receivers were spread
+over the wider box. Of the three bindings none kept both the receive clocks and core,
+so the target of receivers against the left I/O is missed on this structure.
+
+![seed 1 with receivers and stores bound](2026-12-21-pnr-65f8deb-seed1-bound-stores-placement.png)
+
+Seeds 3 and 4 were not run on the netlist of 1c6ab41.
