@@ -411,9 +411,10 @@ data and the valid strobe appear exactly 3 core cycles after an accepted request
 RAM output register, fabric register, decode register). The SEC and DED flags follow a
 cycle later with the word's address, because they are classified from a registered
 syndrome. The
-fill is the synchronized write pointer less the read pointer (0 to 1,024 words),
-registered once, so it lags the pointers by a cycle. While the crossing is not ready the
-store reads as empty, and the fill reads 0 from the next cycle. A written word
+fill is the synchronized write pointer less the read pointer (0 to 1,024 words). The
+decoded write pointer and the difference are each registered, so the fill lags the
+synchronized write pointer by two cycles and the read pointer by one. While the crossing
+is not ready the store reads as empty, and the fill reads 0 from the next cycle. A written word
 becomes visible to the read side once its pointer has passed the two-stage
 synchronizer.
 

@@ -2201,7 +2201,7 @@ module tb_top #(
             ram_error_bits == 2
               ? u_demux.error_count() - u_demux.parity_error_count() - u_demux.stuff_error_count() == 0
                 && u_demux.parity_error_count() <= expected_parity + 2 * ram_applied
-                && u_demux.stuff_error_count() <= ram_applied
+                && u_demux.stuff_error_count() <= longint'(ram_applied)
               : u_demux.error_count() - u_demux.parity_error_count() == 0
                 && u_demux.parity_error_count() == expected_parity,
             $sformatf("%0d errors, %0d parity (%0d expected), %0d stuff", u_demux.error_count(),

@@ -168,12 +168,21 @@ module trib_store (
   assign empty = !read_ready || read_gray == write_gray_seen;
   assign read_en = rd_en && !empty;
   assign read_count_next = read_count + 1'b1;
-  assign stored_words = PTR'(corvina_pkg::gray2bin(32'(write_gray_seen))) - read_count;
   assign ready = read_ready;
 
-  // The fill is registered, because the pointer decode and the subtraction leave no time
-  // for the route to a loop engine's snapshot. The loops sample it once per update.
-  logic fill_err;
+  // The fill is registered twice, after the pointer decode and after the subtraction,
+  // because together they leave no time for the route to a loop engine's snapshot. The
+  // loops sample it once per update. A read needs the present pointer view, so the
+  // decoded count can only lead the read count, and the fill never goes negative.
+  logic [PTR-1:0] write_count_seen;
+  logic seen_count_err, fill_err;
+
+  tmr_reg #(.W(PTR)) write_count_view (
+    .clk(rclk), .rst(rrst), .en(1'b1), .d(PTR'(corvina_pkg::gray2bin(32'(write_gray_seen)))),
+    .q(write_count_seen), .copies(), .err(seen_count_err)
+  );
+
+  assign stored_words = write_count_seen - read_count;
 
   tmr_reg #(.W(PTR)) fill_reg (
     .clk(rclk), .rst(rrst), .en(1'b1), .d(read_ready ? stored_words : '0), .q(fill),
@@ -252,7 +261,7 @@ module trib_store (
 
   assign tmr_err_write = |write_err_halves;
   assign tmr_err_read = crossing_read_err | read_count_err | read_gray_err | write_seen_err
-                      | stage_err | fill_err;
+                      | stage_err | seen_count_err | fill_err;
 
   /* verilator lint_on PINCONNECTEMPTY */
 
