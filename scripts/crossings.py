@@ -474,7 +474,7 @@ RULES = [
     ("host request word", "held", ("clk_reg",), ("clk_core",),
      r"^(?P<unit>(.*\.)?(host\.bus_word|bus_(write|addr|wdata)))$", r"host\.request_word$", "setup", 21.33),
     ("host answer word", "held", ("clk_core",), ("clk_reg",),
-     r"^(?P<unit>(.*\.)?host)\.reply$", r"host\.answer_word$", "setup", 40.0),
+     r"^(?P<unit>(.*\.)?host)\.(reply|ack_valid)$", r"host\.answer_word$", "setup", 40.0),
     ("configuration request toggle", "tmr_sync", ("clk_reg",), ("clk_core",),
      r"^(?P<unit>(.*\.)?configuration)\.request_sync\.flop\[0\]$", r"configuration\.request_toggle$",
      "delay", 10.67),
