@@ -1934,7 +1934,12 @@ rx_a fell from 139.72 to 121.14 MHz on the same seed (runs/2026-12-21-pnr-1c6ab4
 With the store write sides bound beside the receivers as well, the store read sides
 followed them to the left edge, away from the multiplexers, and core fell from 93.36 to
 79.30 MHz on seed 1 of 65f8deb (the same record). Without binding, the placer kept 5,460 and 3,632 of the 6,783 receiver cells within 12
-columns of the left edge on seeds 1 and 2 of that netlist.
+columns of the left edge on seeds 1 and 2 of that netlist, and 5,014 of 6,782 on seed 1
+of the released image (runs/2026-12-21-release-4f86b63.md). In that image the stores and
+rate crossings fill the left third of the die around the receivers, the monitor and
+trace and the register bus the middle rows, and the loop engines, the three
+core_control instances and the framer and gearbox the right half, with the gearbox
+beside the lane pads.
 
 RAM protection and scrubbing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

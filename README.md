@@ -53,79 +53,86 @@ Icarus Verilog 13. Build products go to `build/`.
 
 ## Status
 
-The image now holds every unit of the requirements: the register bus, the three kept
-core control blocks with the shared loop engines, the slip-toggle rate crossing, the
-performance monitor, event trace and scrubber. The figures below come from runs on
-commit 344531a unless a row names another run. The first place and route used the
-netlist of 00a6a48, before 447f261 registered the monitor's shared trace pick (the worst
-core path of that image) and 344531a triplicated the monitor's pending counts again, and
-seeds 1 and 2 were then run on 344531a. The release run of 514e213
-(`runs/2026-12-21-release-514e213.md`) describes the image before these changes, so its
-full-size figures are not repeated here, and the rows under Open say which of its steps
-have not been run again.
+Release 1.0 is the release run of commit 4f86b63 (`runs/2026-12-21-release-4f86b63.md`),
+made with `make release` from a clean checkout. The image holds every unit of the
+requirements at full size, and every simulation, coverage and planted-fault step of the
+release passed. It meets no seed's timing: seed 1 misses only core, by 0.11 ns, and the
+three control blocks and the receivers are placed without regions. The figures below come
+from that run unless a row names another. Commit 200b640 registers the store's decoded
+write pointer, the worst core path of seeds 1 and 4, and has not yet been placed.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed, 13 min 57 s on the shared machine | `bash .ci/run` on 5a06cc2 |
-| Short-frame top-level testbench, 21 runs | nominal 46 passed, 0 failed with every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout; one soft reset of each domain alone in mid-traffic with an access in the first cycle after it at every port behind it; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short`, `runs/2026-12-21-loop-values.md` |
-| Upset in every triplicated copy, short frames | 3,768 planned, 3,768 applied; link output identical to the reference (320 of 320 blocks); alarm raised | `make sim-campaign`, run upsets |
-| Single and double bit errors in each of the 29 RAMs, monitor and trace included | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged; counters and trace entries as expected | runs ram-single and ram-double on 00a6a48 |
-| Reference outage of 50 µs | every tributary exact; one loss, one return, holdover time and trace order as expected | run outage-50 on 00a6a48 |
+| CI from a clean checkout | 11 steps passed, 0 failed, 972 s, while the machine also ran other place-and-route jobs | the ci step of the release run |
+| Short-frame top-level testbench, 21 runs | nominal 46 passed, 0 failed with every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout; one soft reset of each domain alone in mid-traffic with an access in the first cycle after it at every port behind it; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
+| Full-frame run, 10.5 ms | 48 passed, 0 failed, 1,567,337 to 1,567,657 bits per tributary, all exact | `make sim-full` |
+| Upset in every triplicated copy, short frames | 3,876 planned, 3,876 applied; link output identical to the reference (320 of 320 blocks); alarm raised | `make sim-campaign`, run upsets |
+| Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
+| Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
 | Reference ramped to 1,600 ppm in mid-traffic | holdover and framed idle, every tributary exact | `make sim-short`, run ref-ramp |
-| Icarus four-state run of the image, short frames | 165 passed, 0 failed | `make fourstate` on 00a6a48 |
-| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 17, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed | `make unit-test` |
-| Clock-domain unit tests | 30 passed, 0 failed | `make unit-clock` |
+| Icarus four-state run of the image, short frames | 165 passed, 0 failed, both planted unknowns caught | `make fourstate` |
+| Line coverage, short frames | 97.7 % (834 of 854 instrumented lines that synthesis sees), 97.3 % with simulation-only lines; lowest reg_file 75.0 %, xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
+| Gate-level smoke test | 43 passed, 0 failed, 37,321 bits per tributary, all exact | `make gate-smoke` |
+| Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander`, `runs/2026-12-21-wander-window.md` |
+| Planted faults | 13 active rows caught, 6 equivalent, 3 retired, 0 survived | `make mutants-all` |
+| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 18, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 30 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
-| Netlist copy check | three core_control instances of 2,722 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
-| Planted faults in CI | 3 of 3 caught | `make mutants` |
-| Line coverage, short frames | 97.8 % (757 of 774 instrumented lines that synthesis sees), 97.4 % with simulation-only lines; lowest reg_file 75.0 %, xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` on 32f3775 |
-| Synthesis | 73,760 LUT4 equivalent, 47,605 FF, 56 DP16KD, 13 MULT18X18D; split per unit in the specification | `make synth`, `make unit-utilization` |
-| Out-of-context timing | trib_rx 239.01 MHz (200 required), core_control 155.13, control_check 226.86, monitor_unit 145.50 (125 required), reg_bus 149.03 (67 required) | `runs/2026-12-21-ooc-slip-toggles.md`, `runs/2026-12-21-core-shrink.md`; monitor_unit from `make ooc UNIT=monitor_unit FREQ=125` with the pending flags collected by group |
-| Far-end wander | 42.8 to 58.0 UI p-p against 64 UI in every case, 58.0 UI at the testbench's drift of 40 ppm/ms, with the filtered measured rate and duration fed forward | `make wander`, `runs/2026-12-21-wander-window.md` |
-| Gate-level smoke test | 43 passed, 0 failed, 37,321 bits per tributary, all exact; a planted source fault, a voter input held inverted and a store read bit held at zero each caught | `make gate-smoke` on the netlist of 32f3775 (RTL of 344531a), `runs/2026-12-21-gate-smoke.md` |
-| Wander model against the RTL | 74,997 to 79,997 updates per case, every one equal to the RTL engine | `make wander`, the same run |
-| reg and term_ref clocks | 95.92 and 118.78 MHz on seed 1, 105.67 and 101.63 MHz on seed 2 | `runs/2026-12-21-pnr-control.md`, netlist of 344531a |
-| Hold | no violation reported by nextpnr on seeds 1 and 2 | the same |
+| Netlist copy check | three core_control instances of 3,274 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
+| Synthesis | 76,586 LUT4 equivalent, 51,556 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; split per unit in the specification | `make synth`, `make unit-utilization` (table from 1c6ab41) |
+| reg, term_ref clocks and hold | reg 94.62 to 107.37 MHz against 50.25, term_ref 113.51 to 131.37 MHz against 75.57, no hold violation reported on any seed | `make pnr`, seeds 1 to 4 |
+| Clock crossings of the routed seeds | 222 crossings on each of the four seeds, none unlisted, every one within its bound, reclocked and bypassed synchronizers rejected | `make crossings RUN=build/pnr-N` with the script of a799c0d, run by hand on the release clone; the release's own step failed on one unnamed bit (see Open) |
 
 ### Open
 
 | Item | State |
 | --- | --- |
-| core, rx_a, rx_b and tx clocks | Not met on seeds 1 and 2 without regions (netlist of 344531a): core 91.37 and 85.02, rx_a 121.64 and 101.72, rx_b 113.56 and 101.90, tx 138.43 and 143.37 MHz against 96.67, 152.28, 152.28 and 157.27 (`runs/2026-12-21-pnr-control.md`). The worst core path runs from the gearbox's write-ready copies through the framer's pop into a multiplexer's reservation count, the worst tx path is the gearbox's SEC and DED classification, and the rx paths run across the die because the receivers and stores are not held against the left I/O. Seeds 3 and 4 were not run. |
-| Separated regions for the three control blocks, receivers against the left I/O | Not in the image. With the control blocks bound in three squares, the static placer's solve needed 3.4 times the wire and did not legalise in 25 minutes, HeAP found no legal placement, and the annealing placer had not converged after 68 minutes (`runs/2026-12-21-pnr-control.md`). |
-| Release 1.0 | Not run. sim-full, the full campaign set, coverage, the crossing check on a routed image and the bitstream have not been run on this image. |
-| Planted faults of the new units | Of the 22 rows, 13 are active and were caught in their last runs, 6 are equivalent (a constant or port widened with the same value) and 3 are retired (M012 because its line is gone, M019 and M021 because synthesis rejects them). M011, M020 and M022 were run and caught on the tree with the filtered feed-forward (`runs/2026-12-21-loop-values.md`), M014, M015, M017 and M018 on 32f3775, and the other rows come from the earlier whole-table run. |
+| core, rx_a, rx_b and tx clocks | Not met on any of the four seeds. Best per clock: core 95.65 MHz (seed 1) against 96.67, rx_a 159.87 and rx_b 162.84 against 152.28, tx 187.27 against 157.27. Seed 1 misses only core, by 0.11 ns, on the store fill decode that 200b640 registers. Seeds 2 and 3 miss core on the store read request and rx_b, seed 4 rx_a, tx and core. The best core figure on any run is 95.65 MHz. See known issue 1. |
+| Separated regions for the three core_control instances | Not in the image. Three attempts on the kept instances, with the static, HeAP and annealing placers, found no placement (`runs/2026-12-21-pnr-control.md`). See known issue 2. |
+| Receivers against the left I/O | Not bound in the image. Three bindings placed and routed with every bound cell in its region, but each lost a receive clock or core (`runs/2026-12-21-pnr-1c6ab41.md`). Unbound, seed 1 keeps 5,014 of the 6,782 receiver cells within 12 columns of the pads. See known issue 3. |
+| Seed check | Fails, because no seed meets every clock. |
+| Release steps | The release run ended with 9 passed and 6 failed: the four seeds and the seed check on timing, and the crossing check of seed 1 on one bit that its script could not name, fixed in a799c0d and passed by hand on all four seeds. |
+| Utilization against the estimates | 76,586 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
 
 ## Known issues
 
-1. No seed meets every clock (see Open). The image fills 88 % of the device's LUTs
-   (73,760 LUT4 equivalent), the receivers and stores are spread away from the left
-   I/O, and the three control blocks are mixed over the right half of the die. A pop is
-   still decided in the same cycle as the gearbox level it follows, and the gearbox
-   classifies a fetched word's syndrome in one tx cycle.
-2. The three control blocks are not placed in separated regions, which the requirements
-   ask for. Every copy bit feeds the voters of the other two blocks and the datapath
-   voters, so separated squares put about three long nets on each of the 8,166 control
-   flip-flops. Three attempts on this structure did not give a placement (see Open), and
-   the earlier attempts on the old structure are in `runs/2026-12-20-pnr-routed.md`.
-3. The far-end wander is within its tolerance with a margin of 6 UI in the drifting
-   case (58.0 UI p-p against 64 UI at 40 ppm/ms, 44.0 to 44.9 UI for constant
+1. No seed meets every clock, core on none of them (see Open). After packing the image
+   holds 95 % of the device's TRELLIS_COMB cells, and every failing path runs between
+   units that the placer put 30 to 60 tiles apart, or between a triplicated copy and its
+   own voter where the legaliser found the copy no site near the voter. The core paths
+   differ from seed to seed: the store read request decided from a walker's word index,
+   the framer's pop and word selection through the container multiplexers' ready flags,
+   and the framer's gearbox write. Each can take a register stage with a matching change
+   of the latency that its handshake expects, which has not been done.
+2. The three core_control instances are not placed in separated regions, which the
+   requirements ask for. Every copy bit fans out to the voters of the other two instances
+   and to the datapath voters, so the gap between regions puts about three long nets on
+   each of the 9,822 control flip-flops. The static placer, HeAP and the annealing placer
+   each found no placement with the regions (`runs/2026-12-21-pnr-control.md`).
+3. The receivers are not bound against the left I/O in the released image. Binding them
+   placed and routed with every bound cell in its region, but pushed the store write
+   sides from their voters and cost rx_a 13 % on the same seed
+   (`runs/2026-12-21-pnr-1c6ab41.md`). Without binding the placer keeps 54 to 80 % of the
+   receiver cells within 12 columns of the pads.
+4. The utilization is far above the estimates in the triplicated state (44,315 LUT4
+   equivalent against 9,000), because each control block votes all three copies and
+   computes its own next state, and in the loops (10,100 against 5,000), because the
+   filters of the measured rate and duration that the wander tolerance needs add 138
+   state bits to each tributary engine, which every control block holds and votes.
+5. The far-end wander is within its tolerance with a margin of 6 UI in the drifting
+   case (57.98 UI p-p against 64 UI at 40 ppm/ms, 44.0 to 44.9 UI for constant
    offsets). Nearly all of it is the uneven far-end arrival of the container alignment
-   word (262 ns p-p), which the loop cannot see in advance. The margin depends on the
-   filters of the measured rate (82 ms) and duration (20 ms), and without them the
-   drifting case reaches 126.5 UI. The filters add 138 state bits to each tributary engine's
-   loop state, so each control copy grows by 552 flip-flops, and the whole image has
-   not been synthesized with them (`runs/2026-12-21-wander-window.md`). The bench is not
-   cycle accurate (see that record).
-4. The copies of a reset assert together in every unit test, so a register whose reset
+   word (262 ns p-p), which the loop cannot see in advance. Without the rate and duration
+   filters the drifting case reaches 126.5 UI (`runs/2026-12-21-wander-window.md`). The
+   wander bench is not cycle accurate (see that record).
+6. The copies of a reset assert together in every unit test, so a register whose reset
    event and condition name different copies is not seen there (M019 survived its unit
    tests). The planted faults M019 and M021 did that to the host crossing's request
    register, and both are retired because synthesis rejects them (read_slang: the
    condition cannot be matched to any signal from the event list). M022, drawn in their
    place in the same file, is caught by regbus_tb.
-5. The tributary loops of the short-frame runs stay at the slot capacity, because a
+7. The tributary loops of the short-frame runs stay at the slot capacity, because a
    spare of 0.246 words per update drains the start-up fill (about 400 words at 200 µs)
    in about 12 ms. The loop check therefore sees the filtered feed-forward, the gain
    window and the PI terms only after a receive-domain reset (runs reset-rx_a and
@@ -133,33 +140,39 @@ have not been run again.
    compared in every run. The planted fault M020 in the engine's pass decode is caught
    by the voter disagreement check of nominal and not by the loop check, because the
    vote hides the one copy that it leaves stale.
-5. The utilization is far above the estimates in the triplicated state (44,125 LUT4
-   equivalent against 9,000), because each control block votes all three copies and
-   computes its own next state.
-6. Hold is taken from nextpnr's report, which models the global clock networks without
+8. Hold is taken from nextpnr's report, which models the global clock networks without
    skew.
-7. Line coverage counts only the lines that Verilator instruments (procedural blocks and
-   conditional operators), not continuous assignments, and has not been measured on
-   this image.
-8. The gate-level smoke test cannot inject upsets or RAM errors, flip JC bits or reset a
-   domain, and its DP16KD and MULT18X18D models are the project's own. The 36-bit form of
-   DP16KD, which the monitor and trace RAMs take, follows the pin use that synth_ecp5
-   writes and has not been compared with a vendor model. The top-level voter flag is
-   removed by synthesis, so the test takes the flag from the 16 voter group levels, a few
-   cycles after the units' own flags. Dropped bits are counted from the stores' drop
-   pulses, and the run drops none.
-9. The synchronizers have no per-bit skew model in the top-level, store and gearbox
-   benches, so those benches check the crossing reset handshake but not mixed captures.
-   The clock-domain unit test of the synchronizer does model it.
-10. A reference offset between 266 and 1,333 ppm can alternate between qualified and
+9. Line coverage counts only the lines that Verilator instruments (procedural blocks and
+   conditional operators), not continuous assignments.
+10. The gate-level smoke test cannot inject upsets or RAM errors, flip JC bits or reset a
+    domain, and its DP16KD and MULT18X18D models are the project's own. The 36-bit form
+    of DP16KD, which the monitor and trace RAMs take, follows the pin use that synth_ecp5
+    writes and has not been compared with a vendor model. The top-level voter flag is
+    removed by synthesis, so the test takes the flag from the 16 voter group levels, a
+    few cycles after the units' own flags. Dropped bits are counted from the stores' drop
+    pulses, and the run drops none.
+11. The synchronizers have no per-bit skew model in the top-level, store and gearbox
+    benches, so those benches check the crossing reset handshake but not mixed captures.
+    The clock-domain unit test of the synchronizer does model it.
+12. A reference offset between 266 and 1,333 ppm can alternate between qualified and
     out of range, because one edge of the 50 µs gate is 267 ppm. Only offsets beyond
     1,333 ppm are always declared out of range.
-11. An upset in the source copy of some clock crossings is counted in two voter groups,
+13. An upset in the source copy of some clock crossings is counted in two voter groups,
     the source's and the destination's (design review, LL-3). The specification lists
     those crossings with the share of upsets counted twice, derived from the clock
     periods and not measured.
-12. The monitor readout is skipped in the runs that reset a domain, because a soft reset
+14. The monitor readout is skipped in the runs that reset a domain, because a soft reset
     clears or disturbs the counters it compares.
-13. The demultiplexer model marks a gap for a container frame with an unknown JC only
+15. The demultiplexer model marks a gap for a container frame with an unknown JC only
     while the frame count is not 0, so a model that first locks on count 0 after a wrap
     (about 82 ms at full size) would not mark it.
+16. The crossing check finds a register by the names that synthesis leaves on it. The
+    held words of the host and pulse crossings keep their names by a keep attribute, and
+    a destination is also matched by the names of its output net. A held word that loses
+    every source name is reported as an unlisted crossing, which fails the check rather
+    than passing it.
+17. The link check of the double-error run allows up to two parity errors and one stuff
+    error for each uncorrectable word, whichever RAM it was in, so it would not notice a
+    few extra errors of those two kinds. It allowed parity errors only until the release
+    run of 65f8deb, where a gearbox lane word landed on a stuff position
+    (`runs/2026-12-21-release-65f8deb.md`).
