@@ -80,7 +80,7 @@ write pointer, the worst core path of seeds 1 and 4, and has not yet been placed
 | Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 18, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 30 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 3,274 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
-| Synthesis | 76,586 LUT4 equivalent, 51,556 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; split per unit in the specification | `make synth`, `make unit-utilization` (table from 1c6ab41) |
+| Synthesis | 76,586 LUT4 equivalent, 51,556 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; split per unit in the specification | `make synth`, `make unit-utilization` |
 | reg, term_ref clocks and hold | reg 94.62 to 107.37 MHz against 50.25, term_ref 113.51 to 131.37 MHz against 75.57, no hold violation reported on any seed | `make pnr`, seeds 1 to 4 |
 | Clock crossings of the routed seeds | 222 crossings on each of the four seeds, none unlisted, every one within its bound, reclocked and bypassed synchronizers rejected | `make crossings RUN=build/pnr-N` with the script of a799c0d, run by hand on the release clone; the release's own step failed on one unnamed bit (see Open) |
 
@@ -90,7 +90,7 @@ write pointer, the worst core path of seeds 1 and 4, and has not yet been placed
 | --- | --- |
 | core, rx_a, rx_b and tx clocks | Not met on any of the four seeds. Best per clock: core 95.65 MHz (seed 1) against 96.67, rx_a 159.87 and rx_b 162.84 against 152.28, tx 187.27 against 157.27. Seed 1 misses only core, by 0.11 ns, on the store fill decode that 200b640 registers. Seeds 2 and 3 miss core on the store read request and rx_b, seed 4 rx_a, tx and core. The best core figure on any run is 95.65 MHz. See known issue 1. |
 | Separated regions for the three core_control instances | Not in the image. Three attempts on the kept instances, with the static, HeAP and annealing placers, found no placement (`runs/2026-12-21-pnr-control.md`). See known issue 2. |
-| Receivers against the left I/O | Not bound in the image. Three bindings placed and routed with every bound cell in its region, but each lost a receive clock or core (`runs/2026-12-21-pnr-1c6ab41.md`). Unbound, seed 1 keeps 5,014 of the 6,782 receiver cells within 12 columns of the pads. See known issue 3. |
+| Receivers against the left I/O | Not bound in the image. Three bindings (the whole receive domains, the receivers alone, the receivers with the store write sides) placed and routed with every bound cell in its region, but each lost a receive clock or core (`runs/2026-12-21-pnr-timing-fixes.md`, `runs/2026-12-21-pnr-1c6ab41.md`). Unbound, seed 1 keeps 5,014 of the 6,782 receiver cells within 12 columns of the pads. See known issue 3. |
 | Seed check | Fails, because no seed meets every clock. |
 | Release steps | The release run ended with 9 passed and 6 failed: the four seeds and the seed check on timing, and the crossing check of seed 1 on one bit that its script could not name, fixed in a799c0d and passed by hand on all four seeds. |
 | Utilization against the estimates | 76,586 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
@@ -110,14 +110,18 @@ write pointer, the worst core path of seeds 1 and 4, and has not yet been placed
    and to the datapath voters, so the gap between regions puts about three long nets on
    each of the 9,822 control flip-flops. The static placer, HeAP and the annealing placer
    each found no placement with the regions (`runs/2026-12-21-pnr-control.md`).
-3. The receivers are not bound against the left I/O in the released image. Binding them
-   placed and routed with every bound cell in its region, but pushed the store write
-   sides from their voters and cost rx_a 13 % on the same seed
-   (`runs/2026-12-21-pnr-1c6ab41.md`). Without binding the placer keeps 54 to 80 % of the
-   receiver cells within 12 columns of the pads.
-4. The utilization is far above the estimates in the triplicated state (44,315 LUT4
+3. The receivers are not bound against the left I/O in the released image. Three
+   bindings placed and routed with every bound cell in its region. Binding the whole
+   receive domains pushed the store read sides from their block RAMs and cost core 11 %,
+   binding the receivers alone pushed the store write sides from their voters and cost
+   rx_a 13 %, and binding the receivers with the store write sides pulled the store read
+   sides to the left edge and cost core 15 % and rx_a 20 %
+   (`runs/2026-12-21-pnr-timing-fixes.md`, `runs/2026-12-21-pnr-1c6ab41.md`). Without
+   binding the placer keeps 54 to 80 % of the receiver cells within 12 columns of the
+   pads.
+4. The utilization is far above the estimates in the triplicated state (44,752 LUT4
    equivalent against 9,000), because each control block votes all three copies and
-   computes its own next state, and in the loops (10,100 against 5,000), because the
+   computes its own next state, and in the loops (10,101 against 5,000), because the
    filters of the measured rate and duration that the wander tolerance needs add 138
    state bits to each tributary engine, which every control block holds and votes.
 5. The far-end wander is within its tolerance with a margin of 6 UI in the drifting
