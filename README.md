@@ -65,7 +65,7 @@ write pointer, the worst core path of seeds 1 and 4, and has not yet been placed
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed, 972 s, while the machine also ran other place-and-route jobs | the ci step of the release run |
+| CI from a clean checkout | 11 steps passed, 0 failed: 972 s as the ci step of the release run of 4f86b63, and 19 min 47 s for `bash .ci/run` on a799c0d with an empty HOME, both while the machine also ran a release run's place and route | `make ci`, `bash .ci/run` |
 | Short-frame top-level testbench, 21 runs | nominal 46 passed, 0 failed with every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout; one soft reset of each domain alone in mid-traffic with an access in the first cycle after it at every port behind it; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
 | Full-frame run, 10.5 ms | 48 passed, 0 failed, 1,567,337 to 1,567,657 bits per tributary, all exact | `make sim-full` |
 | Upset in every triplicated copy, short frames | 3,876 planned, 3,876 applied; link output identical to the reference (320 of 320 blocks); alarm raised | `make sim-campaign`, run upsets |
