@@ -78,7 +78,9 @@ sim-full: $(TB)/full/Vtb_top
 CAMPAIGN := $(TB)/campaign
 CAMPAIGN_RUNS := upsets jc-framer jc-lane0 jc-lane3 outage-1.5 outage-10 outage-20-late outage-50 outage-300 \
   ram-single ram-double
-CAMPAIGN_ARGS_upsets := +seed=4 +run_us=2200 +upsets=-1 +digest_in=$(CAMPAIGN)/reference.digest
+# one upset every 0.5 us from 200 us, so the run grows with the number of copies (3,924 at 200b640)
+UPSET_RUN_US := 2600
+CAMPAIGN_ARGS_upsets := +seed=4 +run_us=$(UPSET_RUN_US) +upsets=-1 +digest_in=$(CAMPAIGN)/reference.digest
 CAMPAIGN_ARGS_jc-framer := +seed=5 +jc_flip=framer +jc_flip_count=8
 CAMPAIGN_ARGS_jc-lane0 := +seed=6 +jc_flip=lane +jc_flip_lane=0 +jc_flip_count=8
 CAMPAIGN_ARGS_jc-lane3 := +seed=7 +jc_flip=lane +jc_flip_lane=3 +jc_flip_count=8
@@ -98,7 +100,7 @@ CAMPAIGN_ARGS_outage-100-stray := +seed=13 +outage_at_us=6000 +outage_us=100 +ou
 CAMPAIGN_ARGS_outage-250 := +seed=15 +outage_at_us=6000 +outage_us=250 +run_us=6800
 
 $(CAMPAIGN)/reference.digest: $(TB)/short/Vtb_top
-	$(TB_RUN) $(CAMPAIGN)/reference.log $< +seed=4 +run_us=2200 +digest_out=$@.part
+	$(TB_RUN) $(CAMPAIGN)/reference.log $< +seed=4 +run_us=$(UPSET_RUN_US) +digest_out=$@.part
 	mv $@.part $@
 
 $(CAMPAIGN)/upsets.passed: $(CAMPAIGN)/reference.digest

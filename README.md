@@ -59,7 +59,10 @@ requirements at full size, and every simulation, coverage and planted-fault step
 release passed. It meets no seed's timing: seed 1 misses only core, by 0.11 ns, and the
 three control blocks and the receivers are placed without regions. The figures below come
 from that run unless a row names another. Commit 200b640 registers the store's decoded
-write pointer, the worst core path of seeds 1 and 4, and has not yet been placed.
+write pointer, the worst core path of seeds 1 and 4. Its release run had not ended when
+this was written. Its seeds 1 and 3 reached core 75.50 and 84.93 MHz, both limited by the
+store read request, and its upset run outgrew its length, which the next commit extends
+(`runs/2026-12-21-release-200b640.md`).
 
 ### Met
 
@@ -101,10 +104,12 @@ write pointer, the worst core path of seeds 1 and 4, and has not yet been placed
    holds 95 % of the device's TRELLIS_COMB cells, and every failing path runs between
    units that the placer put 30 to 60 tiles apart, or between a triplicated copy and its
    own voter where the legaliser found the copy no site near the voter. The core paths
-   differ from seed to seed: the store read request decided from a walker's word index,
-   the framer's pop and word selection through the container multiplexers' ready flags,
-   and the framer's gearbox write. Each can take a register stage with a matching change
-   of the latency that its handshake expects, which has not been done.
+   differ from seed to seed: the store fill decode (registered in 200b640), the store
+   read request decided in a multiplexer from a walker's word index (the worst core path
+   of four of the six seeds since), the framer's pop and word selection through the
+   container multiplexers' ready flags, and the framer's gearbox write. Each of the last
+   three can take a register stage with a matching change of the latency that its
+   handshake expects, which has not been done.
 2. The three core_control instances are not placed in separated regions, which the
    requirements ask for. Every copy bit fans out to the voters of the other two instances
    and to the datapath voters, so the gap between regions puts about three long nets on
