@@ -31,8 +31,14 @@ expected read latency, which has not been made.
 The coverage step failed in its upsets run: the image now has 3,924 triplicated copies,
 and at one upset every 0.5 µs from 200 µs the last 12 did not fit in the run's 2,200 µs
 (`FAIL every planned upset applied 3924 planned, 3912 applied`). sim-campaign runs the
-same arguments and will fail the same way. The next commit lengthens the reference and
-upset runs to 2,600 µs.
+same arguments and will fail the same way. Commit eb74058 lengthens the reference and
+upset runs to 2,600 µs, and the two runs of `make sim-campaign` on the RTL of 200b640 then
+gave
+
+```
+pass  link output identical to the reference run  379 of 379 blocks compared, 0 differ, first at -0.001 us
+pass  every planned upset applied  3924 planned, 3924 applied, 0 lost, 2770 flags seen
+```
 
 Seeds 2 and 4, sim-campaign, coverage, the seed check, the bitstream and the crossing
 check had not ended when this record was written.
