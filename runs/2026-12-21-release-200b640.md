@@ -40,5 +40,14 @@ pass  link output identical to the reference run  379 of 379 blocks compared, 0 
 pass  every planned upset applied  3924 planned, 3924 applied, 0 lost, 2770 flags seen
 ```
 
-Seeds 2 and 4, sim-campaign, coverage, the seed check, the bitstream and the crossing
-check had not ended when this record was written.
+Seed 4 ended later with core 79.47, rx_a 163.05, rx_b 159.57, tx 88.00, reg 96.45 and
+term_ref 117.26 MHz and no hold violation. Its core and tx limits are copies of the
+gearbox pointers that the legaliser put 60 tiles from their voters:
+
+```
+seed 4 tx    gear.read_pointer copy (64,28) -> 5.04 ns -> voter (123,83) -> 5.26 ns -> copy         11.36 ns
+seed 4 core  gear.write_pointer copy (54,33) -> 4.77 ns -> voter (121,77) -> 4.64 ns -> lane_store  12.58 ns
+```
+
+Seed 2, sim-campaign, coverage, the seed check, the bitstream and the crossing check had
+not ended when this record was written.
