@@ -418,3 +418,50 @@ after they were built.
      - Accepted. The rule exists so that the copies' differing resolution of a
        changing bit is not counted (DR-6).
      - ``make unit-clock`` run sync-steady counts no disagreement in steady traffic.
+
+Changes for closure
+-------------------
+
+The release 1.0 image filled 95 % of the logic sites and missed the core clock on every
+seed. Two changes free area and shorten the worst core path. Each row gives the case
+that led to the change, what the change gives up and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - TC-1
+     - Each core_control instance voted all 1,928 loop record bits every clock and
+       loaded the vote or its staging register, two LUTs per bit in each instance. The
+       loop state took 1,824 of each instance's 3,274 flip-flops, and its voters and
+       load multiplexers were the largest share of the triplicated state.
+     - Major
+     - The records hold between updates and load only on the commit, on the
+       flip-flops' clock enable. Every pass reads one vote of the records in its
+       engine. An upset in a record then stays in its copy until the next commit,
+       at most one container frame, and the assumed upset rate gives an unmasked
+       record upset about once in 2 × 10^17 years.
+     - ``tb/unit/loop_tb.sv`` (``make unit-test``): record upsets between updates
+       stay in their copy until the commit, never change Cm, frac or done, and are
+       gone after the commit; step upsets are gone on the next clock; the same bit in
+       two copies is seen as a miss. Upsets in every engine register and copy during
+       the passes leave the state equal to an undisturbed twin. ``make sim-campaign``
+       run upsets.
+   * - TC-2
+     - The worst core path of two release seeds ran from the walker vote in a
+       container multiplexer through the store read decision into a store's read
+       counter 20 to 45 tiles away, in one cycle.
+     - Major
+     - The read request is registered in the multiplexer, with the empty flag seen
+       there, and every word takes one more cycle through the arrival pipeline. A store
+       whose crossing is reset in the cycle between refuses the request, and the
+       position carries a zero word, as a starved one does.
+     - ``make sim-short``: every tributary bit-exact, and runs reset-rx_a and
+       reset-rx_b reset a store's crossing in traffic. A simulation check in the
+       multiplexer stops a run when a read word is missing while the store is not
+       empty.

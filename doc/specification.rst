@@ -427,19 +427,18 @@ Update sequence
 Each container has one tributary engine (trib_engine) that updates its four tributary
 loops, and one container engine (cont_engine) updates the four container loops. The
 state of every loop is held in three copies, one in each core control instance
-(trib_loop_copy and cont_loop_copy). An engine holds no loop state. It contains a
-triplicated input snapshot, one arithmetic pipeline and an unvoted staging register for
-each copy of each loop.
+(loop_copy). An engine holds no loop state. It contains a triplicated input snapshot,
+one arithmetic pipeline and an unvoted staging register for each copy of each loop.
 
 An update is started by the walker's word 0 of the container frame (tributary engines) or
 by outer word F − 64 (container engine). In the following cycle snapshot copy k latches
 copy k of every input: fill, rate and hold of the four loops, the container frame
 duration, and kp, ki and slew from configuration shadow copy k. Three passes follow, and
-pass k reads snapshot copy k and loop state copy k only. A pass issues loop 0, 1, 2 and 3
+pass k reads snapshot copy k and the voted loop state. A pass issues loop 0, 1, 2 and 3
 on four consecutive cycles, and each result is written into staging register k of its
 loop. A pass issues only after the previous one has left the pipeline. On one common
-commit cycle every state copy loads its own staging register. In every other cycle each
-copy loads the majority of the three copies.
+commit cycle every state copy loads its own staging register. In every other cycle the
+records and the duration filter of each copy hold, and only the step counter advances.
 
 ================================ ================================ ==============================
 Cycle after the start pulse      Tributary engine                 Container engine
@@ -467,26 +466,53 @@ idle, and no commit follows.
 Upset isolation rests on these rules:
 
 * Every pipeline register is loaded on every cycle. Each issue reloads all of them,
-  including the multiplier operands, from snapshot copy k and state copy k, so no register
-  carries a value from one pass into the next.
+  including the multiplier operands, from snapshot copy k and the voted state, so no
+  register carries a value from one pass into the next.
 * Snapshot copy k latches, and staging k is written, on the step decoded from state
   copy k, not on the vote. A fault in one of these decodes reaches copy k only.
 * The read selects of the pipeline are decoded from the voted step and registered.
   A fault in them changes the operands of one issue.
-* The state copies are voted by kept majority voters without a flag, and the engine
-  votes only the step counter. The disagreement of the loop state is detected by
-  control_check (see `Disagreement`_).
+* The engine votes the whole loop state with one kept majority voter, and each copy
+  votes only its step counter and the announced Cm and frac of its four loops. The
+  voters raise no flag. The disagreement of the loop state is detected by control_check
+  (see `Disagreement`_).
 
 One upset in a snapshot copy, in a staging register, in the pipeline during one issue, in
 one state copy or in the registered commit flag of one copy therefore reaches at most one
-copy of the loop state, and the vote removes it on the next clock. An upset that is
-captured by the voter or the select registers of the engine and by several copies in the
-same cycle is not masked. Registers of the engines and of the copies enroll in the upset
-registry of the testbench.
+copy of the loop state. An upset in the step counter is removed by the vote on the next
+clock. An upset in the records or the duration filter stays in its copy until the next
+commit rewrites it from the vote, at most one container frame later (20 µs at the
+full frame size, see `Loop records between updates`_), and control_check flags the
+disagreement until then. An upset that is captured by the voter or the select registers
+of the engine and by several copies in the same cycle is not masked. Registers of the
+engines and of the copies enroll in the upset registry of the testbench.
 
 The select and commit signals are registered from the next step because the ECP5
 mapping copies a select that is decoded in front of a wide multiplexer into every bit of
 it, which doubled the size of each state copy.
+
+Loop records between updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The records are not rewritten from the vote on every clock, because a per-cycle vote and
+its load multiplexer cost two LUTs per bit in each of the three instances, which the
+device did not have room for. Holding the records maps to the flip-flops' clock enable,
+and the one voter in each engine serves all three passes. The change took the
+synthesized image from 76,982 to 65,534 LUT4 equivalent, together with the registered
+store read request of the container multiplexers. An upset in a record is therefore
+masked by the vote until the next update rewrites it, and the records lose their
+protection only when two copies of the same bit are upset before that update. At 10^-7
+upsets per bit per day *(assumed)*, a bit is upset within one container frame of 20 µs
+with probability p = 10^-7 × 20 µs / 86,400 s = 2.3 × 10^-17.
+
+=========================================== ======================
+Figure                                      Value
+=========================================== ======================
+Two of three copies of one bit, 3 p²        1.6 × 10^-33 per frame
+Record bits, 4 × 450 + 128                  1,928
+Container frames per year                   1.58 × 10^12
+Unmasked record upset per year              4.9 × 10^-18
+=========================================== ======================
 
 Tributary loop
 ~~~~~~~~~~~~~~
@@ -713,7 +739,11 @@ clamped to S, and they become the frame's own counts when its alignment word is 
 
 At a data position the walker reads the tributary's store. If the store is empty, the
 position carries 32'h0 and an underrun strobe is raised, and the tributary loses a
-word. Every word, read or generated, passes through the same 3-cycle pipeline, so words
+word. The read request is decided from the walker vote and the empty flag and is
+registered in the multiplexer before it reaches the store, because the store's read
+counter lies far from the voters. The store cannot turn empty in the cycle between,
+because one store is read at most every fourth word. Every word, read or generated,
+passes through the same 4-cycle pipeline (request register and store latency), so words
 reach the buffer in walk order. A container draws at most one word every four core
 cycles, so 16 buffered words cover the 27-cycle wait for the loops and the read latency.
 A pop returns its place in the reservation count one cycle later, so that the framer's
@@ -1628,8 +1658,10 @@ control2). Instance k holds copy k of every register in the table below. It vote
 three copies with majority voters of its own, computes its next state from that vote
 and its inputs, and loads its own copy. An upset in copy k, in the voters of instance k or in
 its next-state logic therefore reaches copy k only, and the next clock restores it
-from the other two. The next-state functions are those of the units the state belongs
-to, so the link output is the same as with the state triplicated in place.
+from the other two. The loop records are the exception: they hold between updates and
+are restored by the next commit (see `Loop records between updates`_). The next-state
+functions are those of the units the state belongs to, so the link output is the same
+as with the state triplicated in place.
 
 ================================ ================================================== ======
 Unit                             State per copy                                     Bits
@@ -1677,8 +1709,8 @@ Loop staging                    Loop engines, staging register k        1 per in
 =============================== ======================================= ================
 
 The loop results that the walkers and the framer capture (Cm, frac and the done
-strobe) are taken from the instance's own vote of the loop state, so a commit does not
-return from the engine. A walker registers only the done strobe and reads Cm and frac
+strobe) are taken from the instance's own vote of the step counter and the announced
+counts, so a commit does not return from the engine. A walker registers only the done strobe and reads Cm and frac
 from the vote in the next cycle, which is safe because the loop state holds them from
 one commit to the next. The walker keeps Cm and the gap P − Cm of each slot and derives
 both wrap tests from them: acc ≥ 2 × gap after a wrap and acc + Cm ≥ gap otherwise.

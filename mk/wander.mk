@@ -5,7 +5,7 @@ WANDER_VFLAGS := --binary --timing --timescale 1ns/1fs -j $(VJOBS) -O3 -CFLAGS -
 WANDER_RTL ?= rtl/core
 ifneq ($(wildcard $(WANDER_RTL)/trib_engine.sv),)
 WANDER_LOOP := $(WANDER_RTL)/loop_pkg.sv rtl/common/tmr_copy.sv rtl/common/tmr_majority.sv $(WANDER_RTL)/loop_reg.sv \
-  $(WANDER_RTL)/trib_engine.sv $(WANDER_RTL)/trib_loop_copy.sv
+  $(WANDER_RTL)/trib_engine.sv $(WANDER_RTL)/loop_copy.sv
 WANDER_VFLAGS += +define+WANDER_ENGINE
 else
 WANDER_LOOP := $(WANDER_RTL)/loop_pkg.sv rtl/common/tmr_copy.sv rtl/common/tmr_vote.sv rtl/common/tmr_reg.sv \

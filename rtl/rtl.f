@@ -12,9 +12,8 @@ rtl/common/tmr_compare.sv
 rtl/common/tmr_slice.sv
 rtl/core/loop_reg.sv
 rtl/core/trib_engine.sv
-rtl/core/trib_loop_copy.sv
+rtl/core/loop_copy.sv
 rtl/core/cont_engine.sv
-rtl/core/cont_loop_copy.sv
 rtl/common/tmr_reg.sv
 rtl/common/tmr_reg_split.sv
 rtl/common/tmr_export.sv

@@ -10,8 +10,8 @@ module tmr_export #(
   output logic [2:0][W-1:0] q
 );
 
-  tmr_copy #(.W(W)) copy0 (.clk(clk), .rst(rst[0]), .d(d[0]), .q(q[0]));
-  tmr_copy #(.W(W)) copy1 (.clk(clk), .rst(rst[1]), .d(d[1]), .q(q[1]));
-  tmr_copy #(.W(W)) copy2 (.clk(clk), .rst(rst[2]), .d(d[2]), .q(q[2]));
+  tmr_copy #(.W(W)) copy0 (.clk(clk), .rst(rst[0]), .en(1'b1), .d(d[0]), .q(q[0]));
+  tmr_copy #(.W(W)) copy1 (.clk(clk), .rst(rst[1]), .en(1'b1), .d(d[1]), .q(q[1]));
+  tmr_copy #(.W(W)) copy2 (.clk(clk), .rst(rst[2]), .en(1'b1), .d(d[2]), .q(q[2]));
 
 endmodule

@@ -11,7 +11,7 @@ module tmr_slice #(
 );
 
   // one copy of a register that lives in three places, with a majority voter of its own
-  tmr_copy #(.W(W), .INIT(INIT)) copy (.clk(clk), .rst(rst), .d(d), .q(own));
+  tmr_copy #(.W(W), .INIT(INIT)) copy (.clk(clk), .rst(rst), .en(1'b1), .d(d), .q(own));
 
   tmr_majority #(.W(W)) voter (.a(copies[0]), .b(copies[1]), .c(copies[2]), .y(q));
 

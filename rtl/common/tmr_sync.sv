@@ -16,9 +16,9 @@ module tmr_sync #(
   for (genvar k = 0; k < 3; k++) begin : chain
     for (genvar index = 0; index < STAGES; index++) begin : flop
       if (index == 0) begin : first
-        tmr_copy #(.W(W)) copy (.clk(clk), .rst(rst[k]), .d(async_in[k]), .q(stage[k][index]));
+        tmr_copy #(.W(W)) copy (.clk(clk), .rst(rst[k]), .en(1'b1), .d(async_in[k]), .q(stage[k][index]));
       end else begin : next
-        tmr_copy #(.W(W)) copy (.clk(clk), .rst(rst[k]), .d(stage[k][index-1]), .q(stage[k][index]));
+        tmr_copy #(.W(W)) copy (.clk(clk), .rst(rst[k]), .en(1'b1), .d(stage[k][index-1]), .q(stage[k][index]));
       end
     end
   end

@@ -18,13 +18,18 @@ module cont_engine #(
   localparam logic [15:0] RECIPROCAL = 16'd52429;
   localparam logic [15:0] CM_MAX = 16'(OUTER_POS);
 
-  // schedule from the voted step
+  // voted state, which every pass reads
   logic [5:0] step;
-  logic [CONT_STAGE_W-1:0] records [3];
+  logic [CONT_STAGE_W-1:0] records;
   cont_record_t result;
 
   tmr_majority #(.W(STEP_W)) step_vote (
     .a(state_all[0][STEP_W-1:0]), .b(state_all[1][STEP_W-1:0]), .c(state_all[2][STEP_W-1:0]), .y(step)
+  );
+
+  tmr_majority #(.W(CONT_STAGE_W)) record_vote (
+    .a(state_all[0][CONT_STATE_W-1:STEP_W]), .b(state_all[1][CONT_STATE_W-1:STEP_W]),
+    .c(state_all[2][CONT_STATE_W-1:STEP_W]), .y(records)
   );
 
   // snapshot, one copy per pass
@@ -38,8 +43,6 @@ module cont_engine #(
     assign latch_en = own_step == STEP_LATCH;
     assign issue_en = issue_valid(own_step, CONT_STAGE_DELAY);
     assign issue_index = issue_loop(own_step[1:0], 2'(CONT_STAGE_DELAY));
-
-    assign records[k] = state_all[k][CONT_STATE_W-1:STEP_W];
 
     loop_reg #(.W(17)) snapshot_reg (
       .clk(clk), .en(latch_en),
@@ -84,7 +87,7 @@ module cont_engine #(
   cont_record_t issued;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign issued = records[pass][CONT_RECORD_W*loop +: CONT_RECORD_W];
+  assign issued = records[CONT_RECORD_W*loop +: CONT_RECORD_W];
 
   // Idle and the first update after it use the last accepted duration, because the measured one
   // may span the idle time.

@@ -34,7 +34,7 @@ module container_mux #(
   localparam int DEPTH = PREFETCH_DEPTH;
   localparam int PW = PREFETCH_PW;
 
-  logic [11:0] err;
+  logic [12:0] err;
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -87,9 +87,12 @@ module container_mux #(
   assign payload_word = index >= IW'(CONT_OH);
   assign go = room && !jc_wait;
 
-  // A read enable does not look at the store's empty flag, which the store applies itself,
-  // so no path runs from a store through the multiplexer and back.
+  // The read request is registered, because the walker vote that decides it and the store's
+  // read counter are far apart. It includes the empty flag seen here, and the store still
+  // applies its own, which cannot turn empty in the cycle between, because a store is read at
+  // most every fourth word. Every word takes one cycle more through the arrival pipeline.
   logic [1:0] slot;
+  logic [3:0] request;
   logic       data, fetch, starve;
 
   assign slot = index[1:0];
@@ -98,8 +101,12 @@ module container_mux #(
   assign starve = data && empty[slot];
 
   for (genvar s = 0; s < 4; s++) begin : slots
-    assign rd_en[s] = go && data && slot == 2'(s);
+    assign request[s] = go && fetch && slot == 2'(s);
   end
+
+  tmr_reg #(.W(4)) request_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d(request), .q(rd_en), .copies(), .err(err[12])
+  );
 
   // word content
   logic [31:0] value;
@@ -109,21 +116,24 @@ module container_mux #(
                : index == IW'(7) ? {los, 28'h000_0000}
                : '0;
 
-  // Every word takes the store latency, so words reach the buffer in walk order.
-  logic [STORE_RD_LAT-1:0]        issued;
-  logic [STORE_RD_LAT-1:0][31:0]  pipe_value;
-  logic [STORE_RD_LAT-1:0][1:0]   pipe_slot;
-  logic [STORE_RD_LAT-1:0]        pipe_fetch;
+  // Every word takes the request register and the store latency, so words reach the buffer in
+  // walk order.
+  localparam int LATENCY = STORE_RD_LAT + 1;
 
-  tmr_reg #(.W(STORE_RD_LAT)) issued_reg (
-    .clk(clk), .rst(rst), .en(1'b1), .d({issued[STORE_RD_LAT-2:0], go}),
+  logic [LATENCY-1:0]        issued;
+  logic [LATENCY-1:0][31:0]  pipe_value;
+  logic [LATENCY-1:0][1:0]   pipe_slot;
+  logic [LATENCY-1:0]        pipe_fetch;
+
+  tmr_reg #(.W(LATENCY)) issued_reg (
+    .clk(clk), .rst(rst), .en(1'b1), .d({issued[LATENCY-2:0], go}),
     .q(issued), .copies(), .err(err[5])
   );
 
   always_ff @(posedge clk) begin
-    pipe_value <= {pipe_value[STORE_RD_LAT-2:0], value};
-    pipe_slot <= {pipe_slot[STORE_RD_LAT-2:0], slot};
-    pipe_fetch <= {pipe_fetch[STORE_RD_LAT-2:0], go && fetch};
+    pipe_value <= {pipe_value[LATENCY-2:0], value};
+    pipe_slot <= {pipe_slot[LATENCY-2:0], slot};
+    pipe_fetch <= {pipe_fetch[LATENCY-2:0], go && fetch};
   end
 
   // prefetch buffer
@@ -135,9 +145,11 @@ module container_mux #(
   logic [PW-2:0] read_address;
   logic          pop, arrive, buffered, load;
 
-  assign arrive = issued[STORE_RD_LAT-1];
-  assign arrival = pipe_fetch[STORE_RD_LAT-1]
-    ? rd_data[pipe_slot[STORE_RD_LAT-1]] : pipe_value[STORE_RD_LAT-1];
+  assign arrive = issued[LATENCY-1];
+  // A store whose crossing is reset in the cycle after the request refuses it, and the
+  // position then carries the zero word of a starved one.
+  assign arrival = pipe_fetch[LATENCY-1] && rd_valid[pipe_slot[LATENCY-1]]
+    ? rd_data[pipe_slot[LATENCY-1]] : pipe_value[LATENCY-1];
   assign codeword = ecc_encode(arrival);
 
 `ifdef CORVINA_INJECT
@@ -214,7 +226,7 @@ module container_mux #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (arrive && pipe_fetch[STORE_RD_LAT-1] && !rd_valid[pipe_slot[STORE_RD_LAT-1]])
+    if (arrive && pipe_fetch[LATENCY-1] && !rd_valid[pipe_slot[LATENCY-1]] && !empty[pipe_slot[LATENCY-1]])
       $error("container_mux: store word missing at the read latency");
 `endif
 

@@ -69,24 +69,23 @@ module core_control #(
 
   // container walkers, their frame timers and tributary loops
   // Every engine writes staging for all three copies, and this instance takes its own.
-  // Each walker takes the loop results from this instance's own vote of the loop state, so the
-  // commit does not come back from the engine.
+  // Each walker takes the announced counts from this instance's own vote, so the commit does
+  // not come back from the engine.
   logic [N_CONT-1:0] frame_start;
 
   for (genvar c = 0; c < N_CONT; c++) begin : walker
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [TRIB_STATE_W-1:0] loop_voted;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [3:0][8:0] cm;
-    logic [3:0][2:0] frac;
-    logic            loop_done;
+    logic [STEP_W-1:0] loop_step;
+    logic [3:0][11:0]  loop_results;
+    logic [3:0][8:0]   cm;
+    logic [3:0][2:0]   frac;
+    logic              loop_done;
 
     for (genvar j = 0; j < 4; j++) begin : result
-      assign cm[j] = loop_voted[STEP_W + TRIB_RECORD_W*j + 3 +: 9];
-      assign frac[j] = loop_voted[STEP_W + TRIB_RECORD_W*j +: 3];
+      assign cm[j] = loop_results[j][11:3];
+      assign frac[j] = loop_results[j][2:0];
     end
 
-    assign loop_done = loop_voted[STEP_W-1:0] == STEP_DONE;
+    assign loop_done = loop_step == STEP_DONE;
 
     walker_control #(.CONT_WORDS(CONT_WORDS)) control (
       .clk(clk), .rst(rst),
@@ -102,27 +101,30 @@ module core_control #(
       .start(frame_start[c]), .local_time(local_time)
     );
 
-    trib_loop_copy #(.CONT_WORDS(CONT_WORDS)) loop (
+    loop_copy #(
+      .STAGE_W(TRIB_STAGE_W), .RECORD_W(TRIB_RECORD_W), .PASS_LAST(TRIB_PASS_LAST),
+      .INIT(trib_state_init(CONT_WORDS))
+    ) loop (
       .clk(clk), .rst(rst), .start(frame_start[c]),
       .state_all({trib_loop_all[2][c], trib_loop_all[1][c], trib_loop_all[0][c]}),
-      .staging(trib_staging[COPY][c]), .state_own(trib_loop_own[c]), .voted(loop_voted)
+      .staging(trib_staging[COPY][c]), .state_own(trib_loop_own[c]), .step(loop_step),
+      .results(loop_results)
     );
   end
 
   // outer framer, its frame timer and the container loops
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [CONT_STATE_W-1:0] cont_voted;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0][8:0] cont_cm;
-  logic [3:0][2:0] cont_frac;
-  logic            loop_start, cont_done;
+  logic [STEP_W-1:0] cont_step;
+  logic [3:0][11:0]  cont_results;
+  logic [3:0][8:0]   cont_cm;
+  logic [3:0][2:0]   cont_frac;
+  logic              loop_start, cont_done;
 
   for (genvar j = 0; j < 4; j++) begin : cont_result
-    assign cont_cm[j] = cont_voted[STEP_W + CONT_RECORD_W*j + 3 +: 9];
-    assign cont_frac[j] = cont_voted[STEP_W + CONT_RECORD_W*j +: 3];
+    assign cont_cm[j] = cont_results[j][11:3];
+    assign cont_frac[j] = cont_results[j][2:0];
   end
 
-  assign cont_done = cont_voted[STEP_W-1:0] == STEP_DONE;
+  assign cont_done = cont_step == STEP_DONE;
 
   framer_control #(.OUTER_WORDS(OUTER_WORDS)) framer (
     .clk(clk), .rst(rst), .framer_all(framer_all), .framer_own(framer_own),
@@ -138,9 +140,12 @@ module core_control #(
     .start(loop_start), .local_time(local_time)
   );
 
-  cont_loop_copy #(.OUTER_POS(OUTER_POS)) cont_loop (
+  loop_copy #(
+    .STAGE_W(CONT_STAGE_W), .RECORD_W(CONT_RECORD_W), .PASS_LAST(CONT_PASS_LAST),
+    .INIT(cont_state_init(OUTER_POS))
+  ) cont_loop (
     .clk(clk), .rst(rst), .start(loop_start), .state_all(cont_loop_all), .staging(cont_staging[COPY]),
-    .state_own(cont_loop_own), .voted(cont_voted)
+    .state_own(cont_loop_own), .step(cont_step), .results(cont_results)
   );
 
   // configuration shadow

@@ -73,12 +73,21 @@ module trib_engine #(
     logic [2:0]  frac;
   } result_t;
 
-  // schedule from the voted step
+  // voted state
+  // Every pass reads the voted records, so a pass rewrites its copy from the vote at the commit
+  // and an upset in one copy's records does not outlast the next update.
   logic [5:0] step;
+  logic [4*TRIB_RECORD_W-1:0] records;
+  logic [TRIB_DURATION_W-1:0] state_duration;
   result_t result;
 
   tmr_majority #(.W(STEP_W)) step_vote (
     .a(state_all[0][STEP_W-1:0]), .b(state_all[1][STEP_W-1:0]), .c(state_all[2][STEP_W-1:0]), .y(step)
+  );
+
+  tmr_majority #(.W(TRIB_STAGE_W)) record_vote (
+    .a(state_all[0][TRIB_STATE_W-1:STEP_W]), .b(state_all[1][TRIB_STATE_W-1:STEP_W]),
+    .c(state_all[2][TRIB_STATE_W-1:STEP_W]), .y({state_duration, records})
   );
 
   // snapshot, one copy per pass
@@ -94,13 +103,11 @@ module trib_engine #(
 
   logic [15:0] snap_duration [3];
   logic [71:0] snap_rate [3];
-  logic [TRIB_DURATION_W-1:0] state_duration [3];
   logic [17:0] snap_kp [3];
   logic [17:0] snap_ki [3];
   logic [15:0] snap_slew [3];
   logic [43:0] snap_fill [3];
   logic [3:0]  snap_hold [3];
-  logic [4*TRIB_RECORD_W-1:0] records [3];
   logic [TRIB_RATE_W-1:0] rate_filter;
   logic [TRIB_DURATION_W-1:0] duration_filter;
 
@@ -117,8 +124,6 @@ module trib_engine #(
     snapshot_t snapshot;
 
     assign own_step = state_all[k][STEP_W-1:0];
-    assign records[k] = state_all[k][STEP_W +: 4*TRIB_RECORD_W];
-    assign state_duration[k] = state_all[k][TRIB_STATE_W-1 -: TRIB_DURATION_W];
 
     // Copy k latches and writes staging on its own step, so that a fault in one decode reaches
     // one copy only.
@@ -209,10 +214,10 @@ module trib_engine #(
   trib_record_t issued0, issued1, issued2, issued6;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign issued0 = records[pass][TRIB_RECORD_W*loop0 +: TRIB_RECORD_W];
-  assign issued1 = records[pass][TRIB_RECORD_W*loop1 +: TRIB_RECORD_W];
-  assign issued2 = records[pass][TRIB_RECORD_W*loop2 +: TRIB_RECORD_W];
-  assign issued6 = records[pass][TRIB_RECORD_W*loop6 +: TRIB_RECORD_W];
+  assign issued0 = records[TRIB_RECORD_W*loop0 +: TRIB_RECORD_W];
+  assign issued1 = records[TRIB_RECORD_W*loop1 +: TRIB_RECORD_W];
+  assign issued2 = records[TRIB_RECORD_W*loop2 +: TRIB_RECORD_W];
+  assign issued6 = records[TRIB_RECORD_W*loop6 +: TRIB_RECORD_W];
 
   always_comb begin
     s1_d.fill = snap_fill[pass][11*loop0 +: 11];
@@ -220,7 +225,7 @@ module trib_engine #(
     s1_d.rate = snap_rate[pass][18*loop0 +: 18];
     s1_d.rate_filter = issued0.rate;
     s1_d.duration = snap_duration[pass];
-    s1_d.duration_filter = state_duration[pass];
+    s1_d.duration_filter = state_duration;
     s1_d.kp = snap_kp[pass];
     s1_d.ki = snap_ki[pass];
   end

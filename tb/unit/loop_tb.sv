@@ -25,7 +25,8 @@ module loop_tb_trib #(
   import loop_pkg::*;
 
   logic [2:0][TRIB_STAGE_W-1:0] staging;
-  logic [2:0][TRIB_STATE_W-1:0] voted;
+  logic [2:0][STEP_W-1:0] step;
+  logic [2:0][3:0][11:0] results;
 
   trib_engine #(.CONT_WORDS(CONT_WORDS), .RATE_GATE_LOG2(RATE_GATE_LOG2)) engine (
     .clk(clk), .state_all(state), .fill({3{fill}}), .rate({3{rate}}),
@@ -34,19 +35,22 @@ module loop_tb_trib #(
   );
 
   for (genvar k = 0; k < 3; k++) begin : copy
-    trib_loop_copy #(.CONT_WORDS(CONT_WORDS)) loop_copy (
+    loop_copy #(
+      .STAGE_W(TRIB_STAGE_W), .RECORD_W(TRIB_RECORD_W), .PASS_LAST(TRIB_PASS_LAST),
+      .INIT(trib_state_init(CONT_WORDS))
+    ) loop_copy (
       .clk(clk), .rst(rst[k]), .start(start), .state_all(state), .staging(staging[k]),
-      .state_own(state[k]), .voted(voted[k])
+      .state_own(state[k]), .step(step[k]), .results(results[k])
     );
   end
 
   // counts and flag as the design reads them, from the vote of copy 0 and a compare
   for (genvar j = 0; j < 4; j++) begin : result
-    assign cm[j] = voted[0][STEP_W + TRIB_RECORD_W*j + 3 +: 9];
-    assign frac[j] = voted[0][STEP_W + TRIB_RECORD_W*j +: 3];
+    assign cm[j] = results[0][j][11:3];
+    assign frac[j] = results[0][j][2:0];
   end
 
-  assign done = voted[0][STEP_W-1:0] == STEP_DONE;
+  assign done = step[0] == STEP_DONE;
   assign tmr_err = state[0] != state[1] || state[0] != state[2];
 
 endmodule
@@ -69,25 +73,29 @@ module loop_tb_cont #(
   import loop_pkg::*;
 
   logic [2:0][CONT_STAGE_W-1:0] staging;
-  logic [2:0][CONT_STATE_W-1:0] voted;
+  logic [2:0][STEP_W-1:0] step;
+  logic [2:0][3:0][11:0] results;
 
   cont_engine #(.OUTER_POS(OUTER_POS)) engine (
     .clk(clk), .state_all(state), .duration({3{duration}}), .hold({3{hold}}), .staging(staging)
   );
 
   for (genvar k = 0; k < 3; k++) begin : copy
-    cont_loop_copy #(.OUTER_POS(OUTER_POS)) loop_copy (
+    loop_copy #(
+      .STAGE_W(CONT_STAGE_W), .RECORD_W(CONT_RECORD_W), .PASS_LAST(CONT_PASS_LAST),
+      .INIT(cont_state_init(OUTER_POS))
+    ) loop_copy (
       .clk(clk), .rst(rst[k]), .start(start), .state_all(state), .staging(staging[k]),
-      .state_own(state[k]), .voted(voted[k])
+      .state_own(state[k]), .step(step[k]), .results(results[k])
     );
   end
 
   for (genvar j = 0; j < 4; j++) begin : result
-    assign cm[j] = voted[0][STEP_W + CONT_RECORD_W*j + 3 +: 9];
-    assign frac[j] = voted[0][STEP_W + CONT_RECORD_W*j +: 3];
+    assign cm[j] = results[0][j][11:3];
+    assign frac[j] = results[0][j][2:0];
   end
 
-  assign done = voted[0][STEP_W-1:0] == STEP_DONE;
+  assign done = step[0] == STEP_DONE;
   assign tmr_err = state[0] != state[1] || state[0] != state[2];
 
 endmodule
@@ -330,6 +338,45 @@ module loop_tb;
     if (compare && (twin_err || cont_twin_err)) stray_flags++;
   end
 
+  // record upsets between updates, watched against the twin until the commit
+  function automatic logic [TRIB_STATE_W-1:0] majority(input logic [TRIB_STATE_W-1:0] a, b, c);
+    return a & b | a & c | b & c;
+  endfunction
+
+  function automatic logic [2:0] copies_differing(input bit container);
+    logic [2:0] differs;
+    for (int k = 0; k < 3; k++)
+      differs[k] = container ? cont_state[k] != cont_twin_state[k] : dut_state[k] != twin_state[k];
+    return differs;
+  endfunction
+
+  function automatic bit vote_differs(input bit container);
+    if (container)
+      return majority(TRIB_STATE_W'(cont_state[0]), TRIB_STATE_W'(cont_state[1]), TRIB_STATE_W'(cont_state[2]))
+          != majority(TRIB_STATE_W'(cont_twin_state[0]), TRIB_STATE_W'(cont_twin_state[1]),
+                      TRIB_STATE_W'(cont_twin_state[2]));
+    return majority(dut_state[0], dut_state[1], dut_state[2]) != majority(twin_state[0], twin_state[1], twin_state[2]);
+  endfunction
+
+  bit watch = 1'b0;
+  bit watch_container = 1'b0;
+  logic [2:0] watch_copies = '0;
+  bit committed = 1'b0;
+  int held_misses = 0;
+  int vote_misses = 0;
+  int commit_misses = 0;
+
+  always @(negedge clk)
+    if (watch) begin
+      logic [2:0] differs;
+      differs = copies_differing(watch_container);
+      if ((watch_container ? cont_twin_state[0][STEP_W-1:0] : twin_state[0][STEP_W-1:0]) == STEP_DONE)
+        committed = 1'b1;
+      if (!committed && differs != watch_copies) held_misses++;
+      if (committed && differs != '0) commit_misses++;
+      if (vote_differs(watch_container)) vote_misses++;
+    end
+
   // one update
   int latency_max = 0;
   int missing_done = 0;
@@ -357,6 +404,61 @@ module loop_tb;
     if (cycles > latency_max) latency_max = cycles;
     repeat (START_GAP - cycles) @(posedge clk);
     tmr_inject_pkg::pending = 1'b0;
+  endtask
+
+  // registry entries of the record and step copies, -1 where missing
+  int record_ids [2][3];
+  int step_ids [2][3];
+
+  function automatic int registry_id(input string name);
+    for (int unsigned id = 0; id < tmr_inject_pkg::count(); id++)
+      if (tmr_inject_pkg::names[id] == name) return int'(id);
+    return -1;
+  endfunction
+
+  // flip one bit in each chosen copy after a done, then run the next update under the watch
+  task automatic record_upset(input bit container, input logic [2:0] copies, input int unsigned bit_index,
+                              output bit held, output bit masked, output bit restored);
+    int unsigned applied_before;
+    random_inputs(1'b0);
+    update();
+    twin_mismatches = 0;
+    held_misses = 0;
+    vote_misses = 0;
+    commit_misses = 0;
+    committed = 1'b0;
+    watch_container = container;
+    watch_copies = copies;
+    applied_before = tmr_inject_pkg::applied;
+    expect_flags = 1'b1;
+    for (int k = 0; k < 3; k++)
+      if (copies[k]) begin
+        @(negedge clk);
+        tmr_inject_pkg::arm(record_ids[container][k], bit_index);
+        @(posedge clk);
+        #0.1;
+      end
+    watch = 1'b1;
+    repeat ($urandom % 16) @(posedge clk);
+    random_inputs(1'b0);
+    update();
+    watch = 1'b0;
+    expect_flags = 1'b0;
+    held = tmr_inject_pkg::applied - applied_before == $countones(copies) && held_misses == 0;
+    masked = twin_mismatches == 0 && vote_misses == 0;
+    restored = committed && commit_misses == 0;
+  endtask
+
+  task automatic step_upset(input bit container, input int k, input int unsigned bit_index,
+                            output bit landed, output bit cleared);
+    expect_flags = 1'b1;
+    @(negedge clk);
+    tmr_inject_pkg::arm(step_ids[container][k], bit_index);
+    @(negedge clk);
+    landed = copies_differing(container) == 3'(1 << k);
+    @(negedge clk);
+    cleared = copies_differing(container) == '0;
+    expect_flags = 1'b0;
   endtask
 
   task automatic restart();
@@ -705,11 +807,16 @@ module loop_tb;
       armed = 0;
       twin_mismatches = 0;
       expect_flags = 1'b1;
-      foreach (upset_ids[i])
+      // An upset in a record holds until the next commit, so one clean update separates the
+      // registers and no two copies are wrong together.
+      foreach (upset_ids[i]) begin
         for (int offset = 0; offset <= LATENCY; offset++) begin
           random_inputs(1'b0);
           update(offset, upset_ids[i]);
         end
+        random_inputs(1'b0);
+        update();
+      end
       expect_flags = 1'b0;
       repeat (4) update();
       misses = 0;
@@ -722,6 +829,87 @@ module loop_tb;
       report("every upset applied", armed > 0 && tmr_inject_pkg::applied - count_before == armed,
              $sformatf("%0d of %0d", tmr_inject_pkg::applied - count_before, armed));
     end
+    // record and step upsets between updates
+    begin
+      string engines [2];
+      string labels [2];
+      int found;
+      engines = '{"dut", "cont"};
+      labels = '{"tributary", "container"};
+      found = 0;
+      for (int e = 0; e < 2; e++)
+        for (int k = 0; k < 3; k++) begin
+          record_ids[e][k] = registry_id($sformatf("loop_tb.%0s.copy[%0d].loop_copy.records", engines[e], k));
+          step_ids[e][k] = registry_id($sformatf("loop_tb.%0s.copy[%0d].loop_copy.step_reg", engines[e], k));
+          if (record_ids[e][k] >= 0 && step_ids[e][k] >= 0) found++;
+        end
+      report("registry lists the record and step registers of every copy", found == 6,
+             $sformatf("%0d of 6 copies", found));
+
+      for (int e = 0; e < 2; e++) begin
+        int trials, held_count, masked_count, restored_count, landed_count, cleared_count, width, after_misses;
+        bit held, masked, restored, landed, cleared;
+        trials = 0;
+        held_count = 0;
+        masked_count = 0;
+        restored_count = 0;
+        if (found == 6) begin
+          width = tmr_inject_pkg::widths[record_ids[e][0]];
+
+          // one bit from each of 15 equal slices of the register
+          for (int k = 0; k < 3; k++)
+            for (int slice = 0; slice < 15; slice++) begin
+              record_upset(e == 1, 3'(1 << k), (slice * width + $urandom % width) / 15, held, masked, restored);
+              trials++;
+              held_count += held;
+              masked_count += masked;
+              restored_count += restored;
+            end
+        end
+        report($sformatf("%0s record upsets between updates stay in their copy until the commit", labels[e]),
+               trials > 0 && held_count == trials, $sformatf("%0d of %0d", held_count, trials));
+        report($sformatf("%0s record upsets leave Cm, frac, done and the vote equal to the twin", labels[e]),
+               trials > 0 && masked_count == trials, $sformatf("%0d of %0d", masked_count, trials));
+        report($sformatf("%0s copies equal the twin after the commit that follows a record upset", labels[e]),
+               trials > 0 && restored_count == trials, $sformatf("%0d of %0d", restored_count, trials));
+
+        trials = 0;
+        landed_count = 0;
+        cleared_count = 0;
+        twin_mismatches = 0;
+        after_misses = 0;
+        if (found == 6) begin
+          for (int k = 0; k < 3; k++)
+            for (int b = 0; b < tmr_inject_pkg::widths[step_ids[e][k]]; b++) begin
+              step_upset(e == 1, k, b, landed, cleared);
+              trials++;
+              landed_count += landed;
+              cleared_count += cleared;
+            end
+          random_inputs(1'b0);
+          update();
+          after_misses = $countones(copies_differing(e == 1));
+        end
+        report($sformatf("%0s step upsets between updates are gone on the next clock", labels[e]),
+               trials > 0 && landed_count == trials && cleared_count == trials && twin_mismatches == 0
+               && after_misses == 0,
+               $sformatf("%0d of %0d seen, %0d cleared, %0d mismatching cycles, %0d copies differ after an update",
+                         landed_count, trials, cleared_count, twin_mismatches, after_misses));
+
+        // the same bit in two copies outvotes the third
+        held = 1'b0;
+        masked = 1'b0;
+        restored = 1'b0;
+        if (found == 6)
+          record_upset(e == 1, 3'b011, $urandom % width, held, masked, restored);
+        report($sformatf("negative case: record check sees one bit upset in two %0s copies", labels[e]),
+               found == 6 && held && !(masked && restored),
+               $sformatf("vote off the twin on %0d cycles, outputs on %0d, copies after the commit on %0d",
+                         vote_misses, twin_mismatches, commit_misses));
+        restart();
+      end
+    end
+
     report("no voter disagreement outside upsets", stray_flags == 0, $sformatf("%0d cycles", stray_flags));
 
     // the twin comparison sees two copies cleared together

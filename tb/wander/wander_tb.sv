@@ -94,7 +94,8 @@ module wander_tb;
   // loop 0 of one engine, the other three loops see the same inputs
   logic [2:0][loop_pkg::TRIB_STATE_W-1:0] state_all;
   logic [2:0][loop_pkg::TRIB_STAGE_W-1:0] staging;
-  logic [2:0][loop_pkg::TRIB_STATE_W-1:0] voted;
+  logic [2:0][loop_pkg::STEP_W-1:0] step;
+  logic [2:0][3:0][11:0] results;
   logic [17:0] held_rate = 18'(RATE_NOMINAL);
 
   // the rate register of rate capture keeps the last valid rate
@@ -110,9 +111,12 @@ module wander_tb;
   for (genvar k = 0; k < 3; k++) begin : copy
     loop_pkg::trib_record_t record;
 
-    trib_loop_copy #(.CONT_WORDS(CONT_WORDS)) u_copy (
+    loop_copy #(
+      .STAGE_W(loop_pkg::TRIB_STAGE_W), .RECORD_W(loop_pkg::TRIB_RECORD_W), .PASS_LAST(loop_pkg::TRIB_PASS_LAST),
+      .INIT(loop_pkg::trib_state_init(CONT_WORDS))
+    ) u_copy (
       .clk(clk), .rst(rst[k]), .start(start), .state_all(state_all), .staging(staging[k]),
-      .state_own(state_all[k]), .voted(voted[k])
+      .state_own(state_all[k]), .step(step[k]), .results(results[k])
     );
 
     assign record = state_all[k][loop_pkg::STEP_W +: loop_pkg::TRIB_RECORD_W];
@@ -120,9 +124,9 @@ module wander_tb;
     assign rtl_integral[k] = record.integral;
   end
 
-  assign rtl_cm = voted[0][loop_pkg::STEP_W + 3 +: 9];
-  assign rtl_frac = voted[0][loop_pkg::STEP_W +: 3];
-  assign rtl_done = voted[0][loop_pkg::STEP_W-1:0] == loop_pkg::STEP_DONE;
+  assign rtl_cm = results[0][0][11:3];
+  assign rtl_frac = results[0][0][2:0];
+  assign rtl_done = step[0] == loop_pkg::STEP_DONE;
   assign rtl_err = state_all[0] != state_all[1] || state_all[0] != state_all[2];
 `else
   trib_loop #(.SLOT_POS(SLOT_POS), .RATE_GATE_LOG2(GATE_LOG2)) u_loop (
