@@ -342,6 +342,12 @@ module tx_timing #(
   assign pllt_phasestep = stepper.tx_step;
   assign pllt_phaseloadreg = 1'b0;
 
-  assign tmr_err = sync_err | stage_err | detector_err | loop_err | stepper_err;
+  // The flag is registered beside its voters, because the alarm's first stage lies across the
+  // die from the transmit PLL.
+  always_ff @(posedge clk or posedge rst[0])
+    if (rst[0])
+      tmr_err <= 1'b0;
+    else
+      tmr_err <= sync_err | stage_err | detector_err | loop_err | stepper_err;
 
 endmodule

@@ -138,12 +138,14 @@ module trib_rx #(
 
   // slip toggles
   // The copies leave for core straight from these flip-flops, with no export stage, so that
-  // the long wire to core is the crossing and not the two nets from the phase logic.
+  // the long wire to core is the crossing. They toggle on the registered wrap flags, a cycle
+  // after the wrap, because the placer draws them towards core and the phase logic in front
+  // of the wrap left no time for that wire.
   logic [1:0] slip_toggle;
   logic       toggle_err;
 
   tmr_reg #(.W(2)) slip_toggles (
-    .clk(clk), .rst(rst), .en(1'b1), .d(slip_toggle ^ {wrap_early_next, wrap_late_next}),
+    .clk(clk), .rst(rst), .en(1'b1), .d(slip_toggle ^ {wrap_early, wrap_late}),
     .q(slip_toggle), .copies(slip_toggle_copies), .err(toggle_err)
   );
 

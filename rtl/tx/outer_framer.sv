@@ -115,9 +115,11 @@ module outer_framer #(
   assign take = data_slot & ~idle & gear_ready;
   assign pop_now = take & word_ready[container];
 
+  // The pop leaves out the container's ready flag, which the multiplexer applies itself, so
+  // the flag does not travel to the framer and back in one cycle.
   always_comb
     for (int c = 0; c < 4; c++)
-      word_pop[c] = pop_now && container == 2'(c);
+      word_pop[c] = take && container == 2'(c);
 
   // plain data from here on
   // An upset in these flops corrupts at most the word or the parity report it
