@@ -7,7 +7,8 @@ sigma-delta justification into four containers. The containers are mapped the sa
 way into an outer frame that leaves on five 600 Mb/s LVDS lanes with a forwarded
 clock. Transmit timing follows the terminal reference by phase steps of the transmit
 PLLs and holds over on the local oscillator. Control state is triplicated with voted
-feedback, and every RAM port carries a (39,32) SEC-DED code. The far-end
+feedback, the loop records being rewritten from their vote at every loop update, and
+every RAM port carries a (39,32) SEC-DED code. The far-end
 demultiplexer exists as a bit-exact SystemVerilog model used by the testbenches.
 
 The design is described in `doc/specification.rst`, its ports and configuration in
@@ -53,82 +54,84 @@ Icarus Verilog 13. Build products go to `build/`.
 
 ## Status
 
-Release 1.0 is the release run of commit 4f86b63 (`runs/2026-12-21-release-4f86b63.md`),
-made with `make release` from a clean checkout. The image holds every unit of the
-requirements at full size, and every simulation, coverage and planted-fault step of the
-release passed. It meets no seed's timing: seed 1 misses only core, by 0.11 ns, and the
-three control blocks and the receivers are placed without regions. The figures below come
-from that run unless a row names another. Commit 200b640 registers the store's decoded
-write pointer, the worst core path of seeds 1 and 4. Its release run had not ended when
-this was written. Its seeds 1 and 3 reached core 75.50 and 84.93 MHz, both limited by the
-store read request, and its upset run outgrew its length, which the next commit extends
-(`runs/2026-12-21-release-200b640.md`).
+Release 1.1 is the release run of commit 980b8ef (`runs/2026-12-21-release-980b8ef.md`),
+made with `make release` from a clean checkout. Every clock meets its sign-off figure on
+seeds 1, 3 and 4 with no hold violation, and seed 2 misses rx_a by 0.08 ns. Every
+simulation, coverage and planted-fault step of the release passed. The three control
+blocks and the receivers are placed without regions, which stays open. The figures below
+come from that run unless a row names another. Release 1.0, the run of commit 4f86b63
+(`runs/2026-12-21-release-4f86b63.md`), met no seed's timing.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed: 972 s as the ci step of the release run of 4f86b63, and 19 min 47 s for `bash .ci/run` on a799c0d with an empty HOME, both while the machine also ran a release run's place and route | `make ci`, `bash .ci/run` |
+| Clocks on the committed seed and two others | seeds 1, 3 and 4 meet every clock: core 99.72 to 102.26 MHz against 96.67, rx_a 165.18 to 172.83 and rx_b 154.73 to 161.21 against 152.28, tx 177.97 to 202.88 against 157.27, reg 94.54 to 99.90 against 50.25, term_ref 121.37 to 130.33 against 75.57; no hold violation on any seed | `make pnr`, seeds 1 to 4, and `make seed-check` |
+| CI from a clean checkout | 11 steps passed, 0 failed, 999 s as the ci step of the release run | `make ci` |
 | Short-frame top-level testbench, 21 runs | nominal 46 passed, 0 failed with every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout; one soft reset of each domain alone in mid-traffic with an access in the first cycle after it at every port behind it; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
-| Full-frame run, 10.5 ms | 48 passed, 0 failed, 1,567,337 to 1,567,657 bits per tributary, all exact | `make sim-full` |
-| Upset in every triplicated copy, short frames | 3,876 planned, 3,876 applied; link output identical to the reference (320 of 320 blocks); alarm raised | `make sim-campaign`, run upsets |
+| Full-frame run, 10.5 ms | 48 passed, 0 failed, 1,567,337 to 1,567,625 bits per tributary, all exact | `make sim-full` |
+| Upset in every triplicated copy, short frames | 3,951 planned, 3,951 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
 | Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
 | Reference ramped to 1,600 ppm in mid-traffic | holdover and framed idle, every tributary exact | `make sim-short`, run ref-ramp |
 | Icarus four-state run of the image, short frames | 165 passed, 0 failed, both planted unknowns caught | `make fourstate` |
-| Line coverage, short frames | 97.7 % (834 of 854 instrumented lines that synthesis sees), 97.3 % with simulation-only lines; lowest reg_file 75.0 %, xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
+| Line coverage, short frames | 97.7 % (836 of 856 instrumented lines that synthesis sees), 97.3 % with simulation-only lines; lowest reg_file 75.0 %, xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
 | Gate-level smoke test | 43 passed, 0 failed, 37,321 bits per tributary, all exact | `make gate-smoke` |
 | Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander`, `runs/2026-12-21-wander-window.md` |
 | Planted faults | 13 active rows caught, 6 equivalent, 3 retired, 0 survived | `make mutants-all` |
-| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 18, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 30 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
+| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 30 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 3,274 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
-| Synthesis | 76,586 LUT4 equivalent, 51,556 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; split per unit in the specification | `make synth`, `make unit-utilization` |
-| reg, term_ref clocks and hold | reg 94.62 to 107.37 MHz against 50.25, term_ref 113.51 to 131.37 MHz against 75.57, no hold violation reported on any seed | `make pnr`, seeds 1 to 4 |
-| Clock crossings of the routed seeds | 222 crossings on each of the four seeds, none unlisted, every one within its bound, reclocked and bypassed synchronizers rejected | `make crossings RUN=build/pnr-N` with the script of a799c0d, run by hand on the release clone; the release's own step failed on one unnamed bit (see Open) |
+| Synthesis | 65,567 LUT4 equivalent, 52,285 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; 82 % of the TRELLIS_COMB cells after packing; split per unit in the specification | `make synth`, `make unit-utilization` (table from 980ee0e) |
+| Clock crossings of the routed seed 1 | 222 crossings, none unlisted, every one within its bound; reclocked and bypassed synchronizers rejected | `make crossings RUN=build/pnr-1`, the release step crossings-seed-1 |
 
 ### Open
 
 | Item | State |
 | --- | --- |
-| core, rx_a, rx_b and tx clocks | Not met on any of the four seeds. Best per clock: core 95.65 MHz (seed 1) against 96.67, rx_a 159.87 and rx_b 162.84 against 152.28, tx 187.27 against 157.27. Seed 1 misses only core, by 0.11 ns, on the store fill decode that 200b640 registers. Seeds 2 and 3 miss core on the store read request and rx_b, seed 4 rx_a, tx and core. The best core figure on any run is 95.65 MHz. See known issue 1. |
-| Separated regions for the three core_control instances | Not in the image. Three attempts on the kept instances, with the static, HeAP and annealing placers, found no placement (`runs/2026-12-21-pnr-control.md`). See known issue 2. |
-| Receivers against the left I/O | Not bound in the image. Three bindings (the whole receive domains, the receivers alone, the receivers with the store write sides) placed and routed with every bound cell in its region, but each lost a receive clock or core (`runs/2026-12-21-pnr-timing-fixes.md`, `runs/2026-12-21-pnr-1c6ab41.md`). Unbound, seed 1 keeps 5,014 of the 6,782 receiver cells within 12 columns of the pads. See known issue 3. |
-| Seed check | Fails, because no seed meets every clock. |
-| Release steps | The release run ended with 9 passed and 6 failed: the four seeds and the seed check on timing, and the crossing check of seed 1 on one bit that its script could not name, fixed in a799c0d and passed by hand on all four seeds. |
-| Utilization against the estimates | 76,586 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
+| Separated regions for the three core_control instances | Not in the image. Three placers on the structure of release 1.0 and two on that of release 1.1 found no placement with the regions (`runs/2026-12-21-pnr-control.md`, `runs/2026-12-21-pnr-regions-980b8ef.md`). See known issue 2. |
+| Receivers against the left I/O | Not bound in the image. Every binding placed and routed with the bound cells in their regions but lost a receive clock or core, most recently rx_a 126.45 and core 87.90 MHz on the release 1.1 netlist (`runs/2026-12-21-pnr-regions-980b8ef.md`). Unbound, seed 1 keeps 3,979 of the 6,778 receiver cells within 12 columns of the pads. See known issue 3. |
+| rx_a on seed 2 | 150.40 MHz against 152.28, a store write counter copy placed away from its voter. See known issue 1. |
+| Utilization against the estimates | 65,567 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
 
 ## Known issues
 
-1. No seed meets every clock, core on none of them (see Open). After packing the image
-   holds 95 % of the device's TRELLIS_COMB cells, and every failing path runs between
-   units that the placer put 30 to 60 tiles apart, or between a triplicated copy and its
-   own voter where the legaliser found the copy no site near the voter. The core paths
-   differ from seed to seed: the store fill decode (registered in 200b640), the store
-   read request decided in a multiplexer from a walker's word index (the worst core path
-   of four of the six seeds since), the framer's pop and word selection through the
-   container multiplexers' ready flags, and the framer's gearbox write. Each of the last
-   three can take a register stage with a matching change of the latency that its
-   handshake expects, which has not been done.
+1. Seed 2 of the release misses rx_a by 0.08 ns (150.40 MHz), on a store write counter
+   copy placed away from its voter, while seeds 1, 3 and 4 meet every clock. The
+   margins are small: seed 1 has 0.565 ns of setup slack on core, 0.318 ns on rx_b and
+   0.739 ns on tx. Its worst core path runs from a store's read pointer through the
+   empty flag into a multiplexer's registered read request, and the worst rx paths are
+   the alarm collection of the receive domains. The image reached these figures by
+   freeing 11,415 LUT4 equivalent and registering four paths (design review TC-1 and
+   TC-2, `runs/2026-12-21-pnr-980ee0e.md`), and nextpnr's timing varies by up to 6 %
+   between seeds of one netlist.
 2. The three core_control instances are not placed in separated regions, which the
    requirements ask for. Every copy bit fans out to the voters of the other two instances
-   and to the datapath voters, so the gap between regions puts about three long nets on
-   each of the 9,822 control flip-flops. The static placer, HeAP and the annealing placer
-   each found no placement with the regions (`runs/2026-12-21-pnr-control.md`).
+   and to the datapath voters, so the gap between regions puts long nets on each of the
+   9,822 control flip-flops. The static placer, HeAP and the annealing placer each found
+   no placement with the regions (`runs/2026-12-21-pnr-control.md`), and on the release
+   1.1 netlist the static placer again did not finish legalisation and HeAP again found
+   no site for a carry cell of a control block (`runs/2026-12-21-pnr-regions-980b8ef.md`).
+   The bound flip-flops and their LUTs take a slice in most tiles of each square, which
+   leaves the carry chains of the instance no run of free slices.
 3. The receivers are not bound against the left I/O in the released image. Three
    bindings placed and routed with every bound cell in its region. Binding the whole
    receive domains pushed the store read sides from their block RAMs and cost core 11 %,
    binding the receivers alone pushed the store write sides from their voters and cost
    rx_a 13 %, and binding the receivers with the store write sides pulled the store read
    sides to the left edge and cost core 15 % and rx_a 20 %
-   (`runs/2026-12-21-pnr-timing-fixes.md`, `runs/2026-12-21-pnr-1c6ab41.md`). Without
-   binding the placer keeps 54 to 80 % of the receiver cells within 12 columns of the
-   pads.
-4. The utilization is far above the estimates in the triplicated state (44,752 LUT4
-   equivalent against 9,000), because each control block votes all three copies and
-   computes its own next state, and in the loops (10,101 against 5,000), because the
-   filters of the measured rate and duration that the wander tolerance needs add 138
-   state bits to each tributary engine, which every control block holds and votes.
+   (`runs/2026-12-21-pnr-timing-fixes.md`, `runs/2026-12-21-pnr-1c6ab41.md`). On the
+   release 1.1 netlist, binding the receivers and the gearbox cost rx_a 27 % and core
+   14 % on seed 1, with the store write counter copies again placed away from their
+   voter (`runs/2026-12-21-pnr-regions-980b8ef.md`). Without binding the placer keeps
+   54 to 80 % of the receiver cells within 12 columns of the pads (59 % on seed 1 of
+   release 1.1).
+4. The utilization is far above the estimates in the triplicated state (36,271 LUT4
+   equivalent against 9,000), because each control block votes all three copies of the
+   frame control and computes its own next state, and in the loops (7,499 against
+   5,000), because the filters of the measured rate and duration that the wander
+   tolerance needs add 138 state bits to each tributary engine. Holding the loop records
+   between updates took the image from 76,982 to 65,534 LUT4 equivalent (980ee0e).
 5. The far-end wander is within its tolerance with a margin of 6 UI in the drifting
    case (57.98 UI p-p against 64 UI at 40 ppm/ms, 44.0 to 44.9 UI for constant
    offsets). Nearly all of it is the uneven far-end arrival of the container alignment
@@ -185,3 +188,12 @@ store read request, and its upset run outgrew its length, which the next commit 
     few extra errors of those two kinds. It allowed parity errors only until the release
     run of 65f8deb, where a gearbox lane word landed on a stuff position
     (`runs/2026-12-21-release-65f8deb.md`).
+18. The loop records are not restored from the vote on every clock but at the next loop
+    update, at most one container frame (20 µs) after an upset (design review TC-1).
+    Two upsets in the same record bit of two copies within that time are not masked. At
+    the assumed rate of 10^-7 upsets per bit per day that is about once in 2 × 10^17
+    years for the 1,928 record bits.
+19. A container multiplexer registers its store read request, so a store whose
+    crossing is reset in the cycle between refuses a request that the multiplexer
+    counted, and the position carries a zero word as a starved one does. The tributary
+    loses that word in a reset that loses its store contents anyway.

@@ -24,8 +24,8 @@ binding and the three core_control instances in their squares as well
 | term_ref | 75.57 MHz | 115.38 | 120.57 | 130.80 |
 
 No hold violation was reported. Seed 1 misses only core. The store read request, the
-worst core path of the release seeds 2 and 3 of 4f86b63, no longer appears. The worst
-paths:
+worst core path of seeds 2 and 3 of the 4f86b63 release, is not the worst path on any of
+the three. The worst paths:
 
 ```
 seed 1 core   timing.loop_state voter err tree (111,2) -> timing.tmr_err (71,23)
@@ -60,6 +60,7 @@ towards core.
 ## Control regions, fourth attempt
 
 With the static placer the control run solved its placement and then sat in strict
-legalisation of 79,051 cells without finishing, as the first attempt on 00a6a48 did
+legalisation of 79,051 cells until it was stopped after 57 minutes, as the first attempt
+on 00a6a48 did
 (`runs/2026-12-21-pnr-control.md`). Freeing 11,448 LUT4 equivalent did not change that
 result, so the regions stay out of the image.
