@@ -91,7 +91,8 @@ release:
 	echo "== ci"; \
 	if $(MAKE) --no-print-directory ci; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failing=" ci"; fi; \
 	for step in $(RELEASE_PARALLEL); do \
-	  ( $(MAKE) --no-print-directory $$step > $(BUILD)/release/$$step.log 2>&1; echo $$? > $(BUILD)/release/$$step.status ) & \
+	  ( status=0; $(MAKE) --no-print-directory $$step > $(BUILD)/release/$$step.log 2>&1 || status=$$?; \
+	    echo $$status > $(BUILD)/release/$$step.status ) & \
 	done; \
 	wait; \
 	for step in $(RELEASE_PARALLEL); do \
