@@ -67,7 +67,7 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
 | Item | Figure | Run |
 | --- | --- | --- |
 | Clocks on the committed seed and two others | seeds 1, 3 and 4 meet every clock: core 99.72 to 102.26 MHz against 96.67, rx_a 165.18 to 172.83 and rx_b 154.73 to 161.21 against 152.28, tx 177.97 to 202.88 against 157.27, reg 94.54 to 99.90 against 50.25, term_ref 121.37 to 130.33 against 75.57; no hold violation on any seed | `make pnr`, seeds 1 to 4, and `make seed-check` |
-| CI from a clean checkout | 11 steps passed, 0 failed, 999 s as the ci step of the release run | `make ci` |
+| CI from a clean checkout | 11 steps passed, 0 failed: 999 s as the ci step of the release run, and 1,059 s for `bash .ci/run` on a clean clone of 27d9f78 with an empty HOME while two place-and-route runs shared the machine | `make ci`, `bash .ci/run` |
 | Short-frame top-level testbench, 21 runs | nominal 46 passed, 0 failed with every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout; one soft reset of each domain alone in mid-traffic with an access in the first cycle after it at every port behind it; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
 | Full-frame run, 10.5 ms | 48 passed, 0 failed, 1,567,337 to 1,567,625 bits per tributary, all exact | `make sim-full` |
 | Upset in every triplicated copy, short frames | 3,951 planned, 3,951 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
