@@ -8,8 +8,9 @@ into one of four containers. The containers are mapped the same way into an oute
 frame of 32-bit words at 93.75 MHz, which leaves the device on five 600 Mb/s LVDS lanes
 with a forwarded clock. Transmit timing follows the terminal reference through phase
 steps of the transmit PLLs and holds over on the local oscillator when the reference
-fails. Control state is triplicated with voted feedback, and every block RAM port
-carries a (39,32) SEC-DED code.
+fails. Control state is triplicated with voted feedback, the loop records being
+restored from their vote at every loop update, and every block RAM port carries a
+(39,32) SEC-DED code.
 
 Figures marked *(assumed)* are not given by the customer's requirements or by a data
 sheet. They are collected in `Assumed figures`_. The ports, configuration values and
