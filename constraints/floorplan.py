@@ -448,8 +448,12 @@ if control_regions:
             lut = [other for other in cells if ctx.cells[other].type == "TRELLIS_COMB"]
             if len(cells) == 2 and len(lut) == 1 and not chained(ctx.cells[lut[0]]) and lut[0] in own:
                 units_k.append((lut[0], name))
-            else:
+            elif len(cells) == 1:
                 units_k.append((name,))
+        # A flip-flop that the packer tied to a carry chain or a wider cluster is left to the
+        # placer inside the square. Bound one by one at spread tiles, such flip-flops pinned
+        # their chain to slices that no run of whole slices could reach, and neither placer
+        # legalised it (runs/2026-12-21-pnr-regions-980b8ef.md).
         tiles = [slots[(x, y)] for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in sites]
         share = min(8, math.ceil(len(units_k) / len(tiles)) + 1)
         tile_index = 0
@@ -466,7 +470,7 @@ if control_regions:
             control_bound[k] += 1
         bound_names = {name for unit in units_k for name in unit}
         for name in control_cells[k]:
-            if name in bound_names or control_logic == "region":
+            if name in bound_names or ctx.cells[name].type == "TRELLIS_FF" or control_logic == "region":
                 ctx.constrainCellToRegion(name, region)
     print(f"floorplan: control regions {control_boxes}, flip-flops and LUTs {counts}, "
           f"bound units {control_bound}, other logic {control_logic}")

@@ -1941,7 +1941,9 @@ did not legalise, HeAP found no legal placement and the annealing placer did not
 converge (runs/2026-12-21-pnr-control.md). On the release 1.1 netlist, with 11,415 LUT4
 equivalent freed and the loop records read by one voter in each engine, the static
 placer again did not finish strict legalisation in 43 minutes and HeAP again found no
-site for a carry cell of a control block (runs/2026-12-21-pnr-regions-980b8ef.md).
+site for one carry cell, also with the control logic left free and with the flip-flops
+that the packer tied to carry chains left unbound (runs/2026-12-21-pnr-regions-980b8ef.md).
+The control regions bind only lone flip-flops and flip-flop and LUT pairs.
 Every copy bit fans out to the voters of the other two instances and to the datapath
 voters, so the gap between squares puts long nets on each control flip-flop. Without regions the placer mixes the three
 instances over the right half of the die.

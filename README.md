@@ -112,8 +112,9 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
    no placement with the regions (`runs/2026-12-21-pnr-control.md`), and on the release
    1.1 netlist the static placer again did not finish legalisation and HeAP again found
    no site for a carry cell of a control block (`runs/2026-12-21-pnr-regions-980b8ef.md`).
-   The bound flip-flops and their LUTs take a slice in most tiles of each square, which
-   leaves the carry chains of the instance no run of free slices.
+   HeAP fails on the same carry cell whether the control logic is held in the squares or
+   left free and whether the flip-flops tied to carry chains are bound or not, so one
+   carry chain, not yet identified, finds no legal site.
 3. The receivers are not bound against the left I/O in the released image. Three
    bindings placed and routed with every bound cell in its region. Binding the whole
    receive domains pushed the store read sides from their block RAMs and cost core 11 %,

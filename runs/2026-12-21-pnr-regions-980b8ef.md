@@ -15,9 +15,22 @@ each, side by side with one another and with the end of the release run.
 
 The squares are 33 by 33 tiles at the default density of 0.6, and every flip-flop of a
 control block is bound in its square with the LUT that feeds it, three to a tile on
-average. Those pairs take slices in every tile, so the 615 carry cells of each block, which need
-runs of whole slices in a column, find no room inside the square. That is the cell
-HeAP gave up on, and the static placer's legaliser searches the same space.
+average. Two further runs tested two readings of the HeAP failure, both with the
+receivers unbound (`CORVINA_DOMAINS=`):
+
+| Run | Change | Result |
+| --- | --- | --- |
+| Control logic free, static and HeAP | `CORVINA_CONTROL_LOGIC=free`: only the flip-flops and their paired LUTs held in the squares | Static: strict legalisation of 82,491 cells unfinished after 56 minutes, stopped. HeAP: the same carry cell without a legal site. |
+| Chain flip-flops left free, static and HeAP | constraints/floorplan.py binds only lone flip-flops and flip-flop and LUT pairs, and leaves the 4 or 5 flip-flops per block that the packer tied to a carry chain to the placer inside the square | Static: strict legalisation of 82,491 cells unfinished after 38 minutes, stopped. HeAP: the same carry cell, `$nextpnr_CCU2C_1012`, without a legal site. |
+
+With the logic free the carry cell still found no site, so the chains were not crowded
+out of the squares by the bound pairs. The second reading was that a chain whose
+flip-flops were bound one by one at tiles far apart could not be laid in one run of
+slices, and floorplan.py now leaves such flip-flops unbound, but HeAP failed on the same
+cell. The failure belongs to one carry chain, which these runs did not identify. The
+next step is to map `$nextpnr_CCU2C_1012` to its nets in a packed netlist
+(`--pack-only --write`) and compare the chain's length and membership with the 33
+columns of a square.
 
 The bound receivers cost the same clocks as on 1c6ab41 and 980ee0e. Unbound, seed 1
 reaches rx_a 172.83 and core 102.26 MHz; bound, the store write counter copies lie away
