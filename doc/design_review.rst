@@ -92,8 +92,9 @@ Findings on the plan
      - ``tb/unit/clock/ref_monitor_tb.sv`` (``make unit-clock``): 2,000 gates at random
        phase per offset. 0 and ±20 ppm are always accepted and ±1,600 ppm always
        rejected, against the stated band of 3,747 to 3,753 edges. ±250 ppm is accepted
-       in 400 gates, and a qualified reference ramped to ±1,600 ppm is declared out of
-       range and not qualified again. The hitless derivation uses the 50 µs gate.
+       in 400 gates, and a qualified reference ramped to ±3,200 ppm is declared out of
+       range by the range band and not qualified again. The hitless derivation uses the
+       50 µs gate.
    * - DR-8
      - The drain margin was stated as 4.5 % of the slot, but the spare rate is
        6.78 Mb/s, which is 4.3 %, and 976 words drain in 4.6 ms.
@@ -465,3 +466,32 @@ that led to the change, what the change gives up and the test that covers it.
        reset-rx_b reset a store's crossing in traffic. A simulation check in the
        multiplexer stops a run when a read word is missing while the store is not
        empty.
+
+Findings on release 1.1
+-----------------------
+
+A reading of the release 1.1 image against the requirements found the cases below. Each
+test was seen to fail on the release 1.1 design before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RL-2
+     - A reference between ±266 and ±1,333 ppm could alternate between qualified and
+       out of range, because the range check used the qualification band and the counts
+       of one offset spread over 4 edges. At ±900 ppm a gate counted 3,753 or 3,754
+       edges, and the reference changed state 300 times in 400 gates.
+     - Minor
+     - While qualified, every gate is checked against a range band of 3,743 to 3,757
+       edges, wider than the qualification band by that spread, so every constant
+       offset settles into one state.
+     - ``tb/unit/clock/ref_monitor_tb.sv`` (``make unit-clock``), runs ref-settle at 27
+       constant offsets from 0 to ±2,800 ppm for 400 gates each, and ref-drift steps
+       to ±1,000 and ±2,500 ppm. On the release 1.1 design the ±900 and ±1,000 ppm
+       settle runs, the ±1,000 ppm drift runs and the ±3,200 ppm range runs failed.

@@ -881,7 +881,7 @@ Window                  Edges in every window of 100     147 to 153 (150 expecte
                         reg cycles (2 µs)
 Qualification gate      Edges in a gate of 2,500 reg     3,747 to 3,753 (3,750
                         cycles (50 µs)                   expected)
-Range                   Edges in every gate while        As the qualification gate
+Range                   Edges in every gate while        3,743 to 3,757 (±7 edges)
                         qualified
 ======================= ================================ ============================
 
@@ -892,10 +892,11 @@ gate that ends clean with its count in the band qualifies the reference and clea
 holdover. At power-up the reference is neither qualified nor in holdover.
 
 While the reference is qualified, every gate that ends clean is checked against the
-same band. A count outside it declares the reference out of range, which clears the
-qualified state and sets holdover as a loss does. The monitor pulses range_event (reg
+wider range band. A count outside it declares the reference out of range, which clears
+the qualified state and sets holdover as a loss does. The monitor pulses range_event (reg
 domain) for an out-of-range declaration and loss_event for a loss, never both. The
-reference is then qualified again by a clean gate in the band, as after a loss.
+reference is then qualified again by a clean gate in the qualification band, as after a
+loss.
 
 Both bands are in whole edges and include the ±2 edge uncertainty of a difference of
 two sampled counts (design review, DR-7). A gate therefore always accepts a reference
@@ -903,15 +904,19 @@ within ±266 ppm, whose true count lies within 1 edge of 3,750, and always rejec
 beyond ±1,333 ppm, whose true count lies more than 5 edges away. The window band has
 one edge of margin over the uncertainty.
 
-The range check inherits these figures. A reference within ±266 ppm, which includes
-the whole tracking range of ±244 ppm, is never declared out of range. One beyond
-±1,333 ppm is declared by the first gate that lies wholly beyond that offset, so at
-most 100 µs after the offset is reached, and it is never qualified again while it
-stays there. Between the two offsets a gate can fall on either side of the band,
-because one edge is 267 ppm at this gate length, and a band that always keeps ±244 ppm
-cannot be narrower. Such a reference can be qualified but not tracked. The loop
-repeats phase build-out until a gate declares the reference out of range, and the
-reference can then be qualified again by a later gate.
+The range band is wider than the qualification band by the 4 edges that the counts of
+one offset can spread over, so the decision has hysteresis and every constant offset
+settles into one state. A reference that was qualified has a true count within 5 edges
+of 3,750, so every later gate at the same offset counts within 7 edges and is never out
+of range. A reference beyond ±1,333 ppm is never qualified. Between ±266 and
+±1,333 ppm a reference is qualified by the first gate that counts within the
+qualification band and then stays qualified. A qualified reference is never declared out
+of range within ±1,333 ppm and always beyond ±2,400 ppm (a true count more than 9 edges
+away), by the first gate that lies wholly beyond that offset, so at most 100 µs after the
+offset is reached. A qualified reference between ±244 ppm, the tracking range of the
+loop, and ±2,400 ppm can stay qualified without being tracked, and the loop then repeats
+phase build-out (see `Loop filter and steps`_). Such an offset is more than ten times
+the reference's assumed ±20 ppm.
 
 Loss is declared at most 1.92 µs after the last edge of a clean stop (by silence, or
 earlier by the window), and at most about 2.2 µs after the onset of stray edges, which

@@ -13,11 +13,42 @@ UNIT_CLOCK_RUNS := \
   ref-loss:pass:ref_monitor_tb:+part=loss,+stops=20,+seed=6 \
   ref-accept-plus250:pass:ref_monitor_tb:+part=gates,+ppm=250,+expect=accept,+gates=400,+seed=9 \
   ref-accept-minus250:pass:ref_monitor_tb:+part=gates,+ppm=-250,+expect=accept,+gates=400,+seed=10 \
-  ref-range-plus1600:pass:ref_monitor_tb:+part=range,+ppm=1600,+seed=41 \
-  ref-range-minus1600:pass:ref_monitor_tb:+part=range,+ppm=-1600,+seed=42 \
+  ref-range-plus3200:pass:ref_monitor_tb:+part=range,+ppm=3200,+seed=41 \
+  ref-range-minus3200:pass:ref_monitor_tb:+part=range,+ppm=-3200,+seed=42 \
+  ref-settle-0:pass:ref_monitor_tb:+part=settle,+ppm=0,+gates=400,+seed=51 \
+  ref-settle-plus150:pass:ref_monitor_tb:+part=settle,+ppm=150,+gates=400,+seed=52 \
+  ref-settle-minus150:pass:ref_monitor_tb:+part=settle,+ppm=-150,+gates=400,+seed=53 \
+  ref-settle-plus266:pass:ref_monitor_tb:+part=settle,+ppm=266,+gates=400,+seed=54 \
+  ref-settle-minus266:pass:ref_monitor_tb:+part=settle,+ppm=-266,+gates=400,+seed=55 \
+  ref-settle-plus400:pass:ref_monitor_tb:+part=settle,+ppm=400,+gates=400,+seed=56 \
+  ref-settle-minus400:pass:ref_monitor_tb:+part=settle,+ppm=-400,+gates=400,+seed=57 \
+  ref-settle-plus600:pass:ref_monitor_tb:+part=settle,+ppm=600,+gates=400,+seed=58 \
+  ref-settle-minus600:pass:ref_monitor_tb:+part=settle,+ppm=-600,+gates=400,+seed=59 \
+  ref-settle-plus800:pass:ref_monitor_tb:+part=settle,+ppm=800,+gates=400,+seed=60 \
+  ref-settle-minus800:pass:ref_monitor_tb:+part=settle,+ppm=-800,+gates=400,+seed=61 \
+  ref-settle-plus900:pass:ref_monitor_tb:+part=settle,+ppm=900,+gates=400,+seed=62 \
+  ref-settle-minus900:pass:ref_monitor_tb:+part=settle,+ppm=-900,+gates=400,+seed=63 \
+  ref-settle-plus1000:pass:ref_monitor_tb:+part=settle,+ppm=1000,+gates=400,+seed=64 \
+  ref-settle-minus1000:pass:ref_monitor_tb:+part=settle,+ppm=-1000,+gates=400,+seed=65 \
+  ref-settle-plus1100:pass:ref_monitor_tb:+part=settle,+ppm=1100,+gates=400,+seed=66 \
+  ref-settle-minus1100:pass:ref_monitor_tb:+part=settle,+ppm=-1100,+gates=400,+seed=67 \
+  ref-settle-plus1200:pass:ref_monitor_tb:+part=settle,+ppm=1200,+gates=400,+seed=68 \
+  ref-settle-minus1200:pass:ref_monitor_tb:+part=settle,+ppm=-1200,+gates=400,+seed=69 \
+  ref-settle-plus1333:pass:ref_monitor_tb:+part=settle,+ppm=1333,+gates=400,+seed=70 \
+  ref-settle-minus1333:pass:ref_monitor_tb:+part=settle,+ppm=-1333,+gates=400,+seed=71 \
+  ref-settle-plus1600:pass:ref_monitor_tb:+part=settle,+ppm=1600,+gates=400,+seed=72 \
+  ref-settle-minus1600:pass:ref_monitor_tb:+part=settle,+ppm=-1600,+gates=400,+seed=73 \
+  ref-settle-plus2000:pass:ref_monitor_tb:+part=settle,+ppm=2000,+gates=400,+seed=74 \
+  ref-settle-minus2000:pass:ref_monitor_tb:+part=settle,+ppm=-2000,+gates=400,+seed=75 \
+  ref-settle-plus2800:pass:ref_monitor_tb:+part=settle,+ppm=2800,+gates=400,+seed=76 \
+  ref-settle-minus2800:pass:ref_monitor_tb:+part=settle,+ppm=-2800,+gates=400,+seed=77 \
+  ref-drift-plus2500:pass:ref_monitor_tb:+part=drift,+ppm=2500,+gates=200,+seed=78 \
+  ref-drift-minus2500:pass:ref_monitor_tb:+part=drift,+ppm=-2500,+gates=200,+seed=79 \
+  ref-drift-plus1000:pass:ref_monitor_tb:+part=drift,+ppm=1000,+gates=200,+seed=80 \
+  ref-drift-minus1000:pass:ref_monitor_tb:+part=drift,+ppm=-1000,+gates=200,+seed=81 \
   ref-negative-swap:fail=accepted:ref_monitor_tb:+part=gates,+ppm=0,+expect=accept,+gates=50,+fault=swap,+seed=7 \
   ref-negative-nostop:fail=declared:ref_monitor_tb:+part=loss,+stops=2,+fault=nostop,+seed=8 \
-  ref-negative-noramp:fail=declared:ref_monitor_tb:+part=range,+ppm=1600,+fault=noramp,+seed=43 \
+  ref-negative-noramp:fail=declared:ref_monitor_tb:+part=range,+ppm=3200,+fault=noramp,+seed=43 \
   timing-plus40:pass:tx_timing_tb:+ref_ppm=40,+osc_ppm=7,+seed=11 \
   timing-minus40:pass:tx_timing_tb:+ref_ppm=-40,+osc_ppm=-13,+seed=12 \
   timing-plus150:pass:tx_timing_tb:+ref_ppm=150,+osc_ppm=7,+seed=13 \
@@ -36,6 +67,11 @@ UNIT_CLOCK_RUNS := \
   sync-negative-offset:fail=steady:tmr_sync_tb:+fault=offset,+run_us=200,+seed=32 \
   sync-negative-no-hold:fail=raises:tmr_sync_tb:+fault=nohold,+run_us=200,+seed=33
 
+# a subset by name pattern, for example UNIT_CLOCK_ONLY='ref-settle-% ref-drift-%'
+UNIT_CLOCK_ONLY ?= %
+UNIT_CLOCK_SELECTED := $(foreach run,$(UNIT_CLOCK_RUNS),$(if $(filter $(UNIT_CLOCK_ONLY),$(firstword $(subst :, ,$(run)))),$(run)))
+UNIT_CLOCK_BUILT := $(filter $(foreach run,$(UNIT_CLOCK_SELECTED),$(word 3,$(subst :, ,$(run)))),$(UNIT_CLOCK_TESTS))
+
 .PHONY: unit-clock
 
 # a failed build leaves no binary, so its runs count as failed
@@ -45,8 +81,8 @@ $(UNIT_CLOCK)/%/Vtest: tb/unit/clock/%.sv $(UNIT_CLOCK_SOURCES) rtl/rtl.f sim/ec
 
 unit-clock:
 	@mkdir -p $(UNIT_CLOCK)/logs
-	@for test in $(UNIT_CLOCK_TESTS); do \
+	@for test in $(UNIT_CLOCK_BUILT); do \
 	  $(MAKE) --no-print-directory $(UNIT_CLOCK)/$$test/Vtest > $(UNIT_CLOCK)/logs/$$test-build.log 2>&1 || \
 	    { echo "$$test: build failed, see $(UNIT_CLOCK)/logs/$$test-build.log"; tail -n 5 $(UNIT_CLOCK)/logs/$$test-build.log; }; \
 	done
-	@sh tb/unit/clock/run.sh $(UNIT_CLOCK) $(UNIT_CLOCK_RUNS)
+	@sh tb/unit/clock/run.sh $(UNIT_CLOCK) $(UNIT_CLOCK_SELECTED)

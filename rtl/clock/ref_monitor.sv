@@ -6,7 +6,9 @@ module ref_monitor #(
   parameter int WINDOW_MAX = 153,
   parameter int GATE = 2500,
   parameter int GATE_MIN = 3747,
-  parameter int GATE_MAX = 3753
+  parameter int GATE_MAX = 3753,
+  parameter int RANGE_MIN = 3743,
+  parameter int RANGE_MAX = 3757
 ) (
   input  logic                    clk_ref,
   input  logic [2:0]              rst_ref,
@@ -91,7 +93,7 @@ module ref_monitor #(
   logic               fault;
   logic               gate_end;
   logic [COUNT_W-1:0] gate_count;
-  logic               gate_in_band;
+  logic               gate_in_band, gate_in_range;
 
   // edge presence, short window and qualification gate
   // Silence of 90 reg cycles, plus the synchronizers on both sides, declares loss at most 1.93 us after
@@ -111,6 +113,10 @@ module ref_monitor #(
   assign gate_end = state.gate_timer == GATE_W'(GATE);
   assign gate_count = state.count - state.gate_start;
   assign gate_in_band = gate_count >= COUNT_W'(GATE_MIN) && gate_count <= COUNT_W'(GATE_MAX);
+
+  // The range band is wider than the qualification band by the spread of one offset's counts,
+  // so that a reference near a band edge does not alternate between qualified and out of range.
+  assign gate_in_range = gate_count >= COUNT_W'(RANGE_MIN) && gate_count <= COUNT_W'(RANGE_MAX);
 
   always_comb begin
     state_next = state;
@@ -152,7 +158,7 @@ module ref_monitor #(
         state_next.qualified = 1'b0;
         state_next.holdover = 1'b1;
         state_next.loss_event = 1'b1;
-      end else if (gate_end && !gate_in_band) begin
+      end else if (gate_end && !gate_in_range) begin
         state_next.qualified = 1'b0;
         state_next.holdover = 1'b1;
         state_next.range_event = 1'b1;

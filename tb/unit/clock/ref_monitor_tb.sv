@@ -7,6 +7,13 @@ module ref_monitor_tb;
   localparam real CORE_PERIOD = 1.0e3 / 93.75 * (1.0 + 37.0e-6);
   localparam real REF_PERIOD = 1.0e3 / 75.0;
 
+  // distance of the true gate count from its nominal 3,750 edges at which the specification
+  // always keeps (266 ppm), never qualifies (1,333 ppm) and always declares (2,400 ppm)
+  localparam real GATE_EDGES = 3750.0;
+  localparam real ALWAYS_KEPT_EDGES = 1.0;
+  localparam real NEVER_QUALIFIED_EDGES = 5.0;
+  localparam real ALWAYS_DECLARED_EDGES = 9.0;
+
   // allowance on top of 2 us for the synchronizers and output registers
   localparam real LOSS_ALLOWANCE_REG = 100.0;
   localparam real LOSS_ALLOWANCE_CORE = 150.0;
@@ -216,6 +223,83 @@ module ref_monitor_tb;
     end
   endtask
 
+  // every change of the reg-domain state and every event, from the end of reset
+  bit watching = 1'b0;
+  logic [1:0] state_seen = 2'b00;
+  realtime record_time[$];
+  string record_kind[$];
+  logic [1:0] record_state[$];
+  int record_edges[$];
+  realtime gate_times[$];
+  int gate_counts[$];
+
+  always @(posedge clk_reg) if (watching) begin
+    if (gate_done) begin
+      gate_times.push_back($realtime);
+      gate_counts.push_back(int'(gate_edges));
+    end
+    if ({qualified_reg, holdover_reg} != state_seen) begin
+      record_time.push_back($realtime);
+      record_kind.push_back("state");
+      record_state.push_back({qualified_reg, holdover_reg});
+      record_edges.push_back(int'(gate_edges));
+      state_seen = {qualified_reg, holdover_reg};
+    end
+    if (qualify_event || range_event || loss_event) begin
+      record_time.push_back($realtime);
+      record_kind.push_back(qualify_event ? "qualify_event" : range_event ? "range_event" : "loss_event");
+      record_state.push_back({qualified_reg, holdover_reg});
+      record_edges.push_back(int'(gate_edges));
+    end
+  end
+
+  function automatic int records_after(input string kind, input realtime from);
+    int count;
+    count = 0;
+    foreach (record_time[n]) if (record_time[n] > from && (kind == "any" || record_kind[n] == kind)) count++;
+    return count;
+  endfunction
+
+  // the records themselves, so that a failing run shows what happened
+  task automatic list_records(input realtime from, input int limit);
+    int listed;
+    listed = 0;
+    foreach (record_time[n]) begin
+      if (record_time[n] <= from) continue;
+      if (listed == limit) begin
+        $display("note  %0d more records", records_after("any", from) - limit);
+        break;
+      end
+      $display("note  %10.3f us  gate %0d  %-13s  qualified %b holdover %b  last gate %0d edges",
+               record_time[n] / 1.0e3, gates_before(record_time[n]), record_kind[n], record_state[n][1],
+               record_state[n][0], record_edges[n]);
+      listed++;
+    end
+  endtask
+
+  function automatic int gates_before(input realtime at);
+    int count;
+    count = 0;
+    foreach (gate_times[n]) if (gate_times[n] <= at) count++;
+    return count;
+  endfunction
+
+  // gate counts seen after a time, as count:gates pairs
+  function automatic string count_spread(input realtime from, output int outliers, input real expected);
+    int spread[int];
+    string text;
+    outliers = 0;
+    foreach (gate_times[n]) begin
+      if (gate_times[n] <= from) continue;
+      if (spread.exists(gate_counts[n])) spread[gate_counts[n]]++;
+      else spread[gate_counts[n]] = 1;
+      if (real'(gate_counts[n]) < expected - 2.0 || real'(gate_counts[n]) > expected + 2.0) outliers++;
+    end
+    text = "";
+    foreach (spread[count]) text = {text, $sformatf(" %0d:%0d", count, spread[count])};
+    return text;
+  endfunction
+
   // flag edges
   realtime holdover_reg_rise = 0.0;
   realtime holdover_rise = 0.0;
@@ -267,6 +351,7 @@ module ref_monitor_tb;
   initial begin
     real reg_latency, core_latency, event_latency, latency;
     real worst_reg, worst_core, worst_event, worst_return, qualify_limit, best_reg;
+    realtime released;
     int late, missing, slow_returns;
 
     void'($value$plusargs("seed=%d", seed));
@@ -281,23 +366,173 @@ module ref_monitor_tb;
              part, seed, fault, band_min, band_max, gate_length);
     qualify_limit = 2.0 * real'(gate_length) * REG_PERIOD + 1.0e3;
 
-    // start-up
-    reference_ppm = 0.0;
+    // start-up, at the run's offset when it settles from power-up
+    reference_ppm = part == "settle" ? part_ppm : 0.0;
     reference_mode = RUNNING;
     #(200.0);
     @(negedge clk_reg) rst_reg = '0;
+    released = $realtime;
+    watching = 1'b1;
     @(negedge clk_core) rst_core = '0;
     @(negedge term_ref) rst_ref = '0;
-    repeat (4 * gate_length) begin
-      @(posedge clk_reg);
-      if (qualified_reg === 1'b1 && ref_qualified === 1'b1) break;
+    if (part != "settle") begin
+      repeat (4 * gate_length) begin
+        @(posedge clk_reg);
+        if (qualified_reg === 1'b1 && ref_qualified === 1'b1) break;
+      end
+      report("qualified after reset", qualified_reg === 1'b1 && ref_qualified === 1'b1 && !holdover,
+             $sformatf("at %0.1f us", $realtime / 1.0e3));
     end
-    report("qualified after reset", qualified_reg === 1'b1 && ref_qualified === 1'b1 && !holdover,
-           $sformatf("at %0.1f us", $realtime / 1.0e3));
 
-    report("known part", part == "loss" || part == "range"
+    report("known part", part == "loss" || part == "range" || part == "settle" || part == "drift"
            || (part == "gates" && (verdict == "accept" || verdict == "reject")),
-           $sformatf("%s %s", part, verdict));
+           $sformatf("%s %s", part, part == "gates" ? verdict : ""));
+
+    // one constant offset from power-up
+    if (part == "settle") begin
+      real offset_edges, expected;
+      realtime first_gate, settled, last_change;
+      int state_changes, qualifies, ranges, losses, outliers, early, settled_gate;
+      bit start_ok, class_ok;
+      string spread, rule;
+
+      offset_edges = GATE_EDGES * part_ppm * 1.0e-6;
+      expected = GATE_EDGES + offset_edges;
+      if (offset_edges < 0.0) offset_edges = -offset_edges;
+      wait_gates(1);
+      @(negedge clk_reg);
+      first_gate = gate_times[0];
+      wait_gates(gates_per_offset);
+      #(10.0 * REG_PERIOD);
+
+      state_changes = records_after("state", released);
+      qualifies = records_after("qualify_event", released);
+      ranges = records_after("range_event", released);
+      losses = records_after("loss_event", released);
+      last_change = 0.0;
+      foreach (record_time[n]) if (record_kind[n] == "state") last_change = record_time[n];
+
+      // the state settles at the first gate, at power-up or at the first qualification. Between
+      // 266 and 1,333 ppm the first gate in the band can come at any time, so no fixed time is used.
+      if (offset_edges <= ALWAYS_KEPT_EDGES) begin
+        settled = first_gate;
+        rule = "qualified by the first gate";
+      end else if (offset_edges > NEVER_QUALIFIED_EDGES) begin
+        settled = released;
+        rule = "never qualified";
+      end else begin
+        settled = released;
+        foreach (record_time[n]) if (record_kind[n] == "qualify_event") begin
+          settled = record_time[n];
+          break;
+        end
+        rule = "either state";
+      end
+      settled_gate = gates_before(settled);
+
+      // up to the settling point only the qualification itself may be seen
+      early = 0;
+      start_ok = 1'b1;
+      foreach (record_time[n]) if (record_time[n] <= settled) begin
+        early++;
+        if (record_time[n] != settled || !(record_kind[n] == "qualify_event"
+            || (record_kind[n] == "state" && record_state[n] == 2'b10))) start_ok = 1'b0;
+      end
+      start_ok = start_ok && (early == 0 || early == 2);
+
+      if (offset_edges <= ALWAYS_KEPT_EDGES)
+        class_ok = early == 2 && qualified_reg && !holdover_reg;
+      else if (offset_edges > NEVER_QUALIFIED_EDGES)
+        class_ok = qualifies == 0 && !qualified_reg && !holdover_reg;
+      else
+        class_ok = 1'b1;
+
+      list_records(released, 20);
+      spread = count_spread(first_gate - 1.0, outliers, expected);
+      report($sformatf("%0.0f ppm no loss or range event at a constant offset", part_ppm),
+             losses == 0 && ranges == 0,
+             $sformatf("%0d loss_event, %0d range_event", losses, ranges));
+      report($sformatf("%0.0f ppm no change of state after settling", part_ppm),
+             start_ok && records_after("any", settled) == 0,
+             $sformatf("%0d state changes, %0d qualify_event, settled at %0.1f us (gate %0d), last change at %0.1f us, %0d gates after the first",
+                       state_changes, qualifies, settled / 1.0e3, settled_gate, last_change / 1.0e3,
+                       gates_before($realtime) - 1));
+      report($sformatf("%0.0f ppm settled state allowed, %s", part_ppm, rule), class_ok,
+             $sformatf("true count %0.3f edges from %0.0f, qualified %b holdover %b", offset_edges, GATE_EDGES,
+                       qualified_reg, holdover_reg));
+      report($sformatf("%0.0f ppm count within 2 edges of %0.3f", part_ppm, expected), outliers == 0,
+             $sformatf("edges:gates%s", spread));
+      report($sformatf("%0.0f ppm core state follows reg", part_ppm),
+             ref_qualified === qualified_reg && holdover === holdover_reg,
+             $sformatf("core qualified %b holdover %b", ref_qualified, holdover));
+    end
+
+    // a reference qualified at 0 ppm stepped to a constant offset
+    if (part == "drift") begin
+      real offset_edges;
+      realtime stepped, whole_gate_end, declared;
+      int qualifies, ranges, losses, state_changes, later, step_gate;
+      bit kept_before, declared_once;
+      string rule;
+
+      offset_edges = GATE_EDGES * part_ppm * 1.0e-6;
+      if (offset_edges < 0.0) offset_edges = -offset_edges;
+      wait_gates(4);
+      #(real'($urandom % 50000));
+      @(negedge clk_reg);
+      kept_before = qualified_reg && !holdover_reg && records_after("any", gate_times[0]) == 0;
+      stepped = $realtime;
+      step_gate = gates_before(stepped);
+      reference_ppm = part_ppm;
+      wait_gates(gates_per_offset);
+      #(10.0 * REG_PERIOD);
+
+      qualifies = records_after("qualify_event", stepped);
+      ranges = records_after("range_event", stepped);
+      losses = records_after("loss_event", stepped);
+      state_changes = records_after("state", stepped);
+      declared = 0.0;
+      foreach (record_time[n]) if (record_time[n] > stepped && record_kind[n] == "range_event") begin
+        declared = record_time[n];
+        break;
+      end
+
+      // the gate that holds the step ends first, and the next one lies wholly beyond it
+      whole_gate_end = gate_times[step_gate + 1];
+      later = declared > 0.0 ? records_after("any", declared) : 0;
+      declared_once = ranges == 1 && state_changes == 1 && later == 0 && holdover_reg && !qualified_reg;
+
+      list_records(released, 20);
+      report($sformatf("qualified at 0 ppm until the step to %0.0f ppm", part_ppm), kept_before,
+             $sformatf("step at %0.1f us in gate %0d", stepped / 1.0e3, step_gate + 1));
+      report($sformatf("%0.0f ppm no loss after the step", part_ppm), losses == 0,
+             $sformatf("%0d loss_event", losses));
+      if (offset_edges > ALWAYS_DECLARED_EDGES) begin
+        rule = "declared by the first gate wholly beyond the offset";
+        report($sformatf("%0.0f ppm %s", part_ppm, rule),
+               declared_once && declared <= whole_gate_end && declared - stepped <= 2.0 * real'(gate_length) * REG_PERIOD + 100.0,
+               $sformatf("%0d range_event, %0d state changes, declared %0.2f us after the step, that gate ended %0.2f us after it",
+                         ranges, state_changes, declared > 0.0 ? (declared - stepped) / 1.0e3 : -1.0,
+                         (whole_gate_end - stepped) / 1.0e3));
+        report($sformatf("%0.0f ppm never qualified again", part_ppm), qualifies == 0 && later == 0,
+               $sformatf("%0d qualify_event, %0d changes after the declaration, %0d gates after the step",
+                         qualifies, later, gates_before($realtime) - step_gate));
+      end else if (offset_edges <= NEVER_QUALIFIED_EDGES) begin
+        rule = "stays qualified";
+        report($sformatf("%0.0f ppm %s", part_ppm, rule),
+               records_after("any", stepped) == 0 && qualified_reg && !holdover_reg,
+               $sformatf("%0d state changes, %0d range_event, %0d qualify_event over %0d gates after the step",
+                         state_changes, ranges, qualifies, gates_before($realtime) - step_gate));
+      end else begin
+        rule = "declared at most once and not qualified again";
+        report($sformatf("%0.0f ppm %s", part_ppm, rule),
+               qualifies == 0 && ranges <= 1 && state_changes == ranges && later == 0,
+               $sformatf("%0d range_event, %0d state changes, %0d qualify_event", ranges, state_changes, qualifies));
+      end
+      report($sformatf("%0.0f ppm core state follows reg", part_ppm),
+             ref_qualified === qualified_reg && holdover === holdover_reg,
+             $sformatf("core qualified %b holdover %b", ref_qualified, holdover));
+    end
 
     // acceptance over many gates
     if (part == "gates" && verdict == "accept") begin
@@ -331,8 +566,8 @@ module ref_monitor_tb;
     // a qualified reference that drifts out of the tracking range
     if (part == "range") begin
       localparam real RAMP_RATE = 4.0;
-      localparam real KEPT_PPM = 266.0;
-      localparam real REJECTED_PPM = 1333.0;
+      localparam real KEPT_PPM = 1333.0;
+      localparam real REJECTED_PPM = 2400.0;
       int losses_before, qualified_cycles, pulse_cycles;
       realtime rejected_time;
       bit ramp_done;
@@ -359,10 +594,10 @@ module ref_monitor_tb;
              range_events == 1 && pulse_cycles == 1 && loss_events == losses_before,
              $sformatf("%0d declarations, %0d pulse cycles, %0d losses", range_events, pulse_cycles,
                        loss_events - losses_before));
-      report("declared beyond the band that is always kept",
+      report("declared beyond the offset that is never declared",
              range_events == 1 && (range_ppm > KEPT_PPM || range_ppm < -KEPT_PPM),
              $sformatf("at %0.0f ppm", range_ppm));
-      report("declared within two gates of the band that is always rejected",
+      report("declared within two gates of the offset that is always declared",
              range_events == 1 && rejected_time > 0.0
              && range_time <= rejected_time + 2.0 * real'(gate_length) * REG_PERIOD + 1.0e3,
              $sformatf("%0.1f us after %0.0f ppm was reached", (range_time - rejected_time) / 1.0e3,

@@ -79,7 +79,7 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
 | Gate-level smoke test | 43 passed, 0 failed, 37,321 bits per tributary, all exact | `make gate-smoke` |
 | Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander`, `runs/2026-12-21-wander-window.md` |
 | Planted faults | 13 active rows caught, 6 equivalent, 3 retired, 0 survived | `make mutants-all` |
-| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 30 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
+| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 61 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 3,274 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
 | Synthesis | 65,567 LUT4 equivalent, 52,285 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; 82 % of the TRELLIS_COMB cells after packing; split per unit in the specification | `make synth`, `make unit-utilization` (table from 980ee0e) |
@@ -167,9 +167,11 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
 11. The synchronizers have no per-bit skew model in the top-level, store and gearbox
     benches, so those benches check the crossing reset handshake but not mixed captures.
     The clock-domain unit test of the synchronizer does model it.
-12. A reference offset between 266 and 1,333 ppm can alternate between qualified and
-    out of range, because one edge of the 50 µs gate is 267 ppm. Only offsets beyond
-    1,333 ppm are always declared out of range.
+12. Between ±244 ppm, the tracking range of the transmit timing loop, and ±2,400 ppm a
+    qualified reference can stay qualified without being tracked, and the loop then
+    repeats phase build-out. The range band is wider than the qualification band so that
+    every constant offset settles into one state, and one edge of the 50 µs gate is
+    267 ppm.
 13. An upset in the source copy of some clock crossings is counted in two voter groups,
     the source's and the destination's (design review, LL-3). The specification lists
     those crossings with the share of upsets counted twice, derived from the clock
