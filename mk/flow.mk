@@ -133,19 +133,20 @@ pnr: $(PNR)/timing.txt
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-# The image is placed without the floorplan script by default. The control regions found no
-# placement, and binding the receivers cost rx_a 13 % (runs/2026-12-21-pnr-1c6ab41.md).
+# The image is placed without the regions by default. With the control regions the static
+# placer gives a legal placement that router1 and router2 could not route, and the receiver
+# regions alone cost core and rx_a (runs/2026-12-22-pnr-regions.md).
 PNR_PLACER ?= static
 PNR_ROUTER ?= router1
 PNR_FLOORPLAN ?= 0
 PNR_OPTIONS := --placer $(PNR_PLACER) --router $(PNR_ROUTER) \
-  $(if $(filter 1,$(PNR_FLOORPLAN)),--pre-place constraints/floorplan.py --pre-route scripts/check_floorplan.py)
+  $(if $(filter 1,$(PNR_FLOORPLAN)),--pre-place constraints/floorplan.py --pre-route constraints/region_repair.py --pre-route scripts/check_floorplan.py)
 PNR_OUTPUTS = --report $(PNR)/report.json --detailed-timing-report --textcfg $(PNR)/corvina.config \
   --write $(PNR)/routed.json --sdf $(PNR)/routed.sdf --placed-svg $(PNR)/placed.svg
 
 $(PNR)/inputs: $(NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH)/inputs $(LPF) constraints/floorplan.py scripts/check_floorplan.py scripts/timing_summary.py \
-	  scripts/utilization.py "=$(DEVICE) $(PNR_OPTIONS) --seed $(SEED) $(PNR_OUTPUTS)" "=$$($(NEXTPNR) --version 2>&1)"
+	@$(STAMP) $@ $(SYNTH)/inputs $(LPF) constraints/floorplan.py constraints/region_repair.py scripts/check_floorplan.py \
+	  scripts/timing_summary.py scripts/utilization.py scripts/voter_distance.py "=$(DEVICE) $(PNR_OPTIONS) --seed $(SEED) $(PNR_OUTPUTS)" "=$$($(NEXTPNR) --version 2>&1)"
 
 # nextpnr stops with an error when a clock fails, so the summary is taken from its report either way
 $(PNR)/timing.txt: $(PNR)/inputs $(PACK)/passed
@@ -155,6 +156,7 @@ $(PNR)/timing.txt: $(PNR)/inputs $(PACK)/passed
 	  $(NEXTPNR) $(DEVICE) --json $(NETLIST) --lpf $(LPF) $(PNR_OPTIONS) --seed $(SEED) --threads $(PNR_THREADS) \
 	  $(PNR_OUTPUTS) --log $(PNR)/nextpnr.log > $(PNR)/stdout.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/utilization.py $(PNR)/nextpnr.log > $(PNR)/utilization.txt || status=1; \
+	$(PYTHON) scripts/voter_distance.py $(PNR)/routed.json > $(PNR)/voters.txt || status=1; \
 	$(PYTHON) scripts/timing_summary.py $(PNR)/report.json $(PNR)/nextpnr.log --expect $(CLOCK_NETS) --output $@.tmp || status=1; \
 	[ $$status -eq 0 ]
 	mv $@.tmp $@
@@ -207,7 +209,7 @@ flow-test: $(PROBE)/passed
 
 $(PROBE)/inputs: FORCE
 	@$(STAMP) $@ tests/cases/flow/flow_probe.f $(PROBE_FILES) tests/cases/flow/flow_probe.lpf constraints/floorplan.py \
-	  scripts/check_floorplan.py scripts/check_tmr.py scripts/timing_summary.py scripts/utilization.py scripts/seed_check.py mk/flow.mk \
+	  constraints/region_repair.py scripts/check_floorplan.py scripts/voter_distance.py scripts/check_tmr.py scripts/timing_summary.py scripts/utilization.py scripts/seed_check.py mk/flow.mk \
 	  "=$$($(YOSYS) -V)" "=$$($(NEXTPNR) --version 2>&1)"
 
 $(PROBE)/passed: $(PROBE)/inputs
@@ -216,10 +218,10 @@ $(PROBE)/passed: $(PROBE)/inputs
 	$(YOSYS) -q -p '$(call merge_script,$(PROBE)/probe.json,$(PROBE)/merged.json)'
 	! $(PYTHON) scripts/check_tmr.py $(PROBE)/merged.json --top flow_probe --elaborated $(PROBE)/elaborated.txt > $(PROBE)/merged.txt
 	grep -q "elaborated copies flattened or merged" $(PROBE)/merged.txt
-	CORVINA_FLOORPLAN=$(PROBE)/floorplan.json CORVINA_DOMAINS= CORVINA_COPY_REGIONS=1 \
+	CORVINA_FLOORPLAN=$(PROBE)/floorplan.json CORVINA_RECEIVER_REGIONS=0 \
 	  $(NEXTPNR) $(DEVICE) --json $(PROBE)/probe.json \
 	  --lpf tests/cases/flow/flow_probe.lpf --placer static --seed 1 --threads 3 \
-	  --pre-place constraints/floorplan.py --pre-route scripts/check_floorplan.py \
+	  --pre-place constraints/floorplan.py --pre-route constraints/region_repair.py --pre-route scripts/check_floorplan.py \
 	  --report $(PROBE)/report.json --log $(PROBE)/nextpnr.log > $(PROBE)/stdout.log 2>&1
 	grep -q "floorplan-check: PASS" $(PROBE)/stdout.log
 	$(PYTHON) scripts/utilization.py $(PROBE)/nextpnr.log
@@ -228,6 +230,8 @@ $(PROBE)/passed: $(PROBE)/inputs
 	  --lpf tests/cases/flow/flow_probe.lpf --placer static --seed 1 --threads 3 \
 	  --pre-route scripts/check_floorplan.py --log $(PROBE)/unplanned.log > $(PROBE)/unplanned.txt 2>&1
 	grep -q "floorplan-check: FAIL" $(PROBE)/unplanned.txt
+	! $(PYTHON) scripts/voter_distance.py $(PROBE)/probe.json > $(PROBE)/voters.txt 2>&1
+	grep -q "voter-distance: FAIL" $(PROBE)/voters.txt
 	rm -f $(PROBE)/fast-report.json
 	sed 's/93.75 MHZ/900 MHZ/; s/50 MHZ/900 MHZ/' tests/cases/flow/flow_probe.lpf > $(PROBE)/fast.lpf
 	! $(NEXTPNR) $(DEVICE) --json $(PROBE)/probe.json --lpf $(PROBE)/fast.lpf --placer static --seed 1 \
@@ -243,5 +247,5 @@ $(PROBE)/passed: $(PROBE)/inputs
 	$(PYTHON) scripts/seed_check.py $(PROBE)/seed-b $(PROBE)/seed-b > /dev/null
 	! $(PYTHON) scripts/seed_check.py $(PROBE)/seed-b $(PROBE)/seed-a > $(PROBE)/seed-check.txt
 	grep -q "no other seed meets every clock" $(PROBE)/seed-check.txt
-	@echo "flow-test: merged copies, unplanned copies, a failing clock, a stripped log and a failing seed were all rejected"
+	@echo "flow-test: merged copies, unplanned copies, an unplaced netlist for the voter distances, a failing clock, a stripped log and a failing seed were all rejected"
 	touch $@

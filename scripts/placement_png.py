@@ -174,7 +174,7 @@ def main():
     if args.floorplan:
         with open(args.floorplan) as handle:
             plan = json.load(handle)
-        for entry in plan.get("controls", []) + plan.get("domains", []) + plan.get("regions", []):
+        for entry in plan.get("controls", []) + plan.get("receivers", []):
             draw_box(pixels, image_width, image_height, entry["box"], scale, (0, 0, 0))
 
     # legend: one swatch and name per group, then the outline

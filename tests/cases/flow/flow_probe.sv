@@ -25,6 +25,12 @@ module flow_probe (
     .clk(clk_reg), .rst(rst_reg), .async_in(count_copies), .q(mirror), .err(mirror_err)
   );
 
-  assign err = count_err | mirror_err;
+  // three kept control instances for the floorplan check
+  logic [2:0][7:0] totals;
+  flow_control control0 (.clk(clk_core), .rst(rst_core[0]), .step(step), .copies(totals), .total(totals[0]));
+  flow_control control1 (.clk(clk_core), .rst(rst_core[1]), .step(step), .copies(totals), .total(totals[1]));
+  flow_control control2 (.clk(clk_core), .rst(rst_core[2]), .step(step), .copies(totals), .total(totals[2]));
+
+  assign err = count_err | mirror_err | ^(totals[0] ^ totals[1] ^ totals[2]);
 
 endmodule
