@@ -482,6 +482,18 @@ test was seen to fail on the release 1.1 design before its fix.
      - Severity
      - Fix
      - Test or run
+   * - RL-1
+     - alarm_n was the OR of alarm levels from four clock domains with no register
+       after it, so it changed on the edges of whichever domain raised an alarm and
+       could glitch when one alarm cleared while another was raised.
+     - Major
+     - The rx_a, rx_b and core alarms are synchronized into reg, and the OR with the
+       reg and lock alarms loads a triplicated register in reg whose vote drives the
+       pin, so it changes only after a reg clock edge.
+     - ``tb/discrete_check.sv`` in the top-level testbench: every change of alarm_n
+       within 1 ps after a rising reg edge, and at most one change per reg cycle. On
+       the release 1.1 design it failed in runs ci-upset, reset-rx_a, reset-core and
+       ci-ram (changes 1.6 to 14.9 ns after a reg edge). ``make sim-short``.
    * - RL-2
      - A reference between ±266 and ±1,333 ppm could alternate between qualified and
        out of range, because the range check used the qualification band and the counts
@@ -495,3 +507,26 @@ test was seen to fail on the release 1.1 design before its fix.
        constant offsets from 0 to ±2,800 ppm for 400 gates each, and ref-drift steps
        to ±1,000 and ±2,500 ppm. On the release 1.1 design the ±900 and ±1,000 ppm
        settle runs, the ±1,000 ppm drift runs and the ±3,200 ppm range runs failed.
+   * - RL-3
+     - The register file was tested by its own bench at 75 % line coverage, and the
+       behaviour of each field was not checked against the interface document. Two
+       outcomes disagreed with it: a reg soft reset less than 8 reg cycles after
+       bit 40 of a read gave 8'hA5 with data 0, which the document allowed only for a
+       core reset, and the core's trace enable reads 0 during a core reset.
+     - Minor
+     - The interface document states both outcomes.
+     - ``tb/unit/regmap_tb.sv`` (``make unit-test``): reset values, read-back, read-only
+       and pulse fields, not-ready reads in each reset and accesses around reset edges,
+       1,504 checks, written from the interface document. reg_file line coverage
+       100 %. A run with every expected value wrong fails every check.
+   * - RL-4
+     - The runs that reset a domain skipped the monitor readout, so nothing checked
+       what a soft reset does to the counters and the trace, and the specification did
+       not say.
+     - Minor
+     - The specification gives the effect of each domain's reset on the counters and
+       the trace (Reset of one domain), and the reset runs compare the readout with it.
+     - ``make sim-short``, runs reset-core, reset-rx_a, reset-rx_b, reset-reg, reset-tx
+       and reset-ref. The check was seen to fail with a wrong expected effect in a
+       scratch build: an rx reset expected to clear the counters and a ref reset
+       expected to leave no trace entry.

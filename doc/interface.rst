@@ -78,7 +78,7 @@ Top-level ports
      - out
      - 1
      - LVCMOS33
-     - async
+     - reg
      - Low while a voter alarm is set or a PLL is unlocked after start-up (see
        `Status outputs and discretes`_).
    * - holdover_led
@@ -180,7 +180,11 @@ Status outputs and discretes
        a synchronizer), or a PLL is unlocked after start-up. The rx_a, rx_b and core
        alarms follow a disagreement in their own domain two cycles of their own clock
        later, and the core alarm follows one in another domain about 5 core cycles
-       later.
+       later. The pin is the vote of a triplicated register in reg and changes only
+       just after a rising reg edge, at most once per reg cycle. It follows the reg
+       and lock alarms one reg cycle (20 ns) later, and the rx_a, rx_b and core
+       alarms 40 to 60 ns later (80 ns where a synchronizer resolves late), when an
+       alarm is set and when it clears.
      - The voter alarm of a group clears with the reset of its own domain (rx_a,
        rx_b, reg hard reset, core) or with its ALARM_CLEAR bit. The lock alarm
        follows the lock.
@@ -263,8 +267,10 @@ sequence.
        write is ignored. Core addresses behave the same while core is in reset.
    * - alarm_n, holdover_led, link_up
      - reg, core
-     - Defined throughout. alarm_n shows the alarms of the domains that are not in
-       reset, holdover_led is low and link_up is low.
+     - Defined throughout. alarm_n is high while the reg hard reset is asserted and
+       otherwise shows the alarms of the domains that are not in reset. The alarm of
+       a domain is removed from the pin 40 to 60 ns after that domain's reset is
+       asserted. holdover_led is low and link_up is low.
 
 Outcome of meeting requests
 ---------------------------
@@ -387,8 +393,10 @@ order is fixed by construction the table says so.
    * - Any register
      - A read and a reset of the target that starts after bit 40
      - The status byte was decided at bit 40 and reads 8'hA5. The data field
-       reads 0 if the answer is not valid by the 24th rising edge. Only a core reset
-       can cause this, because a register file answer takes 2 reg cycles.
+       reads 0 if the answer is not valid by the 24th rising edge, which a core reset
+       can cause. A reg soft reset that starts less than 8 reg cycles after bit 40,
+       before the slave has taken the register file's answer, also leaves the data
+       field at 0. A reset that starts later does not change the read.
    * - Any register
      - A read and a transaction that is later discarded (spi_cs_n rises after a
        count other than 56)
@@ -421,8 +429,9 @@ order is fixed by construction the table says so.
        between never reach core.
    * - LOOP_KP, LOOP_KI, LOOP_SLEW, ENABLE
      - A change and a core reset
-     - Core takes the reset values during its reset. The current register values
-       are sent again once core runs, and land within about 15 core cycles.
+     - Core takes the reset values during its reset, except the trace enable, which
+       reads 0 there while the trace itself is held in reset. The current register
+       values are sent again once core runs, and land within about 15 core cycles.
    * - LOOP_KP, LOOP_KI, LOOP_SLEW, ENABLE
      - A change and a loop update in core
      - All fields change together on one core edge, with cfg_update, so a loop

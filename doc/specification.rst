@@ -610,7 +610,7 @@ Cm, frac         u9, u3    words, eighths of a word
 The loop's designed gains are kp = 16,384 (0.25 word per word), ki = 2,048 (1/32 word
 per word) and slew = 256 (one word per update). Each tributary engine uses three
 18 × 18 products (R × D, kp × b and ki × b) for its four loops. The products with a are
-a shift of the gain, because |a| is at most 2. D is read to 2^-7 ticks (7.8 ppm) so that
+a shift of the gain, because the magnitude of a is at most 2. D is read to 2^-7 ticks (7.8 ppm) so that
 R × D fits one multiplier, and the integrator removes the rounding.
 
 Drain after an outage
@@ -1917,76 +1917,53 @@ compares the groups' counts with an upset rate counts the pairs above once.
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-Each core_control instance is to be placed in a rectangular region of its own in the
-centre of the die. The three regions are equal in size and arranged around one point,
-two side by side and one below them, with at least 3 tiles between any two. In a row
-the worst distance between a copy and a voter in another region is about 132 tiles,
-and around one point about 96. The voters beside the datapath and the datapath itself
-are not constrained.
+Each core_control instance is to be placed in a rectangular region of its own, with at
+least 3 tiles between any two, and the receivers in regions against the left I/O beside
+their pads. The pre-place script (constraints/floorplan.py) derives the regions from the
+packed netlist and constrains every logic cell of each instance and of the receivers to its
+region. It binds no cell to a site, because bound flip-flops held slices that the carry
+chains of the control blocks need. Neither region kind is in the released image (make pnr
+with PNR_FLOORPLAN=0), because no placement with them has met the clocks
+(runs/2026-12-22-pnr-regions.md). PNR_FLOORPLAN=1 enables them.
 
-A region must hold one copy with its voters and next-state logic. Out of context one
-copy uses 13,560 LUTs and 3,613 flip-flops, which at 80 % of the 8 LUTs of a tile is
-2,119 tiles, for example 58 × 37. Two such regions side by side and one below, with
-their gaps, span 119 of the 123 slice columns and 77 of the 85 slice rows, and hold 62 %
-of the 10,455 slice tiles.
+A control instance holds 3,274 flip-flops in 7 control sets and 4,767 to 4,792 LUTs. The
+two flip-flops of a slice share a clock, reset and enable, so the flip-flops need 1,638
+slices (410 tiles), and the LUTs need 599 tiles. At a density of 0.7 a region must hold
+856 logic tiles. Squares of 31 tiles on a side (899 logic tiles) lie two side by side and
+one below around tile (78,47), right of the die centre, where the unconstrained placer puts
+the loop engines, multiplexers and framer that the copies steer
+(CORVINA_CONTROL_SHAPE=stripes gives three stripes of 14 by 70 tiles side by side instead).
+The gap of 4 tiles leaves no tile with logic of two copies, so a multiple-cell upset or an
+upset in the configuration of one tile's logic and local routing reaches one copy only.
+Routing between tiles carries nets of every copy, because each copy bit runs to the voters
+of the other two instances, and the gap does not protect against an upset in that routing.
 
-The image is placed without regions (make pnr, PNR_FLOORPLAN=0), because no region
-scheme has yet given a placement that meets the clocks. The pre-place script
-(constraints/floorplan.py) holds three kinds of region for the runs that enable it. The
-pre-route script (scripts/check_floorplan.py) checks that every constrained cell lies in
-its region. A netlist check after synthesis counts the flip-flops of each core_control
-instance (3,274 each) to show that none were merged, which holds with or without
-regions.
+The receiver cells of each bank (3,389) go in a box over the rows of its tributary pads
+plus 4, from the left edge, as wide as the cells need at a density of 0.5:
+(2,10)-(18,42) for bank 7 and (2,55)-(17,90) for bank 6.
 
-The control regions (CORVINA_CONTROL_REGIONS=1) give the three core_control instances
-three equal squares around the die centre, two side by side and one below, 4 tiles
-apart. Every flip-flop of instance k is bound in square k with the LUT that feeds it,
-and the rest of the instance's logic is constrained to the square. The static placer
-did not legalise, HeAP found no legal placement and the annealing placer did not
-converge (runs/2026-12-21-pnr-control.md). On the release 1.1 netlist, with 11,415 LUT4
-equivalent freed and the loop records read by one voter in each engine, the static
-placer again did not finish strict legalisation in 43 minutes and HeAP again found no
-site for one carry cell, also with the control logic left free and with the flip-flops
-that the packer tied to carry chains left unbound (runs/2026-12-21-pnr-regions-980b8ef.md).
-The control regions bind only lone flip-flops and flip-flop and LUT pairs.
-Every copy bit fans out to the voters of the other two instances and to the datapath
-voters, so the gap between squares puts long nets on each control flip-flop. Without regions the placer mixes the three
-instances over the right half of the die.
+The static placer legalises these regions. Its annealing refinement can swap a region cell
+just outside its region, so a pre-route script (constraints/region_repair.py) moves each
+such cell to the nearest free legal site of its region, and the pre-route check
+(scripts/check_floorplan.py) fails the run if any constrained cell lies outside its own
+region or any control cell inside another instance's region. A netlist check after
+synthesis counts the flip-flops of each core_control instance (3,274 each) to show that
+none were merged.
 
-The copy regions (CORVINA_COPY_REGIONS=1) come from the structure before the kept
-instances. They bind copy k of every triplicated core register, with the LUT that feeds
-it, into the kth of three slabs in the centre of the die. The last image with copy slabs
-needed three times the wire of the unconstrained one and did not route
-(runs/2026-12-20-pnr-routed.md).
+The control regions double the placed wirelength (0.83 M against 0.41 M on seed 1 of
+980b8ef), and router1 and router2 could not route them in hours, as squares or as
+stripes. The receiver boxes alone routed and cost core and rx_a on seed 1 (92.35 and
+140.69 MHz against 102.26 and 172.83), on a store write pointer copy placed 41 tiles from
+its voter. Without regions the placer mixes the three control instances over the right
+half of the die and keeps 3,979 of the 6,778 receiver cells within 12 columns of the left
+edge (seed 1 of release 1.1). The stores and rate crossings fill the left third of the die
+around the receivers, the monitor and trace and the register bus the middle rows, and the
+loop engines, the control instances and the framer and gearbox the right half, with the
+gearbox beside the lane pads.
 
-The I/O domain regions lie against the die edge beside the pads of their domain: rx_a
-beside the tributary pads of bank 7, rx_b beside bank 6 and tx beside the lane pads of
-bank 3. Each spans the pads' rows plus 8 tiles and is widened until it holds its
-flip-flops at 40 % of its sites. In the default bind mode the domain's flip-flops are
-bound into the region with the LUT that feeds each, tributary by tributary in pad order,
-column by column within bands of 10 rows. CORVINA_DOMAIN_MATCH limits the binding to
-the cells whose names match, for example the receivers and the gearbox. In region mode
-every cell whose flip-flops all lie in the domain is constrained to the region instead,
-and neither analytical placer then found a legal placement.
-
-With the whole rx and tx domains bound, the store read sides were pushed from their
-block RAMs and core fell from 95.01 to 84.25 MHz (runs/2026-12-21-pnr-timing-fixes.md).
-With only the receivers and the gearbox bound, the image placed and routed with every
-bound cell in its region, but the store write sides were pushed from their voters and
-rx_a fell from 139.72 to 121.14 MHz on the same seed (runs/2026-12-21-pnr-1c6ab41.md).
-With the store write sides bound beside the receivers as well, the store read sides
-followed them to the left edge, away from the multiplexers, and core fell from 93.36 to
-79.30 MHz on seed 1 of 65f8deb (the same record). The receivers and the gearbox bound on
-the release 1.1 netlist cost rx_a 27 % and core 14 % on seed 1 (126.45 and 87.90 MHz
-against 172.83 and 102.26), again on the store write counters
-(runs/2026-12-21-pnr-regions-980b8ef.md). Without binding, the placer kept 5,460 and
-3,632 of the 6,783 receiver cells within 12 columns of the left edge on seeds 1 and 2 of
-65f8deb, 5,014 of 6,782 on seed 1 of release 1.0 and 3,979 of 6,778 on seed 1 of
-release 1.1 (runs/2026-12-21-release-980b8ef.md). In that image the stores and
-rate crossings fill the left third of the die around the receivers, the monitor and
-trace and the register bus the middle rows, and the loop engines, the three
-core_control instances and the framer and gearbox the right half, with the gearbox
-beside the lane pads.
+The datapath voters that read the control copies are listed after each run by
+scripts/voter_distance.py, with the distance in tiles from each voter to the registers
+it feeds.
 
 RAM protection and scrubbing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2230,7 +2207,8 @@ is 10.67 ns into core, 6.67 ns into rx or tx and 20 ns into reg.
      - None. The pins are asynchronous, and their timing is given in `SPI I/O
        timing`_
    * - core, rx to reg
-     - link_up, timing settled, voter alarms (3 copies each), LOS
+     - link_up, timing settled, voter alarms (3 copies each, for the status register
+       and for alarm_n), LOS
      - tmr_sync, 2 stages
      - Level. Delay under 20 ns
    * - every domain to reg
@@ -2422,8 +2400,8 @@ Reset of one domain
      - Loops, multiplexers, framer, frame timers, transmit timing and every core-side
        synchronizer restart. The core alarm clears.
      - Every store and the gearbox go through the crossing reset, and their words are
-       lost. Words arriving in rx while the crossings are not ready are dropped and
-       counted. The lanes send zeros once the gearbox read side stops, and the framer
+       lost. Words arriving in rx while the crossings are not ready are dropped, and
+       those dropped while core is in reset are not counted (see the table below). The lanes send zeros once the gearbox read side stops, and the framer
        sends idle frames until the timing loop has settled again. Phase steps stop, and
        the PLLs keep their present phase. The loops hold until their stores are
        ready and their frame timers valid, and run on the nominal rate 3 × 2^G until a
@@ -2436,9 +2414,10 @@ Reset of one domain
        again. Container words already taken are lost. The stores fill meanwhile.
    * - ref
      - The edge counter restarts from zero.
-     - The jump in the count is seen as a fault. Loss is declared if the reference was
-       qualified, and the link goes through holdover and requalification as for an
-       outage.
+     - The jump in the count is seen as a fault. If the reference was qualified, loss
+       is declared, or the range check declares it out of range when a gate ends before
+       the window that sees the jump, and the link goes through holdover and
+       requalification as for an outage.
    * - reg
      - The hard reset is asserted only at power-on, together with every other domain.
        A reg soft reset resets the register file alone. Its registers return to their
@@ -2446,6 +2425,46 @@ Reset of one domain
      - The configuration crossing sends the reset values to core, so the loop gains,
        slew limit and tributary enables return to their reset values. Nothing else
        outside reg is affected, and a core access in flight completes.
+
+The performance monitor and the event trace are in core, so only a core reset clears
+them. It clears every counter, the snapshot count, the trace and TRACE_LOST. An event
+whose source pulse comes before the core reset ends, or within one core cycle after it,
+is not counted, because a crossing into core reloads its view without a pulse for three
+cycles after its reset (see `Pulse crossing`_). A reset of any other domain keeps the
+counts and the entries, and adds or loses only what the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 54 34
+
+   * - Domain
+     - Counters
+     - Trace
+   * - rx_a or rx_b
+     - No event is lost. A store drops no word while its write side is closed, and LOS
+       restarts from 0 without a declaration.
+     - One domain-reset entry (0x05) with bit 1 or 2.
+   * - core
+     - All cleared. The words that the stores drop while core is in reset are not
+       counted, and a run of drops that began then adds its later words to counter t
+       but not to counter 16 + t.
+     - Emptied, the reset's own 0x05 entry included. During the clear of 1,024 cycles
+       that follows, a second event of one source is lost and counted.
+   * - tx
+     - Up to 7 gearbox flags of each kind that wait in tx are lost from counters 88
+       and 89.
+     - One 0x05 entry with bit 4.
+   * - ref
+     - One holdover, entered by a loss (counter 110) or, when a gate ends before the
+       window that sees the jump in the count, by the range check (counter 115).
+       Counter 111 adds one return and counter 112 does not change. Counter 113 adds
+       the time in holdover, which is at least one gate (50 µs) and at most the reset
+       plus 52.1 µs.
+     - 0x05 with bit 5, then 0x01 and 0x03 (0) or 0x03 (1) alone, then 0x02 and 0x04.
+   * - reg
+     - No event is lost. The sources in reg run on the reg hard reset.
+     - One 0x05 entry with bit 0. ENABLE returns to its reset value, which enables the
+       trace.
 
 Pin and bank plan
 -----------------
@@ -2689,18 +2708,29 @@ them through its own synchronizers.
 ============= ==================================================== ======================
 Output        Driven from                                          Shortest pulse
 ============= ==================================================== ======================
-alarm_n       OR of the rx_a, rx_b, reg and core voter alarms      One reg cycle (20 ns),
-              and the lock alarm in reg, without a register        from the lock alarm
-              after the OR
+alarm_n       Triplicated register in reg, loaded with the OR of   One reg cycle (20 ns),
+              the rx_a, rx_b, reg and core voter alarms and the    from the lock alarm
+              lock alarm
 holdover_led  Holdover, synchronized into core                     50 µs, one
                                                                    qualification gate
 link_up       Idle flag of the frame being sent, in core           One outer frame
                                                                    (16.2 µs, 1.7 µs short)
 ============= ==================================================== ======================
 
+alarm_n is the vote of its register, so it changes only just after a rising reg clock
+edge, at most once per reg cycle, and does not glitch when one alarm clears while
+another is raised. The rx_a, rx_b and core alarms enter reg through one tmr_sync of two
+stages, which synchronizes the three copies of each alarm separately, and the reg and
+lock alarms are already in reg. The register adds one reg cycle (20 ns) to the reg and
+lock alarms. An rx_a, rx_b or core alarm reaches the pin on the third reg edge after it
+changes, 40 to 60 ns later, or one reg cycle later where the first synchronizer stage
+resolves to the old value. The register and the synchronizer are reset by the reg hard
+reset, the register to the level without an alarm, so alarm_n is high during power-on
+reset and start-up and keeps running through a reg soft reset. Their disagreements are
+reported in group 14.
+
 The voter alarms are sticky, so only the lock alarm can give a pulse as short as one reg
-cycle. Because alarm_n has no register after its OR, it can glitch when one alarm clears
-while another is raised.
+cycle.
 
 Utilization per unit
 --------------------

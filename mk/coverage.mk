@@ -34,6 +34,29 @@ $(COVERAGE)/runs/%.dat: $(COVERAGE)/obj/Vtb_top
 	mv $@.part $@
 
 COVERAGE_DATA := $(foreach run,$(COVERAGE_RUNS),$(COVERAGE)/runs/$(run).dat)
+
+# Unit benches reach register-file paths that the top level never drives. Their checks are
+# judged by unit-test, so a run here must only end normally with its summary line.
+COVERAGE_UNITS := regmap_tb
+COVERAGE_UNIT_VFLAGS = $(TB_VFLAGS) --coverage-line
+
+$(COVERAGE)/unit/inputs: FORCE
+	@$(STAMP) $@ $(UNIT_SOURCES) $(COVERAGE_UNITS:%=tb/unit/%.sv) mk/coverage.mk \
+	  "=$(COVERAGE_UNIT_VFLAGS) $(UNIT_SOURCES)" "=$$($(VERILATOR) --version)"
+
+$(COVERAGE_UNITS:%=$(COVERAGE)/unit/%/Vtest): $(COVERAGE)/unit/%/Vtest: $(COVERAGE)/unit/inputs
+	rm -f $@
+	$(VERILATOR) $(COVERAGE_UNIT_VFLAGS) --top-module $* -Mdir $(@D) -o Vtest $(UNIT_SOURCES) tb/unit/$*.sv \
+	  > $(COVERAGE)/unit/$*-build.log 2>&1 || { tail -n 20 $(COVERAGE)/unit/$*-build.log; exit 1; }
+
+$(COVERAGE_UNITS:%=$(COVERAGE)/unit/%.dat): $(COVERAGE)/unit/%.dat: $(COVERAGE)/unit/%/Vtest
+	rm -f $@.part
+	$< +coverage +verilator+coverage+file+$@.part > $(COVERAGE)/unit/$*.log 2>&1 \
+	  || { tail -n 20 $(COVERAGE)/unit/$*.log; exit 1; }
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(COVERAGE)/unit/$*.log
+	mv $@.part $@
+
+COVERAGE_DATA += $(COVERAGE_UNITS:%=$(COVERAGE)/unit/%.dat)
 VERILATOR_COVERAGE ?= verilator_coverage
 
 $(COVERAGE)/merged.dat: $(COVERAGE_DATA)

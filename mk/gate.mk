@@ -14,7 +14,7 @@ GATE_CONVERT := read_json $(GATE_NETLIST); rename corvina_top corvina_top_netlis
 GATE_MODELS := sim/gate/DP16KD.sv sim/gate/MULT18X18D.sv sim/gate/corvina_top.sv
 GATE_LIBRARY := $(GATE_CELLS)/common_sim.vh $(GATE_CELLS)/ccu2c_sim.vh
 GATE_SOURCES := $(ECP5_SIM_FILES) $(GATE_MODELS) $(GATE_LIBRARY) $(filter %_pkg.sv,$(RTL_FILES)) \
-  $(GATE)/corvina_top.v $(MODEL_FILES) tb/prbs_pkg.sv tb/transport_delay.sv tb/spi_host.sv tb/tb_top.sv
+  $(GATE)/corvina_top.v $(MODEL_FILES) tb/prbs_pkg.sv tb/transport_delay.sv tb/spi_host.sv tb/discrete_check.sv tb/tb_top.sv
 GATE_WARNINGS := -Wno-fatal -Werror-MODDUP -Werror-USERFATAL -Wno-ZERODLY
 GATE_VFLAGS := --binary --timing --timescale 1ns/1fs -j $(VJOBS) $(GATE_WARNINGS) +define+CORVINA_INJECT \
   +define+NO_INCLUDES +define+CORVINA_NETLIST_SHORT=0 -I$(GATE)/include -Itb -GSHORT=0 --top-module tb_top

@@ -1,10 +1,11 @@
 TB := $(BUILD)/tb
 TB_RUN := sh tb/run.sh
 TB_VFLAGS := --binary --timing --timescale 1ns/1fs -j $(VJOBS) -O3 -CFLAGS -O2 +define+CORVINA_INJECT -Wno-fatal -Wno-ZERODLY -Itb
-TB_SOURCES := $(ECP5_SIM_FILES) $(RTL_FILES) $(MODEL_FILES) tb/prbs_pkg.sv tb/transport_delay.sv tb/spi_host.sv tb/tb_top.sv
+TB_SOURCES := $(ECP5_SIM_FILES) $(RTL_FILES) $(MODEL_FILES) tb/prbs_pkg.sv tb/transport_delay.sv tb/spi_host.sv tb/discrete_check.sv tb/tb_top.sv
 TB_INPUTS := $(TB_SOURCES) tb/tb_paths.svh rtl/rtl.f sim/ecp5/models.f model/model.f mk/tb.mk
 UNIT_SOURCES := $(ECP5_SIM_FILES) $(RTL_FILES)
-UNIT_TESTS := tmr_tb store_reset_tb gearbox_reset_tb loop_tb rate_tb monitor_smoke_tb monitor_tb monitor_sources_tb regbus_tb
+UNIT_TESTS := tmr_tb store_reset_tb gearbox_reset_tb loop_tb rate_tb monitor_smoke_tb monitor_tb monitor_sources_tb regbus_tb \
+  regmap_tb
 
 .PHONY: sim-short sim-full sim-campaign unit-test
 
@@ -37,7 +38,7 @@ SHORT_ARGS_negative-monitor := +seed=2 +fault=monitor +run_us=300
 SHORT_EXPECT_negative-monitor := single upsets counted in their groups
 SHORT_ARGS_negative-loop := +seed=2 +fault=loop +run_us=250
 SHORT_EXPECT_negative-loop := tributary loops follow the reference arithmetic
-SHORT_ARGS_ref-ramp := +seed=18 +ref_ramp_at_us=200 +ref_ramp_ppm_per_us=20 +ref_ramp_to_ppm=1600
+SHORT_ARGS_ref-ramp := +seed=18 +ref_ramp_at_us=200 +ref_ramp_ppm_per_us=20 +ref_ramp_to_ppm=3200
 SHORT_ARGS_negative-reset-source := +seed=26 +domain_reset=core +run_us=600 +fault=source +fault_bit=70000
 SHORT_EXPECT_negative-reset-source := tributary 5 bit-exact after recovery
 SHORT_ARGS_negative-reset-alarm := +seed=27 +domain_reset=rx_b +run_us=260 +fault=alarm
@@ -54,7 +55,6 @@ SHORT_ARGS_reset-ref := +seed=25 +domain_reset=ref +run_us=600
 # one of each fault the campaigns cover in full: an outage, an upset, a JC flip, a RAM error
 CI_UPSET_MATCH ?= control1.framer
 SHORT_ARGS_ci-outage := +seed=30 +outage_at_us=200 +outage_us=10 +run_us=500
-CI_UPSET_MATCH ?= framer
 SHORT_ARGS_ci-upset := +seed=31 +upsets=1 +upset_match=$(CI_UPSET_MATCH) +run_us=400
 SHORT_ARGS_ci-jc := +seed=32 +jc_flip=framer +jc_flip_count=1 +run_us=400
 SHORT_ARGS_ci-ram := +seed=33 +ram_error_bits=1 +ram_error_first=0 +ram_error_count=1 +run_us=400
@@ -126,6 +126,15 @@ $(TB)/unit/%/Vtest: tb/unit/%.sv $(UNIT_SOURCES) rtl/rtl.f sim/ecp5/models.f mk/
 # stand for spaces), and +plant=expect, which makes every expected value wrong
 REGBUS_PLANTS := miso:ID.reset.value ack:core.read..answer.after.1.core.cycles \
   soft:SOFT_RESET.bit.1:.one.request cfg:write.of.0010.reaches.core edges:write.of.56.edges.discarded
+
+# the register map test with every expected value wrong, where every check must fail
+$(TB)/unit/regmap_tb-expect.passed: $(TB)/unit/regmap_tb/Vtest
+	! $< +plant=expect > $(TB)/unit/regmap_tb-expect.log 2>&1
+	grep -q '^0 passed, [1-9][0-9]* failed$$' $(TB)/unit/regmap_tb-expect.log
+	@echo "$(TB)/unit/regmap_tb-expect.log: every check failed on its wrong expected value"
+	touch $@
+
+unit-test: $(TB)/unit/regmap_tb-expect.passed
 
 # every test runs, and a missing binary counts as a failure
 unit-test:

@@ -465,6 +465,8 @@ RULES = [
     ("register file status", "tmr_sync", RX + ("clk_core",), ("clk_reg",),
      r"^(?P<unit>(.*\.)?registers)\.(core_view|alarm_rx[ab]_sync|los_rx[ab]_sync)\.flop\[0\]$", r".",
      "delay", 20.0),
+    ("alarm discrete", "tmr_sync", RX + ("clk_core",), ("clk_reg",),
+     r"^(?P<unit>alarm_view_sync)\.flop\[0\]$", r"alarm_(rxa|rxb|core)_reg", "delay", 20.0),
     ("domain reset status", "tmr_sync", RX + ("clk_core", "clk_tx", "term_ref"), ("clk_reg",),
      r"^(?P<unit>(.*\.)?registers)\.reset_status\.flop\[0\]$", r"_sync$", "delay", 20.0),
     ("host request toggle", "tmr_sync", ("clk_reg",), ("clk_core",),

@@ -41,7 +41,7 @@ RULES = [
     ("outer", r"(framer\.|gear\.|lane\[\d+\]\.|forward_clock$)", None, None),
     ("monitor", r"(monitoring|sources)\.", None, None),
     ("other", r"(clocks|time_base|monitor|timing)\.", None, None),
-    ("other", r"(alarm_(rxa|rxb|reg|core)_reg|group_edge|\w+_collect|\w+_flags)\.", None, None),
+    ("other", r"(alarm_(rxa|rxb|reg|core)_reg|alarm_pin|alarm_view_sync|group_edge|\w+_collect|\w+_flags)\.", None, None),
     ("other", r"[^.]+$", None, None),
 ]
 

@@ -96,7 +96,7 @@ module tb_top #(
   real ram_error_at_us = 200.0;
   real ref_ramp_at_us = -1.0;
   real ref_ramp_ppm_per_us = 20.0;
-  real ref_ramp_to_ppm = 1600.0;
+  real ref_ramp_to_ppm = 3200.0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -861,6 +861,7 @@ module tb_top #(
     alarm_seen = 1'b1;
     alarm_first = $realtime;
   end
+  discrete_check alarm_timing (.alarm_n(alarm_n), .active(resets_released), .end_ns(run_us * 1000.0));
 
   // register check after start-up
   spi_host host (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
@@ -1441,9 +1442,12 @@ module tb_top #(
   bit monitor_base_ok = 1'b0;
   real monitor_base_time = -1.0;
   real monitor_snapshot_time = -1.0;
-  longint base_dropped [N_TRIB];
+  bit snapshot_pending = 1'b0;
+  // drops after the readout's snapshot are not in the counters it reads
+  bit readout_taken = 1'b0;
   int monitor_invalid = 0;
   int snapshots_taken = 0;
+  int snapshots_cleared = 0;
   int base_entries = 0;
   logic [31:0] counters [128];
   logic [31:0] trace_times [$];
@@ -1465,17 +1469,20 @@ module tb_top #(
     if (status != 8'hA5) monitor_invalid++;
   endtask
 
-  // a snapshot is done when MON_STATUS shows the pass finished and counts every snapshot taken
+  // a snapshot is done when MON_STATUS shows the pass finished and counts every snapshot
+  // taken since the last core reset
   task automatic monitor_snapshot(input bit clear, output bit done);
     logic [31:0] status;
+    snapshot_pending = 1'b1;
     host.spi_write(MON_CONTROL, {30'd0, clear, 1'b1});
     snapshots_taken++;
     done = 1'b0;
     for (int poll = 0; poll < 4 && !done; poll++) begin
       monitor_read(MON_STATUS, status);
-      done = !status[0] && status[31:16] == 16'(snapshots_taken);
+      done = !status[0] && status[31:16] == 16'(snapshots_taken - snapshots_cleared);
     end
     monitor_snapshot_time = $realtime;
+    snapshot_pending = 1'b0;
   endtask
 
   task automatic read_counters(input int first, input int last);
@@ -1578,6 +1585,61 @@ module tb_top #(
     return trace_walk && scrub >= 760 && scrub < 1008 ? scrub - 504 : 256;
   endfunction
 
+  // drops as the monitor must count them
+  // Each drop is sorted as it happens: lost in a core reset, uncertain during a snapshot pass
+  // or in the two core cycles after a core reset, and counted otherwise. A drop more than one
+  // and a half words after the previous one of its tributary starts a run.
+  localparam real RUN_GAP_NS = 48.0 * BIT_NS;
+
+  longint drops_counted [N_TRIB];
+  longint drops_uncertain [N_TRIB];
+  longint runs_counted [N_TRIB];
+  longint runs_uncertain [N_TRIB];
+  longint drops_lost [N_TRIB];
+  real previous_drop [N_TRIB];
+
+  function automatic void clear_drop_tallies();
+    for (int t = 0; t < N_TRIB; t++) begin
+      drops_counted[t] = 0;
+      drops_uncertain[t] = 0;
+      runs_counted[t] = 0;
+      runs_uncertain[t] = 0;
+      drops_lost[t] = 0;
+    end
+  endfunction
+
+  function automatic bit core_reset_edge();
+    return reset_domain == 3 && reset_end >= 0.0 && $realtime <= reset_end + 2.0 * CORE_NS;
+  endfunction
+
+  initial begin
+    clear_drop_tallies();
+    for (int t = 0; t < N_TRIB; t++) previous_drop[t] = -1.0e9;
+  end
+
+  for (genvar t = 0; t < N_TRIB; t++) begin : g_drop_tally
+    always @(posedge `TB_STORE_WCLK(t)) if (`TB_STORE_DROP(t) === 1'b1 && !readout_taken) begin
+      bit start;
+      start = $realtime - previous_drop[t] > RUN_GAP_NS;
+      previous_drop[t] = $realtime;
+      if (reset_domain == 3 && watched_reset) begin
+        drops_lost[t]++;
+      end else if (snapshot_pending || core_reset_edge()) begin
+        drops_uncertain[t]++;
+        if (start) runs_uncertain[t]++;
+      end else begin
+        drops_counted[t]++;
+        if (start) runs_counted[t]++;
+      end
+    end
+  end
+
+  // a core reset clears every counter and the snapshot count
+  always @(posedge watched_reset) if (resets_released && reset_domain == 3) begin
+    clear_drop_tallies();
+    snapshots_cleared = snapshots_taken;
+  end
+
   // baseline
   initial begin
     bit done;
@@ -1586,8 +1648,8 @@ module tb_top #(
     wait (reg_check_done);
     waited = $realtime;
     while (!`TB_QUALIFIED_STATE && $realtime - waited < 150000.0) #1000.0;
+    clear_drop_tallies();
     monitor_snapshot(1'b1, done);
-    for (int t = 0; t < N_TRIB; t++) base_dropped[t] = store_dropped(t);
     monitor_read(TRACE_STATUS, status);
     base_entries = int'(status[9:0]);
     $display("monitor baseline at %0.1f us: counters cleared %0s, %0d trace entries held", $realtime / 1000.0,
@@ -1605,8 +1667,14 @@ module tb_top #(
     bit ok;
     int entries;
     int first_group;
-    longint delta [N_TRIB];
+    int planted_group;
+    int traced;
+    int zero_first;
+    int zero_last;
+    string zero_name;
+    longint overflows_lost;
     logic [31:0] lost;
+    logic [31:0] expected_events [$];
     int expected [128];
     string detail;
 
@@ -1614,26 +1682,38 @@ module tb_top #(
       $display("skip  monitor readout, because the run has already failed");
       return;
     end
-    // a soft reset clears or disturbs what the readout compares, so reset runs judge their own ports only
-    if (domain_reset != "") begin
-      $display("skip  monitor readout, because the run resets the %0s domain", domain_reset);
-      return;
-    end
     check("monitor baseline after start-up", monitor_base_done && monitor_base_ok,
           $sformatf("done %b at %0.1f us", monitor_base_done, monitor_base_time / 1000.0));
+    if (reset_domain >= 0) begin
+      check($sformatf("monitor baseline taken before the %0s reset", domain_reset),
+            monitor_base_done && reset_start >= 0.0 && monitor_base_time < reset_start,
+            $sformatf("baseline at %0.1f us, reset at %0.3f us", monitor_base_time / 1000.0, reset_start / 1000.0));
+      // the expected values cover one domain reset in an otherwise quiet run
+      if (outage_start_ns >= 0.0 || ref_ramp_at_us >= 0.0 || upsets != 0 || ram_error_bits != 0) begin
+        check($sformatf("monitor readout across the %0s reset", domain_reset), 1'b0,
+              "no expected values with an outage, a reference ramp, upsets or RAM errors in the same run");
+        return;
+      end
+    end
 
     monitor_snapshot(1'b0, done);
+    readout_taken = 1'b1;
     any_drop = 1'b0;
-    for (int t = 0; t < N_TRIB; t++) begin
-      delta[t] = store_dropped(t) - base_dropped[t];
-      if (delta[t] != 0) any_drop = 1'b1;
-    end
+    for (int t = 0; t < N_TRIB; t++) if (drops_counted[t] + drops_uncertain[t] != 0) any_drop = 1'b1;
     for (int i = 0; i < 128; i++) counters[i] = '0;
+    // loss of signal restarts in an rx reset, a tx reset drops the waiting gearbox flags and a
+    // core reset clears every counter
+    zero_first = reset_domain == 4 ? 88 : 32;
+    zero_last = reset_domain == 3 ? 93 : reset_domain == 4 ? 89 : 47;
+    zero_name = reset_domain == 3 ? "loss of signal or RAM error" : reset_domain == 4 ? "gearbox RAM error"
+               : "loss of signal";
     read_counters(0, 15);
     if (any_drop) read_counters(16, 31);
+    if (reset_domain inside {1, 2, 3, 4}) read_counters(zero_first, zero_last);
     if (ram_error_bits != 0) read_counters(48, 93);
     read_counters(94, 116);
-    drain_trace(entries, base_entries);
+    // a core reset has emptied the trace, the entries held at the baseline too
+    drain_trace(entries, reset_domain == 3 ? 0 : base_entries);
     monitor_read(TRACE_LOST, lost);
 
     $display("monitor snapshot at %0.1f us, counters other than 0:", monitor_snapshot_time / 1000.0);
@@ -1643,27 +1723,81 @@ module tb_top #(
       $display("  trace %0d  time %08h  event %08h", e, trace_times[e], trace_events[e]);
 
     check("monitor snapshot and readout valid", done && monitor_invalid == 0,
-          $sformatf("snapshot done %b, %0d reads not valid", done, monitor_invalid));
+          $sformatf("snapshot done %b, %0d since the last core reset, %0d reads not valid", done,
+                    snapshots_taken - snapshots_cleared, monitor_invalid));
 
     // stores
     ok = 1'b1;
     detail = "";
-    for (int t = 0; t < N_TRIB; t++)
-      if (longint'(counters[t]) != delta[t]) begin
-        ok = 1'b0;
-        detail = {detail, $sformatf(" tributary %0d counted %0d, store %0d;", t, counters[t], delta[t])};
+    if (any_drop || reset_domain == 3) begin
+      longint counted_words;
+      longint uncertain_words;
+      longint lost_words;
+      counted_words = 0;
+      uncertain_words = 0;
+      lost_words = 0;
+      for (int t = 0; t < N_TRIB; t++) begin
+        counted_words += drops_counted[t];
+        uncertain_words += drops_uncertain[t];
+        lost_words += drops_lost[t];
       end
-    check("dropped bits counted as the stores dropped them", ok, any_drop ? detail : {"no drops", detail});
+      detail = $sformatf(" %0d words to count, %0d uncertain, %0d dropped in the core reset;", counted_words,
+                         uncertain_words, lost_words);
+    end
+    for (int t = 0; t < N_TRIB; t++)
+      if (longint'(counters[t]) < 32 * drops_counted[t]
+          || longint'(counters[t]) > 32 * (drops_counted[t] + drops_uncertain[t])) begin
+        ok = 1'b0;
+        detail = {detail, $sformatf(" tributary %0d counted %0d, store %0d and %0d uncertain;", t, counters[t],
+                                    32 * drops_counted[t], 32 * drops_uncertain[t])};
+      end
+    check("dropped bits counted as the stores dropped them", ok, detail == "" ? "no drops" : detail);
+    overflows_lost = 0;
     if (any_drop) begin
       ok = 1'b1;
-      for (int t = 0; t < N_TRIB; t++)
-        ok &= (delta[t] != 0) == (counters[16 + t] != 0) && (delta[t] == 0 || trace_count(8'h11, t) >= 1);
-      check("store overflows counted and traced for every tributary that dropped", ok);
+      detail = "";
+      for (int t = 0; t < N_TRIB; t++) begin
+        traced = trace_count(8'h11, t);
+        overflows_lost += longint'(counters[16 + t]) - longint'(traced);
+        // A reset run holds the overflows to the runs, because a core reset can take the start
+        // of a run and leave the rest. The trace clear after it can lose the first overflow.
+        if (reset_domain >= 0 ? longint'(counters[16 + t]) < runs_counted[t]
+                                || longint'(counters[16 + t]) > runs_counted[t] + runs_uncertain[t]
+                                || traced > int'(counters[16 + t])
+                                || (reset_domain != 3 && counters[16 + t] != 0 && traced == 0)
+                              : (drops_counted[t] + drops_uncertain[t] != 0) != (counters[16 + t] != 0)
+                                || (counters[16 + t] != 0 && traced == 0)) begin
+          ok = 1'b0;
+          detail = {detail, $sformatf(" tributary %0d counted %0d, traced %0d, %0d runs and %0d uncertain;", t,
+                                      counters[16 + t], traced, runs_counted[t], runs_uncertain[t])};
+        end
+      end
+      check("store overflows counted and traced for every tributary that dropped", ok, detail);
+    end
+
+    if (reset_domain inside {1, 2, 3, 4}) begin
+      ok = 1'b1;
+      for (int i = zero_first; i <= zero_last; i++) ok &= counters[i] == 0;
+      check($sformatf("no %0s counted", zero_name), ok, $sformatf("counters %0d to %0d", zero_first, zero_last));
     end
 
     // reference
     quiet = outage_start_ns < 0.0 && ref_ramp_at_us < 0.0;
-    if (outage_start_ns >= 0.0) begin
+    if (reset_domain == 5) begin
+      // a gate that ends before the window that sees the jump declares the range instead of a loss
+      int entry;
+      entry = counters[115] != 0 ? trace_find(8'h03, 1) : trace_find(8'h03, 0);
+      check("ref reset counted and traced as one holdover",
+            counters[110] + counters[115] == 1 && counters[111] == 1 && counters[112] == 0
+            && counters[113] >= 49 && real'(counters[113]) <= (reset_end - reset_start) / 1000.0 + 52.1 + 1.0
+            && (counters[115] != 0 || trace_find(8'h01) >= 0 && trace_find(8'h01) < entry)
+            && trace_find(8'h05) >= 0 && trace_find(8'h05) < entry && entry < trace_find(8'h02)
+            && trace_find(8'h02) < trace_find(8'h04),
+            $sformatf("%0d losses, %0d out of range, %0d returns, %0d failed gates, %0d us in holdover (%0.1f us allowed), positions %0d, %0d, %0d, %0d, %0d",
+                      counters[110], counters[115], counters[111], counters[112], counters[113],
+                      (reset_end - reset_start) / 1000.0 + 53.1, trace_find(8'h05), trace_find(8'h01), entry,
+                      trace_find(8'h02), trace_find(8'h04)));
+    end else if (outage_start_ns >= 0.0) begin
       check("outage counted as one loss and one return", counters[110] == 1 && counters[111] == 1
             && counters[115] == 0 && counters[112] == 0,
             $sformatf("%0d losses, %0d returns, %0d out of range, %0d failed gates", counters[110], counters[111],
@@ -1691,14 +1825,27 @@ module tb_top #(
             $sformatf("%0d losses, %0d returns, %0d failed gates, %0d us in holdover, %0d out of range",
                       counters[110], counters[111], counters[112], counters[113], counters[115]));
     end
-    check("no PLL lock loss or domain reset counted or traced", counters[114] == 0 && trace_count(8'h06) == 0
-          && trace_count(8'h05) == 0);
+    if (reset_domain >= 0)
+      check("no PLL lock loss counted or traced", counters[114] == 0 && trace_count(8'h06) == 0);
+    else
+      check("no PLL lock loss or domain reset counted or traced", counters[114] == 0 && trace_count(8'h06) == 0
+            && trace_count(8'h05) == 0);
 
     // disagreements
+    // The flag planted before an rx reset is one rise of its receivers' group. The core plant
+    // forces the alarm input behind the groups, so nothing is counted.
+    planted_group = alarm_planted && reset_domain inside {1, 2} ? reset_domain - 1 : -1;
     if (upsets == 0) begin
-      ok = trace_count(8'h20) == 0;
-      for (int g = 0; g < 16; g++) ok &= counters[94 + g] == 0;
-      check("no voter disagreement counted or traced", ok);
+      ok = trace_count(8'h20) == (planted_group >= 0 ? 1 : 0)
+           && (planted_group < 0 || trace_count(8'h20, planted_group) == 1);
+      for (int g = 0; g < 16; g++) ok &= counters[94 + g] == (g == planted_group ? 1 : 0);
+      if (planted_group < 0)
+        check("no voter disagreement counted or traced", ok);
+      else
+        check($sformatf("flag planted in %0s counted and traced once in group %0d, no other disagreement",
+                        domain_reset, planted_group), ok,
+              $sformatf("group %0d counted %0d, %0d first disagreements traced", planted_group,
+                        counters[94 + planted_group], trace_count(8'h20)));
     end else begin
       ok = counters[109] == 0;
       first_group = 0;
@@ -1715,7 +1862,6 @@ module tb_top #(
       int sec_index;
       int ded_index;
       int id;
-      int traced;
       foreach (expected[i]) expected[i] = 0;
       ok = 1'b1;
       detail = "";
@@ -1744,10 +1890,43 @@ module tb_top #(
             ok && ram_hit_names.size() > 0, $sformatf("%0d RAMs hit;%0s", ram_hit_names.size(), detail));
     end
 
-    ok = lost == 0;
+    // trace
+    if (reset_domain >= 0) begin
+      if (reset_domain != 3) expected_events.push_back({8'h05, 24'(1 << reset_domain)});
+      if (planted_group >= 0) expected_events.push_back({8'h20, 24'(planted_group)});
+      if (reset_domain == 5) begin
+        if (counters[115] != 0) begin
+          expected_events.push_back({8'h03, 24'd1});
+        end else begin
+          expected_events.push_back({8'h01, 24'd0});
+          expected_events.push_back({8'h03, 24'd0});
+        end
+        expected_events.push_back({8'h02, 24'd0});
+        expected_events.push_back({8'h04, 24'd0});
+      end
+      detail = "";
+      foreach (trace_events[e])
+        if (trace_events[e][31:24] != 8'h11) begin
+          int found;
+          found = -1;
+          foreach (expected_events[x]) if (found < 0 && expected_events[x] == trace_events[e]) found = x;
+          if (found >= 0) expected_events.delete(found);
+          else detail = {detail, $sformatf(" unexpected %08h;", trace_events[e])};
+        end
+      foreach (expected_events[x]) detail = {detail, $sformatf(" missing %08h;", expected_events[x])};
+      check($sformatf("trace holds the entries of the %0s reset and no other", domain_reset), detail == "",
+            $sformatf("%0d entries;%0s", entries, detail));
+      check("events lost by the trace counted in TRACE_LOST and counter 116",
+            longint'(lost) == overflows_lost && counters[116] == lost,
+            $sformatf("TRACE_LOST %0d, counter 116 %0d, overflows not traced %0d", lost, counters[116],
+                      overflows_lost));
+    end
+
+    ok = reset_domain >= 0 || lost == 0;
     for (int e = 1; e < trace_times.size(); e++) ok &= trace_times[e] >= trace_times[e - 1];
-    check("trace kept every event in time order", ok, $sformatf("%0d lost", lost));
-    if (quiet && upsets == 0 && ram_error_bits == 0 && !any_drop)
+    check(reset_domain >= 0 ? "trace entries in time order" : "trace kept every event in time order", ok,
+          $sformatf("%0d lost", lost));
+    if (quiet && upsets == 0 && ram_error_bits == 0 && !any_drop && reset_domain < 0)
       check("trace empty after the baseline in a quiet run", entries == 0, $sformatf("%0d entries", entries));
 
     if (monitor_upsets != 0) monitor_upset_checks();

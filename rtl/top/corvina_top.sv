@@ -373,7 +373,11 @@ module corvina_top #(
   );
 
   // host register bus
-  logic alarm_rxa, alarm_rxb, alarm_reg, alarm_core;
+  logic alarm_reg;
+  // voted rx and core alarms, read by the testbench
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic alarm_rxa, alarm_rxb, alarm_core;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0] alarm_rxa_copies, alarm_rxb_copies, alarm_core_copies;
   logic [3:0] alarm_clear;
   logic bus_req, bus_ack, bus_reg_err, bus_core_err, bus_write, trace_enable;
@@ -496,6 +500,7 @@ module corvina_top #(
   logic reg_flagged;
   logic [3:0] sticky_err;
   logic [4:0] sync_err;
+  logic discrete_err;
 
   flag_sync #(.W(3)) rxa_flags (
     .src_clk(clk_rxa), .src_rst(rst_rxa),
@@ -511,7 +516,7 @@ module corvina_top #(
 
   flag_sync #(.W(6)) reg_flags (
     .src_clk(clk_reg), .src_rst(rst_reg_hard),
-    .flag({|clear_src_err, bus_reg_err, sticky_err[2], monitor_err_reg, time_err_reg, clock_err}),
+    .flag({|clear_src_err, bus_reg_err, sticky_err[2] | discrete_err, monitor_err_reg, time_err_reg, clock_err}),
     .dst_clk(clk_core), .dst_rst(rst_core), .level(reg_levels), .pulse(), .tmr_err(sync_err[2])
   );
 
@@ -604,12 +609,32 @@ module corvina_top #(
     .q(alarm_core), .copies(alarm_core_copies), .err(sticky_err[3])
   );
 
-  assign alarm_err = |{sticky_err, collect_err, sync_err, edge_err};
+  // alarm discrete
+  // The alarms of the other domains are taken into reg and the pin is the vote of one reg
+  // register, so alarm_n changes only after a reg edge and never glitches when one alarm clears
+  // as another is raised. The register holds the active-low level, so it resets to no alarm.
+  logic [2:0] alarm_view;
+  logic view_err, pin_err;
+
+  tmr_sync #(.W(3)) alarm_view_sync (
+    .clk(clk_reg), .rst(rst_reg_hard),
+    .async_in({{alarm_core_copies[2], alarm_rxb_copies[2], alarm_rxa_copies[2]},
+               {alarm_core_copies[1], alarm_rxb_copies[1], alarm_rxa_copies[1]},
+               {alarm_core_copies[0], alarm_rxb_copies[0], alarm_rxa_copies[0]}}),
+    .q(alarm_view), .copies(), .err(view_err)
+  );
+
+  tmr_reg #(.W(1), .INIT(1'b1)) alarm_pin (
+    .clk(clk_reg), .rst(rst_reg_hard), .en(1'b1), .d(~(|alarm_view | alarm_reg | lock_alarm)),
+    .q(alarm_n), .copies(), .err(pin_err)
+  );
+
+  assign discrete_err = view_err | pin_err;
+  assign alarm_err = |{sticky_err, collect_err, sync_err, edge_err, discrete_err};
 
   /* verilator lint_on PINCONNECTEMPTY */
 
   // discretes
-  assign alarm_n = ~(alarm_rxa | alarm_rxb | alarm_reg | alarm_core | lock_alarm);
   assign holdover_led = holdover;
   assign link_up = ~frame_idle;
 

@@ -44,7 +44,7 @@ Icarus Verilog 13. Build products go to `build/`.
 | `make coverage` | Line coverage of `rtl/` by the testbench, at least 90 % |
 | `make fourstate` | Icarus four-state run of the image (short frames) |
 | `make gate-smoke` | Smoke test of the testbench on the synthesized image netlist |
-| `make pnr SEED=n` | Full place and route (`PNR_FLOORPLAN=1` adds the floorplan script, and `CORVINA_CONTROL_REGIONS=1` its regions for the control blocks) |
+| `make pnr SEED=n` | Full place and route (`PNR_FLOORPLAN=1` adds the control and receiver regions, which are not in the released image) |
 | `make crossings RUN=build/pnr-n` | Every clock crossing of a routed run against its bound |
 | `make bit` | Bitstream of the routed seed-1 run |
 | `make release` | Every full-size result from a clean checkout, the long steps side by side |
@@ -79,7 +79,7 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
 | Gate-level smoke test | 43 passed, 0 failed, 37,321 bits per tributary, all exact | `make gate-smoke` |
 | Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander`, `runs/2026-12-21-wander-window.md` |
 | Planted faults | 13 active rows caught, 6 equivalent, 3 retired, 0 survived | `make mutants-all` |
-| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 61 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
+| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 30 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 3,274 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
 | Synthesis | 65,567 LUT4 equivalent, 52,285 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; 82 % of the TRELLIS_COMB cells after packing; split per unit in the specification | `make synth`, `make unit-utilization` (table from 980ee0e) |
@@ -89,8 +89,8 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
 
 | Item | State |
 | --- | --- |
-| Separated regions for the three core_control instances | Not in the image. Three placers on the structure of release 1.0 and two on that of release 1.1 found no placement with the regions (`runs/2026-12-21-pnr-control.md`, `runs/2026-12-21-pnr-regions-980b8ef.md`). See known issue 2. |
-| Receivers against the left I/O | Not bound in the image. Every binding placed and routed with the bound cells in their regions but lost a receive clock or core, most recently rx_a 126.45 and core 87.90 MHz on the release 1.1 netlist (`runs/2026-12-21-pnr-regions-980b8ef.md`). Unbound, seed 1 keeps 3,979 of the 6,778 receiver cells within 12 columns of the pads. See known issue 3. |
+| Separated regions for the three core_control instances | Not in the image. Without binding, the static placer gives a legal placement with every control cell in its own region, but router1 and router2 could not route it, as squares or as stripes, because the copies' fan-out to each other's voters doubles the wire (`runs/2026-12-22-pnr-regions.md`). See known issue 2. |
+| Receivers against the left I/O | Not in the image. With the receivers constrained to boxes against the left edge, seed 1 of the release 1.1 netlist routed at core 92.35 and rx_a 140.69 MHz, on a store write pointer copy 41 tiles from its voter (`runs/2026-12-22-pnr-regions.md`). Unconstrained, seed 1 keeps 3,979 of the 6,778 receiver cells within 12 columns of the pads. See known issue 3. |
 | rx_a on seed 2 | 150.40 MHz against 152.28, a store write counter copy placed away from its voter. See known issue 1. |
 | Utilization against the estimates | 65,567 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
 
@@ -106,27 +106,24 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
    TC-2, `runs/2026-12-21-pnr-980ee0e.md`), and nextpnr's timing varies by up to 6 %
    between seeds of one netlist.
 2. The three core_control instances are not placed in separated regions, which the
-   requirements ask for. Every copy bit fans out to the voters of the other two instances
-   and to the datapath voters, so the gap between regions puts long nets on each of the
-   9,822 control flip-flops. The static placer, HeAP and the annealing placer each found
-   no placement with the regions (`runs/2026-12-21-pnr-control.md`), and on the release
-   1.1 netlist the static placer again did not finish legalisation and HeAP again found
-   no site for a carry cell of a control block (`runs/2026-12-21-pnr-regions-980b8ef.md`).
-   HeAP fails on the same carry cell whether the control logic is held in the squares or
-   left free and whether the flip-flops tied to carry chains are bound or not, so one
-   carry chain, not yet identified, finds no legal site.
-3. The receivers are not bound against the left I/O in the released image. Three
-   bindings placed and routed with every bound cell in its region. Binding the whole
-   receive domains pushed the store read sides from their block RAMs and cost core 11 %,
-   binding the receivers alone pushed the store write sides from their voters and cost
-   rx_a 13 %, and binding the receivers with the store write sides pulled the store read
-   sides to the left edge and cost core 15 % and rx_a 20 %
-   (`runs/2026-12-21-pnr-timing-fixes.md`, `runs/2026-12-21-pnr-1c6ab41.md`). On the
-   release 1.1 netlist, binding the receivers and the gearbox cost rx_a 27 % and core
-   14 % on seed 1, with the store write counter copies again placed away from their
-   voter (`runs/2026-12-21-pnr-regions-980b8ef.md`). Without binding the placer keeps
-   54 to 80 % of the receiver cells within 12 columns of the pads (59 % on seed 1 of
-   release 1.1).
+   requirements ask for. The region runs of release 1.1 bound each control flip-flop to a
+   site, which held the slices that a carry chain of 7 CCU2C needed, so HeAP found no site
+   for it. Without binding, HeAP found no legal placement with any region, the annealing
+   placer had not converged after 40 minutes, and the static placer legalised the regions,
+   after a pre-route step that moves back the cells its refinement swapped out. Those
+   placements did not route: the wire doubles (0.83 M against 0.41 M), and router1 and
+   router2 made little progress in 10 to 35 minutes, for squares at two densities and for
+   stripes (`runs/2026-12-22-pnr-regions.md`). Every copy bit fans out to the voters of the
+   other two instances, to the disagreement check and to the datapath voters, so the
+   regions need fewer nets between the copies, for example loop records held outside the
+   control blocks or a disagreement check split per instance.
+3. The receivers are not placed against the left I/O in the released image. Region boxes
+   beside their pads, without binding, routed but cost core and rx_a on seed 1 (92.35 and
+   140.69 MHz against 102.26 and 172.83), with a store write pointer copy 41 tiles from
+   its voter (`runs/2026-12-22-pnr-regions.md`). The earlier bindings lost rx_a or core in
+   the same way (`runs/2026-12-21-pnr-1c6ab41.md`, `runs/2026-12-21-pnr-regions-980b8ef.md`).
+   Without regions the placer keeps 54 to 80 % of the receiver cells within 12 columns of
+   the pads (59 % on seed 1 of release 1.1).
 4. The utilization is far above the estimates in the triplicated state (36,271 LUT4
    equivalent against 9,000), because each control block votes all three copies of the
    frame control and computes its own next state, and in the loops (7,499 against
@@ -176,8 +173,15 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
     the source's and the destination's (design review, LL-3). The specification lists
     those crossings with the share of upsets counted twice, derived from the clock
     periods and not measured.
-14. The monitor readout is skipped in the runs that reset a domain, because a soft reset
-    clears or disturbs the counters it compares.
+14. The runs that reset a domain compare the monitor readout with the effect of that
+    reset that the specification gives (Reset of one domain). Besides the trace, counters
+    0 to 15 and 94 to 116, and 16 to 31 when a store dropped, they read only the counters
+    that the reset can change: LOS in the rx and core runs, the RAM error counters in the
+    core run and 88 and 89 in the tx run. Some cases of that table do not arise in the
+    runs and stay unchecked: a drop counted after a core reset (every drop of reset-core
+    falls in the reset or within the two core cycles after it, which the check takes as
+    uncertain), an event lost in the trace clear after a core reset, the gearbox flags
+    lost in a tx reset, and a ref reset that enters holdover by the range check.
 15. The demultiplexer model marks a gap for a container frame with an unknown JC only
     while the frame count is not 0, so a model that first locks on count 0 after a wrap
     (about 82 ms at full size) would not mark it.
