@@ -133,10 +133,12 @@ centre = [int(value) for value in os.environ.get("CORVINA_CONTROL_CENTRE", "78,4
 controls = []
 if os.environ.get("CORVINA_CONTROL_REGIONS", "1") == "1":
     pattern = re.compile(r"^control([0-2])\.")
+    # cells left out of the regions by name, for trials
+    exclude = re.compile(os.environ.get("CORVINA_CONTROL_EXCLUDE", "^$"))
     cells = [[], [], []]
     for name, cell in ctx.cells:
         match = pattern.match(name)
-        if match and cell.type in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+        if match and cell.type in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW") and not exclude.search(name):
             cells[int(match.group(1))].append(name)
     if not all(cells):
         raise RuntimeError("floorplan: no control block instances control0 to control2 in the netlist")

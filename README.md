@@ -114,13 +114,15 @@ come from that run unless a row names another. Release 1.0, the run of commit 4f
    placements did not route: the wire doubles (0.83 M against 0.41 M), and router1 and
    router2 made little progress in 10 to 35 minutes, for squares at two densities and for
    stripes (`runs/2026-12-22-pnr-regions.md`). Every copy bit fans out to the voters of the
-   other two instances, to the disagreement check and to the datapath voters, so the
-   regions need fewer nets between the copies, for example loop records held outside the
-   control blocks or a disagreement check split per instance.
+   other two instances, to the disagreement check and to the datapath voters. Leaving the
+   loop records out of the regions did not make them route, so the regions need fewer
+   nets between the copies in the frame control and the disagreement check as well.
 3. The receivers are not placed against the left I/O in the released image. Region boxes
    beside their pads, without binding, routed but cost core and rx_a on seed 1 (92.35 and
-   140.69 MHz against 102.26 and 172.83), with a store write pointer copy 41 tiles from
-   its voter (`runs/2026-12-22-pnr-regions.md`). The earlier bindings lost rx_a or core in
+   140.69 MHz against 102.26 and 172.83) and on seed 2 (90.00 and 130.96), with store
+   write pointer and counter copies about 40 tiles from their voters, and with the store
+   write sides in the boxes as well the static placer did not legalise in an hour
+   (`runs/2026-12-22-pnr-regions.md`). The earlier bindings lost rx_a or core in
    the same way (`runs/2026-12-21-pnr-1c6ab41.md`, `runs/2026-12-21-pnr-regions-980b8ef.md`).
    Without regions the placer keeps 54 to 80 % of the receiver cells within 12 columns of
    the pads (59 % on seed 1 of release 1.1).

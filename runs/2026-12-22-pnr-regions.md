@@ -55,10 +55,15 @@ the disagreement check and to the datapath voters, so separating the copies doub
 wire, and the nets that cross into and out of each region exceed the routing at its edges.
 Stripes facing each other along 70 rows cut the wire by a quarter and did not route either.
 
-The separated control regions therefore need fewer nets between the copies, not another
-placement. The candidates are the loop records (1,928 of each instance's 3,274
-flip-flops), whose three copies every engine votes, and the comparator tree of the
-disagreement check, which reads all three copies of about 2,800 bits (8,352 LUT inputs).
+A further trial, pR, left the 1,928 loop record flip-flops of each instance out of the
+squares, as if the records were held outside the control blocks. The wire fell to 0.66 M,
+and router1 again ripped up 400 to 600 of each thousand arcs at 33 to 53 s a thousand
+(13,000 iterations in 208 s, stopped). The records alone are therefore not what congests
+the regions. The 1,346 frame control bits of each instance, which the other two instances
+and the datapath voters vote, and the comparator tree of the disagreement check, which
+reads all three copies of about 2,800 bits (8,352 LUT inputs), are enough to exceed the
+routing into and out of each region. The separated control regions need fewer nets
+between the copies, not another placement.
 
 ## Receivers
 
@@ -66,11 +71,20 @@ disagreement check, which reads all three copies of about 2,800 bits (8,352 LUT 
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | release 1.1, seed 1 | none | 102.26 | 172.83 | 160.05 | 177.97 | 99.90 | 128.68 |
 | rC, seed 1 | receivers, boxes (2,10)-(18,42) and (2,55)-(17,90) | 92.35 | 140.69 | 153.85 | 196.73 | 101.93 | 114.59 |
+| release 1.1, seed 2 | none | 105.44 | 150.40 | 164.39 | 182.48 | 103.43 | 117.51 |
+| rF, seed 2 | receivers, the same boxes | 90.00 | 130.96 | 168.12 | 182.02 | 102.01 | 126.55 |
 
 The clocks need core 96.67, rx 152.28, tx 157.27 MHz. The worst rx_a path of rC runs from
 a copy of a store's write pointer at (41,28) to its voter at (2,6) and back, 6.35 ns of
 routing in 7.11 ns. The voter follows the receiver data to the left edge and the copy
-follows the core-side synchronizer that reads it.
+follows the core-side synchronizer that reads it. On seed 2 the same happens to a store's
+write counter and write pointer (voter at (5,28), copy at (42,9), 7.64 ns), and the worst
+core path runs from the framer's flag vote at (122,66) through a multiplexer's ready
+logic at (41,61) and back into the framer's word at (83,61), 9.28 ns of routing.
+
+A third trial, rD, put the store write sides (the rx-domain registers of each store) in
+the boxes with the receivers, which widened them to 30 columns (6,669 cells each). The
+static placer's strict legalisation had not finished after 60 minutes and was stopped.
 
 ![stripes](2026-12-22-pnr-stripes-placement.png)
 
