@@ -83,6 +83,16 @@ module regmap_tb;
   int passed = 0;
   int failed = 0;
 
+  // A fault that stalls the bus must end the run as a failure. The whole test simulates
+  // about 33 ms.
+  initial begin
+    #100.0e6;
+    failed++;
+    $display("FAIL  watchdog  run still going at %0.1f us", $realtime / 1000.0);
+    $display("%0d passed, %0d failed", passed, failed);
+    $fatal(1, "register map test stopped by the watchdog");
+  end
+
   initial void'($value$plusargs("plant=%s", plant));
 
   function automatic void report(input string name, input bit ok, input string detail);

@@ -54,56 +54,60 @@ Icarus Verilog 13. Build products go to `build/`.
 
 ## Status
 
-Release 1.1 is the release run of commit 980b8ef (`runs/2026-12-21-release-980b8ef.md`),
-made with `make release` from a clean checkout. Every clock meets its sign-off figure on
-seeds 1, 3 and 4 with no hold violation, and seed 2 misses rx_a by 0.08 ns. Every
-simulation, coverage and planted-fault step of the release passed. The three control
-blocks and the receivers are placed without regions, which stays open. The figures below
-come from that run unless a row names another. Release 1.0, the run of commit 4f86b63
-(`runs/2026-12-21-release-4f86b63.md`), met no seed's timing.
+Release 1.2 is the release run of commit 2980653 (`runs/2026-12-22-release-2980653.md`),
+made with `make release` from a clean checkout. It does not meet the timing sign-off:
+only seed 4 meets every clock, and the committed seed 1 misses core and rx_a. Every
+simulation, coverage and crossing step passed, and two planted faults ran into the
+campaign's time-out, which a watchdog in the register map test fixes after the run. The
+three control blocks and the receivers are placed without regions, which stays open
+(`runs/2026-12-22-pnr-regions.md`). The figures below come from the release 1.2 run
+unless a row names another. Release 1.1, the run of commit 980b8ef
+(`runs/2026-12-21-release-980b8ef.md`), met every clock on seeds 1, 3 and 4 with a
+netlist 36 LUT4 equivalent smaller.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| Clocks on the committed seed and two others | seeds 1, 3 and 4 meet every clock: core 99.72 to 102.26 MHz against 96.67, rx_a 165.18 to 172.83 and rx_b 154.73 to 161.21 against 152.28, tx 177.97 to 202.88 against 157.27, reg 94.54 to 99.90 against 50.25, term_ref 121.37 to 130.33 against 75.57; no hold violation on any seed | `make pnr`, seeds 1 to 4, and `make seed-check` |
-| CI from a clean checkout | 11 steps passed, 0 failed: 999 s as the ci step of the release run, and 1,059 s for `bash .ci/run` on a clean clone of 27d9f78 with an empty HOME while two place-and-route runs shared the machine | `make ci`, `bash .ci/run` |
-| Short-frame top-level testbench, 21 runs | nominal 46 passed, 0 failed with every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout; one soft reset of each domain alone in mid-traffic with an access in the first cycle after it at every port behind it; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
-| Full-frame run, 10.5 ms | 48 passed, 0 failed, 1,567,337 to 1,567,625 bits per tributary, all exact | `make sim-full` |
-| Upset in every triplicated copy, short frames | 3,951 planned, 3,951 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
+| CI from a clean checkout | 11 steps passed, 0 failed: 998 s as the ci step of the release run, and 1,109 s for `bash .ci/run` on a clean clone of b25d4e0 with an empty HOME while the release ran | `make ci`, `bash .ci/run` |
+| Short-frame top-level testbench, 21 runs | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
+| Full-frame run | 50 passed, 0 failed, 1,567,337 to 1,567,625 bits per tributary, all exact | `make sim-full` |
+| Upset in every triplicated copy, short frames | 3,960 planned, 3,960 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
 | Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
-| Reference ramped to 1,600 ppm in mid-traffic | holdover and framed idle, every tributary exact | `make sim-short`, run ref-ramp |
+| Reference ramped to 3,200 ppm in mid-traffic | holdover and framed idle, every tributary exact | `make sim-short`, run ref-ramp |
+| Reference at constant offsets | every offset from 0 to ±2,800 ppm settles into one state over 400 gates, within ±266 ppm qualified at the first gate, beyond ±1,333 ppm never | `make unit-clock`, runs ref-settle and ref-drift |
 | Icarus four-state run of the image, short frames | 165 passed, 0 failed, both planted unknowns caught | `make fourstate` |
-| Line coverage, short frames | 97.7 % (836 of 856 instrumented lines that synthesis sees), 97.3 % with simulation-only lines; lowest reg_file 75.0 %, xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
-| Gate-level smoke test | 43 passed, 0 failed, 37,321 bits per tributary, all exact | `make gate-smoke` |
-| Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander`, `runs/2026-12-21-wander-window.md` |
-| Planted faults | 13 active rows caught, 6 equivalent, 3 retired, 0 survived | `make mutants-all` |
-| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, all passed; clock-domain unit tests 30 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
+| Line coverage, short frames | 98.2 % (841 of 856 instrumented lines that synthesis sees), 97.9 % with simulation-only lines; reg_file 100 %, lowest xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
+| Gate-level smoke test | 45 passed, 0 failed, every tributary exact | `make gate-smoke` |
+| Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander` |
+| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, register map 1,504 checks, all passed; clock-domain unit tests 61 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 3,274 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
-| Synthesis | 65,567 LUT4 equivalent, 52,285 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; 82 % of the TRELLIS_COMB cells after packing; split per unit in the specification | `make synth`, `make unit-utilization` (table from 980ee0e) |
-| Clock crossings of the routed seed 1 | 222 crossings, none unlisted, every one within its bound; reclocked and bypassed synchronizers rejected | `make crossings RUN=build/pnr-1`, the release step crossings-seed-1 |
+| Synthesis | 65,603 LUT4 equivalent, 52,307 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; 82 % of the TRELLIS_COMB cells after packing; split per unit in the specification | `make synth`, `make unit-utilization` |
+| Clock crossings of the routed seed 1 | 225 crossings, none unlisted, every one within its bound; reclocked and bypassed synchronizers rejected | the release step crossings-seed-1 |
 
 ### Open
 
 | Item | State |
 | --- | --- |
+| Clocks on the committed seed and one other | Not met in release 1.2. Seed 4 meets every clock. Seed 1: core 93.55 MHz against 96.67 and rx_a 141.74 against 152.28; seed 2: rx_a 151.70; seed 3: core 92.52, rx_a 150.88, rx_b 148.32. See known issue 1. |
 | Separated regions for the three core_control instances | Not in the image. Without binding, the static placer gives a legal placement with every control cell in its own region, but router1 and router2 could not route it, as squares or as stripes, because the copies' fan-out to each other's voters doubles the wire (`runs/2026-12-22-pnr-regions.md`). See known issue 2. |
-| Receivers against the left I/O | Not in the image. With the receivers constrained to boxes against the left edge, seed 1 of the release 1.1 netlist routed at core 92.35 and rx_a 140.69 MHz, on a store write pointer copy 41 tiles from its voter (`runs/2026-12-22-pnr-regions.md`). Unconstrained, seed 1 keeps 3,979 of the 6,778 receiver cells within 12 columns of the pads. See known issue 3. |
-| rx_a on seed 2 | 150.40 MHz against 152.28, a store write counter copy placed away from its voter. See known issue 1. |
-| Utilization against the estimates | 65,567 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
+| Receivers against the left I/O | Not in the image. With the receivers constrained to boxes against the left edge, seeds 1 and 2 of the release 1.1 netlist routed at core 92.35 and 90.00 MHz and rx_a 140.69 and 130.96 MHz (`runs/2026-12-22-pnr-regions.md`). See known issue 3. |
+| Planted faults in the release run | M014 and M015 ran unit-test into the time-out; the register map test now has a watchdog (see the release record). |
+| Utilization against the estimates | 65,603 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
 
 ## Known issues
 
-1. Seed 2 of the release misses rx_a by 0.08 ns (150.40 MHz), on a store write counter
-   copy placed away from its voter, while seeds 1, 3 and 4 meet every clock. The
-   margins are small: seed 1 has 0.565 ns of setup slack on core, 0.318 ns on rx_b and
-   0.739 ns on tx. Its worst core path runs from a store's read pointer through the
-   empty flag into a multiplexer's registered read request, and the worst rx paths are
-   the alarm collection of the receive domains. The image reached these figures by
-   freeing 11,415 LUT4 equivalent and registering four paths (design review TC-1 and
-   TC-2, `runs/2026-12-21-pnr-980ee0e.md`), and nextpnr's timing varies by up to 6 %
+1. Release 1.2 meets every clock on seed 4 only, and the committed seed 1 misses core
+   (93.55 MHz) and rx_a (141.74 MHz). Release 1.1 met seeds 1, 3 and 4 by 0.1 to 0.8 ns,
+   and a netlist 36 LUT4 equivalent larger moved three seeds past the limit. The rx paths
+   are store write-side registers whose copies sit 20 to 35 tiles from their voter, one
+   copy drawn to the core-side synchronizer or block RAM that reads it and the voter to
+   the receiver (trib[0]'s write counter on seeds 1, 2 and 4). The core paths run from a
+   store's read pointer into a multiplexer's registered request, and from the framer's
+   control votes through the multiplexers' ready terms into the framer's word, across the
+   die (`runs/2026-12-22-release-2980653.md`). nextpnr's timing varies by up to 6 %
    between seeds of one netlist.
 2. The three core_control instances are not placed in separated regions, which the
    requirements ask for. The region runs of release 1.1 bound each control flip-flop to a
