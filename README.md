@@ -119,8 +119,9 @@ netlist 36 LUT4 equivalent smaller.
    router2 made little progress in 10 to 35 minutes, for squares at two densities and for
    stripes (`runs/2026-12-22-pnr-regions.md`). Every copy bit fans out to the voters of the
    other two instances, to the disagreement check and to the datapath voters. Leaving the
-   loop records out of the regions did not make them route, so the regions need fewer
-   nets between the copies in the frame control and the disagreement check as well.
+   loop records out of the regions, and also removing the disagreement check in a scratch
+   netlist, did not make them route, so the cross-voting of the 1,346 frame control bits of
+   each instance congests the regions by itself.
 3. The receivers are not placed against the left I/O in the released image. Region boxes
    beside their pads, without binding, routed but cost core and rx_a on seed 1 (92.35 and
    140.69 MHz against 102.26 and 172.83) and on seed 2 (90.00 and 130.96), with store

@@ -65,6 +65,18 @@ reads all three copies of about 2,800 bits (8,352 LUT inputs), are enough to exc
 routing into and out of each region. The separated control regions need fewer nets
 between the copies, not another placement.
 
+Two more trials on a scratch netlist of the RTL of 2980653 with the disagreement check removed
+(control_err tied low, 61,882 LUT4 equivalent) tested how far the frame control alone
+congests. With the records in the squares (pX2) the wire was 0.78 M, and without them
+(pX1) 0.62 M. The static placer and the repair gave legal placements that passed the
+pre-route check (1,042 and 1,181 cells moved back), and router1 again ripped up 400 to
+490 of each thousand arcs at 21 to 57 s a thousand (pX1: 22,000 iterations in 344 s with
+255,505 arcs left; pX2: 15,000 in 267 s with 255,609 left), stopped. So the cross-voting
+of the 1,346 frame control bits of each instance, which the other two instances and the
+datapath voters read, is enough by itself to congest the regions. Neither moving the
+records to block RAM nor splitting the check would make them route without also cutting
+those nets.
+
 ## Receivers
 
 | Run | Receiver regions | core | rx_a | rx_b | tx | reg | term_ref |
