@@ -466,6 +466,48 @@ that led to the change, what the change gives up and the test that covers it.
        reset-rx_b reset a store's crossing in traffic. A simulation check in the
        multiplexer stops a run when a read word is missing while the store is not
        empty.
+   * - TC-3
+     - Release 1.2 met every clock on one seed of four. Its worst rx paths ran from a
+       store write counter or pointer copy to its voter 20 to 36 tiles away. The copies
+       of each pointer fed the far side's synchronizer, and the crossing clear that
+       resets them also fed the far side's view of the crossing state, so the placer
+       drew them towards the other domain.
+     - Major
+     - Every pointer copy and every crossing-state level passes one register of its
+       own domain (tmr_export) before the far synchronizer, and the pointer stages take
+       the domain reset rather than the clear. Each crossing gains one source cycle.
+     - ``tb/unit/store_reset_tb.sv`` and ``tb/unit/gearbox_reset_tb.sv`` (``make
+       unit-test``): no stale, lost or reordered word across 40 crossing resets, and
+       the measured ready times given in the specification. ``make sim-short`` runs
+       reset-rx_a, reset-rx_b, reset-core and reset-tx. ``make crossings`` on the
+       routed image.
+   * - TC-4
+     - The worst core paths of release 1.2 ran from a store's read pointer copy through
+       its voter and the 11-bit empty compare into a multiplexer's request register,
+       and from the framer's control votes through the multiplexers' ready terms back
+       into the framer's word, across the die.
+     - Major
+     - The store registers its empty flag for the multiplexers (triplicated, one core
+       cycle late), which is safe because a store is read at most every fourth cycle.
+       The framer registers the control fields it reads once per copy beside its voters
+       and works one cycle behind the control blocks. The multiplexer holds its head
+       word at zero while not ready, so the framer takes the word without the ready
+       flag.
+     - ``tb/unit/store_reset_tb.sv``: the registered flag equals the live flag one
+       read cycle later in every cycle out of reset. Simulation checks in the
+       multiplexer (a read word missing while the store is not empty) and in the
+       framer (a word offered while not ready) stop a run. ``make sim-short`` and
+       ``make sim-full``: every tributary bit-exact.
+   * - TC-5
+     - The rx_b path of seed 3 in release 1.2 ran from the first stage of the store
+       flag collection, whose copies lie beside the eight stores, through its
+       disagreement flag into the flag synchronizer towards core.
+     - Minor
+     - The collection's own disagreement is registered once more in a triplicated
+       stage, so it reaches the alarm one cycle later.
+     - ``make sim-campaign`` run upsets: every upset in the collection stages is
+       masked and the alarm is raised. Not checked for this change: the time from a
+       collection stage's disagreement to the alarm.
 
 Findings on release 1.1
 -----------------------

@@ -389,8 +389,8 @@ the same cycle. This includes the first rx cycle after an rx reset and every cyc
 which the crossing is not ready. The register is written to the store when the
 crossing is ready and the store is not full, one rx cycle after the word was taken at
 the earliest. Full is judged against a registered view of the synchronized read
-pointer, which can only lag, so a place freed by a read becomes usable 2 to 4 rx
-cycles later.
+pointer, which can only lag, so a place freed by a read becomes usable one core cycle
+and 2 to 4 rx cycles later.
 
 A word offered while the register holds a word that cannot be written is dropped, and
 the dropped-bit count grows by 32. The count is 32 bits wide in the rx domain, wraps at
@@ -414,8 +414,17 @@ fill is the synchronized write pointer less the read pointer (0 to 1,024 words).
 decoded write pointer and the difference are each registered, so the fill lags the
 synchronized write pointer by two cycles and the read pointer by one. While the crossing
 is not ready the store reads as empty, and the fill reads 0 from the next cycle. A written word
-becomes visible to the read side once its pointer has passed the two-stage
-synchronizer.
+becomes visible to the read side once its pointer has passed one more rx register and the
+two-stage synchronizer.
+
+Each pointer copy passes one register of its own domain (tmr_export) before the other
+domain's synchronizer, so that a pointer's copies and its voter have no net in common with
+the far domain. Without that stage the placer drew pointer copies 20 to 35 tiles from their
+voter towards the other side's synchronizer, and those were the worst rx paths of release
+1.2. The stage adds one source cycle to each pointer crossing. It takes its domain's
+reset rather than the crossing clear, so that the clear level has no sink towards the
+other domain either, and it follows a cleared pointer one cycle later, while the partner
+has not yet seen the clear.
 
 Loops
 -----
@@ -740,7 +749,11 @@ At a data position the walker reads the tributary's store. If the store is empty
 position carries 32'h0 and an underrun strobe is raised, and the tributary loses a
 word. The read request is decided from the walker vote and the empty flag and is
 registered in the multiplexer before it reaches the store, because the store's read
-counter lies far from the voters. The store cannot turn empty in the cycle between,
+counter lies far from the voters. The empty flag that the multiplexer sees is itself
+registered in the store (empty_seen, triplicated) and is one core cycle late, because
+the pointer compare and the request logic did not fit in one cycle together. A store is
+read at most every fourth cycle, so the flag seen at the next read of a store always
+includes the read before it. The store cannot turn empty in the cycle between,
 because one store is read at most every fourth word. Every word, read or generated,
 passes through the same 4-cycle pipeline (request register and store latency), so words
 reach the buffer in walk order. A container draws at most one word every four core
@@ -764,10 +777,20 @@ outer rule for the position's container and, when the frame is not idle and the
 gearbox write side is ready, pops the container's next word. The framer registers the
 three copies of the gearbox ready terms beside its pop logic and votes them there, so
 it sees ready one cycle late, and a word popped in the cycle after ready falls is lost
-with the gearbox contents. If the container has no word ready, the position carries
+with the gearbox contents. The framer fields that the word assembly reads (word index,
+multiframe count, scrambler state, announced counts, frame state and word flags) are
+registered once per copy at the framer's input, with the reset values of the control
+blocks, and voted there. Each copy then reaches the framer from a register beside its
+voter, and has a whole cycle to cross from its control block, where the control copies
+lie up to 99 tiles from the framer. The framer therefore works one cycle behind the
+control blocks, and all its outputs (pops, gearbox data and valid, the idle flag) move
+together. If the container has no word ready, the position carries
 32'h0 and an underrun strobe is raised. The pop request leaves out the container's ready
 flag, which the multiplexer applies to it, so the flag does not travel to the framer and
-back within one cycle. The outer
+back within one cycle. For the same reason the framer takes the container's head word
+without its ready flag, and the multiplexer holds that word at zero whenever no word is
+ready (after a pop that finds nothing to load, and during a core reset). A simulation
+check in the framer stops a run if a container that is not ready offers a non-zero word. The outer
 counts of a frame are the ones announced in the frame before. The container loops are
 started at word F − 64, their results are latched at commit and announced from the
 next frame on.
@@ -1866,7 +1889,9 @@ halves beside their voters, so an upset in one of those flip-flops raises the fl
 cycle as a disagreement would. The status bits of a domain then pass two triplicated
 register stages before they set an alarm or cross (err_collect). The first stage registers each unit's bit, the second
 registers the OR of groups of four, and the alarm follows a disagreement two cycles
-later. Without the stages, the synthesized OR tree ran from voters on one side of the
+later. The stages' own disagreement is registered once more in a third triplicated
+register, because the first stage's copies lie beside the units that they watch, so an
+upset in a stage raises its flag one cycle later. Without the stages, the synthesized OR tree ran from voters on one side of the
 die through the voters of other units, and it was the worst path of every clock.
 A group level in core comes from err_collect without a stretch, so it can rise every
 other cycle, and the pending counters of counters 94 to 109 have 9 bits for that rate.
@@ -1905,6 +1930,11 @@ Reference edge count, term_ref to the transmit timing loop       9           10 
 Stretch register of a group flag synchronizer from reg           Its flag's  14          87.5 %
 Stretch register of the group flag synchronizer from term_ref    9           14          25 %
 ================================================================ =========== =========== ======
+
+A copy of the register stage in front of a store or gearbox pointer synchronizer, or of
+the gearbox running level, has no voter in its own domain. Its upset is flagged only by the
+destination's synchronizer, with the share above where the destination is slower, and not
+at all from rx or tx into core. It is masked like any other.
 
 A stretch copy raises the flag that it carries, so its upset is counted in that flag's
 group, and in group 14 when the copies' difference is taken in core. The flag
@@ -2122,11 +2152,11 @@ is 10.67 ns into core, 6.67 ns into rx or tx and 20 ns into reg.
      - Synchronizer
      - Routed-delay bound
    * - rx to core
-     - Store write pointer, 11-bit Gray, 3 copies
+     - Store write pointer, 11-bit Gray, 3 copies, each from a source register (tmr_export)
      - tmr_sync, 2 stages
      - Skew across all bits under 6.67 ns
    * - core to rx
-     - Store read pointer, 11-bit Gray, 3 copies
+     - Store read pointer, 11-bit Gray, 3 copies, each from a source register (tmr_export)
      - tmr_sync, 2 stages
      - Skew across all bits under 6.67 ns
    * - rx to core
@@ -2135,7 +2165,7 @@ is 10.67 ns into core, 6.67 ns into rx or tx and 20 ns into reg.
      - None beyond the pointer's, because a word is read at least two core edges
        after its pointer changes
    * - rx and core, both ways
-     - Store crossing reset levels
+     - Store crossing reset levels, each from a source register (tmr_export)
      - tmr_sync, 2 stages
      - Levels are held until acknowledged. Delay under one destination period keeps
        the stated latencies
@@ -2182,7 +2212,7 @@ is 10.67 ns into core, 6.67 ns into rx or tx and 20 ns into reg.
      - tmr_sync, 2 stages
      - Skew across all bits under 6.67 ns
    * - core and tx, both ways
-     - Gearbox crossing reset levels
+     - Gearbox crossing reset levels, each from a source register (tmr_export)
      - tmr_sync, 2 stages
      - As for the store crossing reset
    * - core to tx
@@ -2325,7 +2355,10 @@ Crossing reset
 A store or the gearbox is reset as a unit, so that a partner never samples a pointer
 that is cleared under it (design review, DR-3). The write side (side A) sequences and
 the read side (side B) follows, each through a triplicated one-hot state whose levels
-cross through tmr_sync.
+cross through tmr_sync. Each copy's levels pass one register of their own side
+(tmr_export) before the far synchronizer, so the clear level that resets a side's pointer
+copies has no sink in the other domain. These registers reset to the levels of their
+side's reset state, so a reset is seen by the partner as quickly as without them.
 
 =========== ======================================================================
 A state     Exit
@@ -2356,26 +2389,28 @@ made in that cycle is discarded by the clear.
 ================================== ===============================================
 Store event                        Timing
 ================================== ===============================================
-Power-up                           Write ready 21 rx cycles and read ready 14 core
-                                   cycles after the domain resets end. A word
+Power-up                           Write ready 25 to 28 rx cycles and read ready 18
+                                   to 20 core cycles after the domain resets end. A word
                                    offered from the first rx cycle on is held and
                                    written at write ready
 rx reset alone                     Writes stop at once. Read ready drops 3 to 4 core
                                    edges later, and reads in that window return up
                                    to 3 words written before the reset, in order.
-                                   Write ready returns 21 rx cycles after the reset
-                                   ends, read ready 3 to 4 core cycles after that.
+                                   Write ready returns 25 to 28 rx cycles after the
+                                   reset ends, read ready 4 core cycles after that.
                                    A word offered in the first rx cycle after the
                                    reset ends is held and written at write ready
 core reset alone                   Ready 0, empty 1 and fill 0 at once. The write
-                                   side stops 3 to 5 rx cycles later, and the first
+                                   side stops 3 rx cycles later, and the first
                                    word offered after that is held and written when
                                    the crossing is ready again. Read ready returns
-                                   14 to 16 core cycles after the reset ends
+                                   17 to 18 core cycles after the reset ends
 ================================== ===============================================
 
 After a crossing reset no word leaves the store until the first new write, apart from
-the words already read out as above.
+the words already read out as above. The cycle counts are those of the store unit
+test, whose clocks run at +47 ppm (rx) and −31 ppm (core) with the reset requests at
+random phases.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~

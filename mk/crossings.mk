@@ -29,16 +29,16 @@ $(crossings_base).passed: $(crossings_base).inputs
 	image=0; edited=0; \
 	$(PYTHON) scripts/crossings.py $(crossings_netlist) $(crossings_delays) --output $(crossings_base).txt || image=1; \
 	$(PYTHON) scripts/netlist_edit.py $(crossings_netlist) $(crossings_base)-reclocked.json \
-	  --cell 'store\.write_sync\.chain\[0\]\.flop\[0\]\.' --clock-of 'store\.write_pointer\.copy0\.' || edited=1; \
+	  --cell 'store\.write_sync\.chain\[0\]\.flop\[0\]\.' --clock-of 'store\.write_export\.copy0\.' || edited=1; \
 	! $(PYTHON) scripts/crossings.py $(crossings_base)-reclocked.json $(crossings_delays) \
 	  --output $(crossings_base)-reclocked.txt > /dev/null || edited=1; \
 	grep -q "not a listed crossing: clk_rx[ab] .*store\.write_sync\.flop\[0\] to clk_core .*store\.write_sync\.flop\[1\]" \
 	  $(crossings_base)-reclocked.txt || edited=1; \
 	$(PYTHON) scripts/netlist_edit.py $(crossings_netlist) $(crossings_base)-rewired.json \
-	  --cell 'store\.write_sync\.chain\[0\]\.flop\[1\]\.' --input-from 'store\.write_pointer\.copy0\.' || edited=1; \
+	  --cell 'store\.write_sync\.chain\[0\]\.flop\[1\]\.' --input-from 'store\.write_export\.copy0\.' || edited=1; \
 	! $(PYTHON) scripts/crossings.py $(crossings_base)-rewired.json $(crossings_delays) \
 	  --output $(crossings_base)-rewired.txt > /dev/null || edited=1; \
-	grep -q "not a listed crossing: clk_rx[ab] .*store\.write_pointer to clk_core .*store\.write_sync\.flop\[1\]" \
+	grep -q "not a listed crossing: clk_rx[ab] .*store\.write_export to clk_core .*store\.write_sync\.flop\[1\]" \
 	  $(crossings_base)-rewired.txt || edited=1; \
 	$(PYTHON) scripts/netlist_edit.py $(crossings_netlist) $(crossings_base)-flag.json \
 	  --cell 'rxa_flags\.level_view\.chain\[0\]\.flop\[1\]\.' --input-from 'rxa_flags\.flag_bit\[0\]\.stretch\.copy0\.' || edited=1; \
@@ -74,7 +74,7 @@ $(CROSSINGS_PROBE)/passed: $(CROSSINGS_PROBE)/inputs
 	$(MAKE) --no-print-directory crossings RUN=$(CROSSINGS_PROBE) CROSSINGS_PREFIX= CROSSINGS_OUT=$(CROSSINGS_PROBE)
 	grep -q "^gray .*store\.write_sync\.flop\[0\] .* met$$" $(CROSSINGS_PROBE)/crossings.txt
 	grep -q "report has 1 crossing endpoints that the netlist trace did not find" $(CROSSINGS_PROBE)/crossings-reclocked.txt
-	sed -E '/INTERCONNECT store\.write_pointer\.copy0\.q_TRELLIS_FF_Q\/Q store\.write_sync/ s/\([0-9]+:[0-9]+:[0-9]+\)/(9000:9000:9000)/g' \
+	sed -E '/INTERCONNECT store\.write_export\.copy0\.q_TRELLIS_FF_Q\/Q store\.write_sync/ s/\([0-9]+:[0-9]+:[0-9]+\)/(9000:9000:9000)/g' \
 	  $(CROSSINGS_PROBE)/routed.sdf > $(CROSSINGS_PROBE)/slow.sdf
 	! $(PYTHON) scripts/crossings.py $(CROSSINGS_PROBE)/routed.json --sdf $(CROSSINGS_PROBE)/slow.sdf \
 	  --output $(CROSSINGS_PROBE)/slow.txt > /dev/null

@@ -36,10 +36,19 @@ module err_collect #(
   tmr_reg #(.W(G)) second_stage (
     .clk(clk), .rst(rst), .en(1'b1), .d(grouped), .q(second), .copies(), .err(second_err)
   );
+
+  // The stages' own disagreement is registered once more, because the first stage's copies
+  // lie beside the units that they watch and its voter flag spans all of them. The register
+  // is triplicated, and its own disagreement joins the flag without a register.
+  logic stage_seen, seen_err;
+
+  tmr_reg #(.W(1)) stage_view (
+    .clk(clk), .rst(rst), .en(1'b1), .d(first_err | second_err), .q(stage_seen), .copies(), .err(seen_err)
+  );
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign err_groups = second;
   assign err_out = |second;
-  assign stage_err = first_err | second_err;
+  assign stage_err = stage_seen | seen_err;
 
 endmodule

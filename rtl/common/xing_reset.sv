@@ -68,8 +68,17 @@ module xing_reset (
     assign b_levels[k] = {|(b_copies[k] & B_RUN), b_clear[k], |(b_copies[k] & B_REQUEST)};
   end
 
+  // Each side's levels are registered once per copy before the far synchronizer, so the
+  // clear level that resets a side's pointer copies has no sink in the other domain. The stages
+  // reset to the levels of their side's reset state.
+  logic [2:0][2:0] b_levels_exported;
+  logic [2:0][1:0] a_levels_exported;
+
+  tmr_export #(.W(3), .INIT(3'b001)) b_export (.clk(bclk), .rst(brst), .d(b_levels), .q(b_levels_exported));
+  tmr_export #(.W(2)) a_export (.clk(aclk), .rst(arst), .d(a_levels), .q(a_levels_exported));
+
   tmr_sync #(.W(3)) b_view (
-    .clk(aclk), .rst(arst), .async_in(b_levels),
+    .clk(aclk), .rst(arst), .async_in(b_levels_exported),
     .q({b_running, b_clearing, b_request}), .err(b_levels_err)
   );
 
@@ -80,7 +89,7 @@ module xing_reset (
 
   // side b follower
   tmr_sync #(.W(2)) a_view (
-    .clk(bclk), .rst(brst), .async_in(a_levels),
+    .clk(bclk), .rst(brst), .async_in(a_levels_exported),
     .q({a_running, a_clearing}), .err(a_levels_err)
   );
 

@@ -186,9 +186,22 @@ module container_mux #(
   assign stored = buffer[read_address];
   assign syndrome = ecc_syndrome(stored);
 
+  // The head reads zero whenever no word is ready, so the framer can take it without the
+  // ready flag, which would otherwise run from the framer's pop decision out to the
+  // multiplexer and back within one cycle.
+  logic word_reset;
+
+  assign word_reset = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
+
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk)
-    if (load)
+    if (word_reset)
+      word <= '0;
+    else if (load)
       word <= buffered ? ecc_correct(stored, syndrome) : arrival;
+    else if (pop)
+      word <= '0;
+  /* verilator lint_on SYNCASYNCNET */
 
   // The read address is a plain copy of the next read pointer, which keeps the voter out of
   // the decode path. It is reloaded every cycle, so an upset misreads one word at most.

@@ -14,6 +14,7 @@ module trib_store (
   output logic        rd_ded,
   output logic [$clog2(corvina_pkg::STORE_DEPTH)-1:0] rd_address,
   output logic        empty,
+  output logic        empty_seen,
   output logic [10:0] fill,
   output logic        ready,
   output logic        tmr_err_write,
@@ -167,6 +168,15 @@ module trib_store (
 
   assign empty = !read_ready || read_gray == write_gray_seen;
   assign read_en = rd_en && !empty;
+
+  // A multiplexer decides its request from a registered empty flag, because the pointer compare
+  // and the request logic do not fit in one cycle together. The flag is a cycle late, which a
+  // reader that reads a store at most every fourth cycle never sees after its own read.
+  logic empty_err;
+
+  tmr_reg #(.W(1), .INIT(1'b1)) empty_view (
+    .clk(rclk), .rst(rrst), .en(1'b1), .d(empty), .q(empty_seen), .copies(), .err(empty_err)
+  );
   assign read_count_next = read_count + 1'b1;
   assign ready = read_ready;
 
@@ -203,12 +213,30 @@ module trib_store (
   );
 
   // pointer crossings
+  // Each pointer copy is registered once more in its own domain before the synchronizer, so
+  // the copies, their voter and their clear have no net in common with the far domain.
+  // Without the stage the placer drew pointer copies tens of tiles from their voter towards
+  // the other side's synchronizer. The stage takes the domain reset rather than the crossing
+  // clear for the same reason, and follows a cleared pointer one cycle later, while the
+  // partner is not yet clearing.
+  logic [2:0][PTR-1:0] write_gray_exported, read_gray_exported;
+
+  tmr_export #(.W(PTR)) write_export (
+    .clk(wclk), .rst(wrst), .d(write_gray_copies), .q(write_gray_exported)
+  );
+
+  tmr_export #(.W(PTR)) read_export (
+    .clk(rclk), .rst(rrst), .d(read_gray_copies), .q(read_gray_exported)
+  );
+
   tmr_sync #(.W(PTR)) write_sync (
-    .clk(rclk), .rst(rrst), .async_in(write_gray_copies), .q(write_gray_seen), .err(write_seen_err)
+    .clk(rclk), .rst(rrst), .async_in(write_gray_exported), .q(write_gray_seen),
+    .err(write_seen_err)
   );
 
   tmr_sync #(.W(PTR)) read_sync (
-    .clk(wclk), .rst(wrst), .async_in(read_gray_copies), .q(read_gray_seen), .err(read_seen_err)
+    .clk(wclk), .rst(wrst), .async_in(read_gray_exported), .q(read_gray_seen),
+    .err(read_seen_err)
   );
 
   // decode pipeline
@@ -261,7 +289,7 @@ module trib_store (
 
   assign tmr_err_write = |write_err_halves;
   assign tmr_err_read = crossing_read_err | read_count_err | read_gray_err | write_seen_err
-                      | stage_err | seen_count_err | fill_err;
+                      | stage_err | seen_count_err | fill_err | empty_err;
 
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -163,7 +163,7 @@ module corvina_top #(
       .dropped(store_dropped[t]), .drop_start(store_drop_start[t]),
       .rclk(clk_core), .rrst(rst_core), .rd_en(store_rd_en[t]), .rd_data(store_rd_data[t]),
       .rd_valid(store_rd_valid[t]), .rd_sec(store_sec[t]), .rd_ded(store_ded[t]), .rd_address(store_address[t]),
-      .empty(store_empty[t]),
+      .empty(), .empty_seen(store_empty[t]),
       .fill(fill), .ready(ready), .tmr_err_write(store_err_write[t]), .tmr_err_read(store_err_read[t])
     );
 

@@ -31,21 +31,36 @@ module outer_framer #(
   end
 
   // framer state, voted beside the word assembly
-  logic [2:0][IW-1:0] index_all;
-  logic [2:0][11:0]   multiframe_all;
-  logic [2:0][30:0]   scrambler_all;
-  logic [2:0][47:0]   announced_all;
-  logic [2:0][1:0]    state_all;
-  logic [2:0][8:0]    flags_all;
+  // The fields that the word assembly reads are registered once per copy at the framer's
+  // input, so each copy reaches its voter here from a register beside it and has a whole
+  // cycle to cross from its control block. The framer therefore works one cycle behind the
+  // control blocks. Its outputs (container pops, gearbox data and valid, the idle flag) move
+  // together, and the gearbox ready that it applies keeps its one-cycle lag. Each stage
+  // resets to the value that the control blocks reset to.
+  logic [2:0][IW-1:0] index_in, index_all;
+  logic [2:0][11:0]   multiframe_in, multiframe_all;
+  logic [2:0][30:0]   scrambler_in, scrambler_all;
+  logic [2:0][47:0]   announced_in, announced_all;
+  logic [2:0][1:0]    state_in, state_all;
+  logic [2:0][8:0]    flags_in, flags_all;
 
   for (genvar k = 0; k < 3; k++) begin : fields
-    assign index_all[k] = framer_copies[k][FRAMER_INDEX +: IW];
-    assign multiframe_all[k] = framer_copies[k][FRAMER_MULTIFRAME +: 12];
-    assign scrambler_all[k] = framer_copies[k][FRAMER_SCRAMBLER +: 31];
-    assign announced_all[k] = framer_copies[k][FRAMER_ANNOUNCED +: 48];
-    assign state_all[k] = framer_copies[k][FRAMER_STATE +: 2];
-    assign flags_all[k] = framer_copies[k][FRAMER_FLAGS +: 9];
+    assign index_in[k] = framer_copies[k][FRAMER_INDEX +: IW];
+    assign multiframe_in[k] = framer_copies[k][FRAMER_MULTIFRAME +: 12];
+    assign scrambler_in[k] = framer_copies[k][FRAMER_SCRAMBLER +: 31];
+    assign announced_in[k] = framer_copies[k][FRAMER_ANNOUNCED +: 48];
+    assign state_in[k] = framer_copies[k][FRAMER_STATE +: 2];
+    assign flags_in[k] = framer_copies[k][FRAMER_FLAGS +: 9];
   end
+
+  tmr_export #(.W(IW)) index_stage (.clk(clk), .rst(rst), .d(index_in), .q(index_all));
+  tmr_export #(.W(12)) multiframe_stage (.clk(clk), .rst(rst), .d(multiframe_in), .q(multiframe_all));
+  tmr_export #(.W(31), .INIT(corvina_pkg::SCR_SEED)) scrambler_stage (
+    .clk(clk), .rst(rst), .d(scrambler_in), .q(scrambler_all)
+  );
+  tmr_export #(.W(48)) announced_stage (.clk(clk), .rst(rst), .d(announced_in), .q(announced_all));
+  tmr_export #(.W(2), .INIT(2'b10)) state_stage (.clk(clk), .rst(rst), .d(state_in), .q(state_all));
+  tmr_export #(.W(9), .INIT(9'(1 << FLAG_AW))) flags_stage (.clk(clk), .rst(rst), .d(flags_in), .q(flags_all));
 
   logic [IW-1:0]    word_index;
   logic [11:0]      multiframe;
@@ -109,14 +124,14 @@ module outer_framer #(
 
   // container pops
   logic [1:0] container;
-  logic       take, pop_now;
+  logic       take;
 
   assign container = word_index[1:0];
   assign take = data_slot & ~idle & gear_ready;
-  assign pop_now = take & word_ready[container];
 
-  // The pop leaves out the container's ready flag, which the multiplexer applies itself, so
-  // the flag does not travel to the framer and back in one cycle.
+  // The pop and the word leave out the container's ready flag. The multiplexer applies it to
+  // the pop and holds a zero word while not ready, so the flag does not travel to the framer
+  // and back in one cycle.
   always_comb
     for (int c = 0; c < 4; c++)
       word_pop[c] = take && container == 2'(c);
@@ -139,6 +154,12 @@ module outer_framer #(
   always @(posedge clk)
     if (!data_reset && take && !word_ready[container])
       $error("outer_framer: container %0d had no word ready at a data position", container);
+
+  // a container that is not ready must offer a zero word, which the word assembly takes as is
+  always @(posedge clk)
+    for (int c = 0; c < 4; c++)
+      if (!data_reset && !data_reset_hold && !word_ready[c] && word[c] != '0)
+        $error("outer_framer: container %0d offers a word while not ready", c);
 `endif
 
   logic [3:0][15:0] jc_field;
@@ -158,7 +179,7 @@ module outer_framer #(
     : word_stat     ? {stat16(idle, holdover_flag), 16'h0000}
     : word_bip_high ? bip_prev[39:8]
     : word_bip_low  ? {bip_prev[7:0], 24'h000000}
-    : pop_now       ? word[container]
+    : take          ? word[container]
     :                 32'h0;
 
   always_ff @(posedge clk) begin

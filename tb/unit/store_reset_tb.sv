@@ -59,7 +59,7 @@ module store_reset_tb;
   logic rd_valid;
   logic rd_sec;
   logic rd_ded;
-  logic empty;
+  logic empty, empty_seen;
   logic [10:0] fill;
   logic ready;
   logic tmr_err_write, tmr_err_read;
@@ -67,7 +67,8 @@ module store_reset_tb;
   trib_store u_store (
     .wclk(wclk), .wrst(wrst), .wr_valid(wr_valid), .wr_data(wr_data),
     .dropped(dropped), .drop_start(), .rclk(rclk), .rrst(rrst), .rd_en(rd_en), .rd_data(rd_data), .rd_valid(rd_valid),
-    .rd_sec(rd_sec), .rd_ded(rd_ded), .rd_address(), .empty(empty), .fill(fill), .ready(ready),
+    .rd_sec(rd_sec), .rd_ded(rd_ded), .rd_address(), .empty(empty), .empty_seen(empty_seen),
+    .fill(fill), .ready(ready),
     .tmr_err_write(tmr_err_write), .tmr_err_read(tmr_err_read)
   );
 
@@ -144,6 +145,22 @@ module store_reset_tb;
   int first_cycle_read_chances = 0;
   int empty_violations = 0;
 
+  // the registered empty flag follows the live one by exactly one read cycle
+  logic empty_last = 1'b1;
+  logic [2:0] rrst_read_seen = '1;
+  int empty_seen_errors = 0;
+  int empty_seen_checks = 0;
+
+  always @(posedge rclk) begin
+    #0.1;
+    if (rrst == '0 && rrst_read_seen == '0) begin
+      empty_seen_checks++;
+      if (empty_seen !== empty_last) empty_seen_errors++;
+    end
+    empty_last = empty;
+    rrst_read_seen = rrst;
+  end
+
   always @(posedge rclk) begin
     #0.1;
     rd_en = 1'b0;
@@ -158,6 +175,68 @@ module store_reset_tb;
       rd_en = ($urandom % 100) < read_percent;
     end
     rrst_last = rrst;
+  end
+
+  // crossing timing, measured for the store event table of the specification
+  // kind 0: both sides reset, 1: write side alone, 2: read side alone
+  int kind = 0;
+  int write_ready_age = -1;
+  int read_age = -1;
+  int after_write = -1;
+  int stop_age = -1;
+  int write_ready_min[3] = '{999, 999, 999};
+  int write_ready_max[3] = '{0, 0, 0};
+  int read_ready_min[3] = '{999, 999, 999};
+  int read_ready_max[3] = '{0, 0, 0};
+  int follow_min = 999, follow_max = 0;
+  int stop_min = 999, stop_max = 0;
+
+  always @(write_request or read_request)
+    if (write_request || read_request)
+      kind = (write_request && read_request) ? 0 : write_request ? 1 : 2;
+
+  always @(posedge wclk) begin
+    if (wrst != '0) write_ready_age = 0;
+    else if (write_ready_age >= 0) begin
+      write_ready_age++;
+      if (u_store.write_ready) begin
+        write_ready_min[kind] = write_ready_age < write_ready_min[kind] ? write_ready_age : write_ready_min[kind];
+        write_ready_max[kind] = write_ready_age > write_ready_max[kind] ? write_ready_age : write_ready_max[kind];
+        write_ready_age = -1;
+        after_write = 0;
+      end
+    end
+    if (rrst != '0 && wrst == '0 && stop_age < 0 && u_store.write_ready) stop_age = 0;
+    else if (stop_age >= 0) begin
+      stop_age++;
+      if (!u_store.write_ready) begin
+        stop_min = stop_age < stop_min ? stop_age : stop_min;
+        stop_max = stop_age > stop_max ? stop_age : stop_max;
+        stop_age = -1;
+      end
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (rrst != '0) read_age = 0;
+    else if (read_age >= 0) begin
+      read_age++;
+      if (ready) begin
+        read_ready_min[kind] = read_age < read_ready_min[kind] ? read_age : read_ready_min[kind];
+        read_ready_max[kind] = read_age > read_ready_max[kind] ? read_age : read_ready_max[kind];
+        read_age = -1;
+      end
+    end
+    if (after_write >= 0) begin
+      after_write++;
+      if (ready) begin
+        if (kind == 1) begin
+          follow_min = after_write < follow_min ? after_write : follow_min;
+          follow_max = after_write > follow_max ? after_write : follow_max;
+        end
+        after_write = -1;
+      end
+    end
   end
 
   // delivery checks
@@ -364,12 +443,21 @@ module store_reset_tb;
            $sformatf("%0d words", valid_in_reset));
     report("store shows empty while the crossing is in reset", empty_violations == 0,
            $sformatf("%0d cycles", empty_violations));
+    report("registered empty flag one read cycle behind the live flag",
+           empty_seen_checks > 1000 && empty_seen_errors == 0,
+           $sformatf("%0d of %0d cycles differ", empty_seen_errors, empty_seen_checks));
     report("words after a reset delivered in order, none lost", order_errors == 0 && lost_words == 0,
            $sformatf("%0d order errors, %0d lost, %0d refused while not ready", order_errors, lost_words, refused_words));
     report("crossing returns to ready and carries traffic", slow_ready == 0 && short_epochs == 0,
            $sformatf("%0d slow, %0d short epochs", slow_ready, short_epochs));
     report("no ecc flags or voter disagreement", flag_errors == 0 && tmr_events == 0,
            $sformatf("%0d ecc, %0d voter", flag_errors, tmr_events));
+    $display("timing: both reset, write ready %0d to %0d rx cycles, read ready %0d to %0d core cycles after the resets end",
+             write_ready_min[0], write_ready_max[0], read_ready_min[0], read_ready_max[0]);
+    $display("timing: rx reset alone, write ready %0d to %0d rx cycles after it ends, read ready %0d to %0d core cycles after write ready",
+             write_ready_min[1], write_ready_max[1], follow_min, follow_max);
+    $display("timing: core reset alone, write side stops %0d to %0d rx cycles after it starts, read ready %0d to %0d core cycles after it ends",
+             stop_min, stop_max, read_ready_min[2], read_ready_max[2]);
     $display("first-cycle reads issued: %0d of %0d, dropped bits %0d", first_cycle_reads,
              first_cycle_read_chances, dropped_bits);
     report("an access in the first cycle after every reset",

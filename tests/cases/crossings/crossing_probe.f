@@ -8,6 +8,7 @@ rtl/common/tmr_majority.sv
 rtl/common/tmr_reg.sv
 rtl/common/tmr_reg_split.sv
 rtl/common/tmr_sync.sv
+rtl/common/tmr_export.sv
 rtl/common/reset_chain.sv
 rtl/common/reset_sync3.sv
 rtl/common/ecc_ram.sv
