@@ -77,6 +77,26 @@ datapath voters read, is enough by itself to congest the regions. Neither moving
 records to block RAM nor splitting the check would make them route without also cutting
 those nets.
 
+## Annealing placer to its end
+
+The annealing placer was run once more on the netlist of 2980653, from a random start inside
+the regions (control stripes of 14 × 70 and the receiver boxes), seed 1, and left to finish.
+It ran for 2 h 51 min and 260 iterations. Its wirelength fell from 11.1 M at iteration 10
+to 4.66 M at iteration 260, as the temperature fell to 10^-6. That is seven times the static
+placer's 0.62 M for the same stripes. It then stopped while legalising relative
+constraints:
+
+```
+Info:   at iteration #260: temp = 0.000001, timing cost = 3606, wirelen = 4659063
+Info: Legalising relative constraints...
+ERROR: failed to place chain starting at cell 'trib[3].store.codeword_TRELLIS_FF_Q_14'
+ERROR: Placing design failed.
+```
+
+So neither of the two routes that the region constraints leave, HeAP's legaliser or the
+annealer, gives a routable placement of this netlist, and the static placer's legal
+placements do not route.
+
 ## Receivers
 
 | Run | Receiver regions | core | rx_a | rx_b | tx | reg | term_ref |
