@@ -54,16 +54,16 @@ Icarus Verilog 13. Build products go to `build/`.
 
 ## Status
 
-Release 1.2 is the release run of commit 2980653 (`runs/2026-12-22-release-2980653.md`),
-made with `make release` from a clean checkout. It does not meet the timing sign-off:
-only seed 4 meets every clock, and the committed seed 1 misses core and rx_a. Every
-simulation, coverage and crossing step passed, and two planted faults ran into the
-campaign's time-out, which a watchdog in the register map test fixes after the run. The
+Release 1.3 is the release run of commit fc4f712 (`runs/2026-12-22-release-fc4f712.md`),
+made with `make release` from a clean checkout. It meets the timing sign-off: the
+committed seed 1 and seeds 3 and 4 meet every clock, hold included, and seed 2 misses
+rx_a and rx_b. Every simulation, coverage, planted-fault and crossing step passed. The
 three control blocks and the receivers are placed without regions, which stays open
-(`runs/2026-12-22-pnr-regions.md`). The figures below come from the release 1.2 run
-unless a row names another. Release 1.1, the run of commit 980b8ef
-(`runs/2026-12-21-release-980b8ef.md`), met every clock on seeds 1, 3 and 4 with a
-netlist 36 LUT4 equivalent smaller.
+(`runs/2026-12-22-pnr-regions.md`). The figures below come from the release 1.3 run
+unless a row names another. Release 1.2, the run of commit 2980653
+(`runs/2026-12-22-release-2980653.md`), met every clock on seed 4 only, and the
+registers added before the far readers of the stores, crossings and framer closed it
+again (`runs/2026-12-22-closure-rounds.md`).
 
 ### Met
 
@@ -72,56 +72,55 @@ netlist 36 LUT4 equivalent smaller.
 | CI from a clean checkout | 11 steps passed, 0 failed: 998 s as the ci step of the release run, and 965 s for `bash .ci/run` on a clean clone of 82e408b with an empty HOME | `make ci`, `bash .ci/run` |
 | Short-frame top-level testbench, 21 runs | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
 | Full-frame run | 50 passed, 0 failed, 1,567,337 to 1,567,625 bits per tributary, all exact | `make sim-full` |
-| Upset in every triplicated copy, short frames | 3,960 planned, 3,960 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
+| Upset in every triplicated copy, short frames | 4,260 planned, 4,260 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
 | Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
 | Reference ramped to 3,200 ppm in mid-traffic | holdover and framed idle, every tributary exact | `make sim-short`, run ref-ramp |
 | Reference at constant offsets | every offset from 0 to ±2,800 ppm settles into one state over 400 gates, within ±266 ppm qualified at the first gate, beyond ±1,333 ppm never | `make unit-clock`, runs ref-settle and ref-drift |
 | Icarus four-state run of the image, short frames | 165 passed, 0 failed, both planted unknowns caught | `make fourstate` |
-| Line coverage, short frames | 98.2 % (841 of 856 instrumented lines that synthesis sees), 97.9 % with simulation-only lines; reg_file 100 %, lowest xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
-| Gate-level smoke test | 45 passed, 0 failed, every tributary exact | `make gate-smoke` |
+| Line coverage, short frames | 98.1 % of the instrumented lines that synthesis sees; reg_file 100 %, lowest xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
+| Gate-level smoke test | 45 passed, 0 failed, every tributary exact, three planted faults caught | `make gate-smoke` |
 | Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander` |
 | Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, register map 1,504 checks, all passed; clock-domain unit tests 61 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 3,274 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
-| Synthesis | 65,603 LUT4 equivalent, 52,307 FF, 56 DP16KD, 13 MULT18X18D, mapped without wide LUTs; 82 % of the TRELLIS_COMB cells after packing; split per unit in the specification | `make synth`, `make unit-utilization` |
+| Synthesis | mapped without wide LUTs; 69,302 TRELLIS_COMB (82 %), 54,041 TRELLIS_FF (64 %), 56 DP16KD, 13 MULT18X18D after placement of seed 1; split per unit in the specification | `make synth`, `make unit-utilization` |
+| Clocks on the committed seed and one other | seed 1: core 100.15, rx_a 160.00, rx_b 172.59, tx 197.90, reg 98.91, term_ref 116.43 MHz; seeds 3 and 4 also meet every clock; no hold violation on any seed | pnr-seed-1 to 4 and seed-check in the release run |
+| Planted faults | 13 caught, 0 failed | `make mutants-all` in the release run |
 | Clock crossings of the routed seed 1 | 225 crossings, none unlisted, every one within its bound; reclocked and bypassed synchronizers rejected | the release step crossings-seed-1 |
 
 ### Open
 
 | Item | State |
 | --- | --- |
-| Clocks on the committed seed and one other | Not met in release 1.2. Seed 4 meets every clock. Seed 1: core 93.55 MHz against 96.67 and rx_a 141.74 against 152.28; seed 2: rx_a 151.70; seed 3: core 92.52, rx_a 150.88, rx_b 148.32. See known issue 1. |
+| Seed 2 | Misses rx_a (139.94 MHz) and rx_b (138.75 MHz) against 152.30. The sign-off needs the committed seed and one other, which seeds 1, 3 and 4 give. See known issue 1. |
 | Separated regions for the three core_control instances | Not in the image. Without binding, the static placer gives a legal placement with every control cell in its own region, but router1 and router2 could not route it, as squares or as stripes, because the copies' fan-out to each other's voters doubles the wire (`runs/2026-12-22-pnr-regions.md`). See known issue 2. |
 | Receivers against the left I/O | Not in the image. With the receivers constrained to boxes against the left edge, seeds 1 and 2 of the release 1.1 netlist routed at core 92.35 and 90.00 MHz and rx_a 140.69 and 130.96 MHz (`runs/2026-12-22-pnr-regions.md`). See known issue 3. |
-| Planted faults in the release run | M014 and M015 ran unit-test into the time-out; the register map test now has a watchdog (see the release record). |
-| Utilization against the estimates | 65,603 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
+| Utilization against the estimates | 65,660 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
 
 ## Known issues
 
-1. Release 1.2 meets every clock on seed 4 only, and the committed seed 1 misses core
-   (93.55 MHz) and rx_a (141.74 MHz). Release 1.1 met seeds 1, 3 and 4 by 0.1 to 0.8 ns,
-   and a netlist 36 LUT4 equivalent larger moved three seeds past the limit. The rx paths
-   are store write-side registers whose copies sit 20 to 35 tiles from their voter, one
-   copy drawn to the core-side synchronizer or block RAM that reads it and the voter to
-   the receiver (trib[0]'s write counter on seeds 1, 2 and 4). The core paths run from a
-   store's read pointer into a multiplexer's registered request, and from the framer's
-   control votes through the multiplexers' ready terms into the framer's word, across the
-   die (`runs/2026-12-22-release-2980653.md`). nextpnr's timing varies by up to 6 %
-   between seeds of one netlist.
+1. Seed 2 of release 1.3 misses rx_a (139.94 MHz) and rx_b (138.75 MHz), while seeds 1,
+   3 and 4 meet every clock, seed 3 by 0.002 ns on rx_a. The worst rx paths on every seed
+   start at a store's write counter or write pointer, whose copies sit 15 to 35 tiles
+   from their voter on seed 2, and the cause of that spread has not been found
+   (`runs/2026-12-22-release-fc4f712.md`). nextpnr's timing varies by up to 10 % between
+   seeds of one netlist.
 2. The three core_control instances are not placed in separated regions, which the
-   requirements ask for. The region runs of release 1.1 bound each control flip-flop to a
-   site, which held the slices that a carry chain of 7 CCU2C needed, so HeAP found no site
-   for it. Without binding, HeAP found no legal placement with any region, the annealing
-   placer had not converged after 40 minutes, and the static placer legalised the regions,
-   after a pre-route step that moves back the cells its refinement swapped out. Those
-   placements did not route: the wire doubles (0.83 M against 0.41 M), and router1 and
-   router2 made little progress in 10 to 35 minutes, for squares at two densities and for
-   stripes (`runs/2026-12-22-pnr-regions.md`). Every copy bit fans out to the voters of the
-   other two instances, to the disagreement check and to the datapath voters. Leaving the
-   loop records out of the regions, and also removing the disagreement check in a scratch
-   netlist, did not make them route, so the cross-voting of the 1,346 frame control bits of
-   each instance congests the regions by itself.
+   requirements ask for, and this target is missed after three different attempts
+   (`runs/2026-12-22-pnr-regions.md`). Region constraints with a few anchors and no
+   binding: HeAP found no legal placement, and the static placer legalised every control
+   cell into its own region, squares at two densities or stripes, but router1 and router2
+   made little progress on those placements in 10 to 35 minutes, because the wire doubles
+   (0.83 M against 0.41 M). The annealing placer on the same regions without binding, left
+   to finish: 260 iterations in 2 h 51 min reached 4.66 M of wire, seven times the static
+   placer's 0.62 M for the same stripes, and then failed to legalise a carry chain of a
+   store. Smaller control blocks: the loop records left out of the regions, and also the
+   disagreement check removed in a scratch netlist, still left the regions congested.
+   Every copy bit fans out to the voters of the other two instances and to the datapath
+   voters, so the cross-voting of the 1,346 frame control bits of each instance congests
+   the regions by itself. The best result is the static placer's legal placement of the
+   stripes, which does not route.
 3. The receivers are not placed against the left I/O in the released image. Region boxes
    beside their pads, without binding, routed but cost core and rx_a on seed 1 (92.35 and
    140.69 MHz against 102.26 and 172.83) and on seed 2 (90.00 and 130.96), with store
@@ -130,11 +129,11 @@ netlist 36 LUT4 equivalent smaller.
    (`runs/2026-12-22-pnr-regions.md`). The earlier bindings lost rx_a or core in
    the same way (`runs/2026-12-21-pnr-1c6ab41.md`, `runs/2026-12-21-pnr-regions-980b8ef.md`).
    Without regions the placer keeps 54 to 80 % of the receiver cells within 12 columns of
-   the pads (59 % on seed 1 of release 1.1).
-4. The utilization is far above the estimates in the triplicated state (36,271 LUT4
+   the pads (59 % on seed 1 of release 1.1, 65 % on seed 1 of release 1.3).
+4. The utilization is far above the estimates in the triplicated state (36,336 LUT4
    equivalent against 9,000), because each control block votes all three copies of the
-   frame control and computes its own next state, and in the loops (7,499 against
-   5,000), because the filters of the measured rate and duration that the wander
+   frame control and computes its own next state, and in the loops (7,507 against
+   5,000, release 1.3), because the filters of the measured rate and duration that the wander
    tolerance needs add 138 state bits to each tributary engine. Holding the loop records
    between updates took the image from 76,982 to 65,534 LUT4 equivalent (980ee0e).
 5. The far-end wander is within its tolerance with a margin of 6 UI in the drifting
