@@ -69,7 +69,7 @@ again (`runs/2026-12-22-closure-rounds.md`).
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed: 998 s as the ci step of the release run, and 965 s for `bash .ci/run` on a clean clone of 82e408b with an empty HOME | `make ci`, `bash .ci/run` |
+| CI from a clean checkout | 11 steps passed, 0 failed: 998 s as the ci step of the release run, and 949 s for `bash .ci/run` on a clean clone of fc4f712 with an empty HOME | `make ci`, `bash .ci/run` |
 | Short-frame top-level testbench, 21 runs | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
 | Full-frame run | 50 passed, 0 failed, 1,567,337 to 1,567,625 bits per tributary, all exact | `make sim-full` |
 | Upset in every triplicated copy, short frames | 4,260 planned, 4,260 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
