@@ -129,7 +129,8 @@ again (`runs/2026-12-22-closure-rounds.md`).
    (`runs/2026-12-22-pnr-regions.md`). The earlier bindings lost rx_a or core in
    the same way (`runs/2026-12-21-pnr-1c6ab41.md`, `runs/2026-12-21-pnr-regions-980b8ef.md`).
    Without regions the placer keeps 54 to 80 % of the receiver cells within 12 columns of
-   the pads (59 % on seed 1 of release 1.1, 65 % on seed 1 of release 1.3).
+   the pads (59 % on seed 1 of release 1.1, 65 % on seed 1 of release 1.3). Receiver boxes have
+   not been tried on the release 1.3 netlist, whose store write-side paths are registered.
 4. The utilization is far above the estimates in the triplicated state (36,336 LUT4
    equivalent against 9,000), because each control block votes all three copies of the
    frame control and computes its own next state, and in the loops (7,507 against
