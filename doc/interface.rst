@@ -140,8 +140,8 @@ below. Every other value is a constant, and changing one means a new image.
    * - Reference silence, window and window band
      - 90 reg cycles, 100 reg cycles, 147 to 153 edges
      - ref_monitor parameter defaults
-   * - Qualification gate and band, also used for the range check while qualified
-     - 2,500 reg cycles, 3,747 to 3,753 edges
+   * - Qualification gate and band, and range band while qualified
+     - 2,500 reg cycles, 3,747 to 3,753 edges, and 3,743 to 3,757 edges
      - ref_monitor parameter defaults
    * - Timing loop update, step spacing, gains (shifts)
      - 80 and 32 core cycles, Kp 2^9, Ki 2^2

@@ -1298,7 +1298,7 @@ reserved index is ignored.
      - 1
      - reg, pulse crossing
    * - 111
-     - Reference returns (qualified again)
+     - Reference qualifications, the first after power-up included
      - 32
      - 2^32 − 1
      - 1
@@ -1444,7 +1444,7 @@ while sources of higher priority keep firing.
 Code      Event                                                        Argument
 ========= ============================================================ =================================================
 0x01      Reference loss declared                                      0
-0x02      Reference qualified (return)                                 0
+0x02      Reference qualified, the first qualification included        0
 0x03      Holdover entry                                               0 loss, 1 out of range
 0x04      Holdover exit (payload resumes, first non-idle frame)        0
 0x05      Domain reset                                                 Bit k set for each domain in reset (0 reg,
@@ -1570,7 +1570,8 @@ the reason that each source keeps to it.
      - qualify_event
      - reg
      - pulse_xing
-     - A qualification needs a loss or a range event and a clean gate in between
+     - After the first, a qualification needs a loss or a range event and a clean gate
+       in between
    * - 112
      - gate_done with gate_pass low and no range_event (a failed qualification gate)
      - reg
