@@ -249,8 +249,9 @@ sequence.
      - tx, core
      - In a tx reset every lane sends zeros from the moment the reset is asserted,
        after the ODDRX2F latency. In a core reset the lanes send zeros once the
-       gearbox read side has stopped through the crossing reset. Payload returns with
-       the first frame after the gearbox runs and the timing loop has settled.
+       gearbox read side has stopped through the crossing reset. Payload returns once
+       the timing loop has settled and a whole frame has been sent with the gearbox
+       ready.
    * - fwd_clk_out
      - none after start-up
      - Runs in every domain reset. Before STOP is released in the start-up sequence
@@ -334,9 +335,11 @@ order is fixed by construction the table says so.
      - A tx reset and the framer in mid-frame
      - The write side stops one core cycle after it sees the reset, and an entry
        written in that cycle is discarded. The framer stops popping as soon as the
-       gearbox reports not ready, sends 32'h0 at the remaining data positions without
-       an underrun strobe, and sends idle frames until the gearbox runs again.
-       Container words already taken are lost.
+       gearbox reports not ready and pops nothing more in that frame, even if the
+       gearbox runs again, sending 32'h0 at the remaining data positions without an
+       underrun strobe. A frame in which the gearbox was not ready at any word is
+       followed by an idle frame, so payload resumes only after a whole idle frame
+       has been sent with the gearbox ready. Container words already taken are lost.
    * - Gearbox
      - A core reset and the lanes
      - The read side stops after the crossing handshake and the lanes send zeros.
@@ -344,7 +347,8 @@ order is fixed by construction the table says so.
    * - Gearbox
      - An entry in the first core cycle after a core or tx reset ends
      - The crossing is not ready yet, so the entry is not written and wready is low.
-       The framer sends idle frames until the gearbox reports ready. In the first tx
+       The framer sends idle frames until a whole frame has passed with the gearbox
+       ready. In the first tx
        cycle after a tx reset ends the read side is stopped and every lane sends
        zeros.
    * - Gearbox
@@ -354,15 +358,17 @@ order is fixed by construction the table says so.
    * - Gearbox
      - A fetch and an empty FIFO (underflow)
      - The read side stops, the lanes send zeros, write ready drops, and the read
-       side restarts from its start level.
+       side restarts from its start level. The framer pops nothing more in that frame
+       and sends the next frame idle, as in a tx reset.
    * - PLL phase port
      - A PLL_C step request and a step in progress
      - Cannot meet. A request comes once per update (80 core cycles) and a step takes
        32. PLL_T steps come from the debt and keep the same spacing.
    * - PLL phase port
      - A core reset and a step pulse in progress
-     - The pulse ends with the reset, and PHASEDIR may change on the same edge, so at
-       most one step of undefined direction is applied. The step debt is cleared,
+     - The phase-port registers are not cleared by the core reset, so a pulse that
+       has begun stays high for its two cycles with PHASEDIR held, and its step is
+       applied. No pulse begins while core is in reset. The step debt is cleared,
        which leaves PLL_T and PLL_C up to 15 debt units (208 ps) apart.
    * - Rate crossing
      - An rx reset and the measured rate
@@ -612,7 +618,9 @@ A target is out of reset when the register file is out of reset, and for a core
 address also when core is seen out of reset in reg and the host crossing is free.
 While the register file is in reset (reg soft reset) every read is not ready and every
 write is ignored. spi_miso is held low while the reg hard reset is asserted, which gives
-the same not-ready word.
+the same not-ready word. A transaction that is under way when the reg hard reset ends is
+ignored until spi_cs_n has been high, so it also reads 8'h00 and 32'h0000_0000, and a
+write cut in this way is discarded.
 
 Register map
 ~~~~~~~~~~~~

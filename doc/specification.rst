@@ -97,9 +97,14 @@ frame announces the Cm of the first payload frame. The holdover flag repeats the
 reference monitor's holdover state, sampled with the idle decision.
 
 Whether a frame is idle is decided on its first word, from the transmit timing loop
-(idle until it has settled) and from the gearbox (idle while its write side is not
-ready). The first frame after a core reset is always idle and announces Cm = 0 for
-every container.
+(idle until it has settled) and from the gearbox. A frame is idle when the gearbox is
+not ready at its first word or was not ready at any word of the frame before. Once the
+gearbox reports not ready, the framer pops no more container words in that frame, even
+if the gearbox runs again, and sends 32'h0 at its remaining data positions. The overhead
+of such a frame may not have reached the lanes, so the frame after it is idle and a
+payload frame always follows a frame that was sent whole. The gearbox stop flag is part
+of the triplicated framer state. The first frame after a core reset is always idle and
+announces Cm = 0 for every container.
 
 BIP-8 of lane L over frame n is the exclusive OR, over every word of lane L in frame n
 as transmitted (after scrambling, alignment word included), of the four bytes of the
@@ -873,7 +878,10 @@ step in the same direction, that step waits one update and the owed PLL_T step i
 issued instead, so PLL_T never needs two steps in one update. The tx and core clocks
 keep their relative phase within one PLL_T step. PHASEDIR is set with the request, PHASESTEP is high for two core
 cycles, and the falling edge that applies the step comes 3 cycles after PHASEDIR and 2
-after the rise. Steps of one PLL are at least 32 core cycles (341 ns) apart. PHASESEL
+after the rise. PHASEDIR and PHASESTEP come from a triplicated port stage one cycle after
+the sequencers. The core reset does not clear this stage, because it is asserted at any
+point of a pulse, so a pulse that has begun runs its two cycles with PHASEDIR held. The
+sequencers are idle in reset, so no pulse begins. Steps of one PLL are at least 32 core cycles (341 ns) apart. PHASESEL
 is 00 (CLKOS) and PHASELOADREG is 0 on both PLLs. The vendor documentation does not
 state the behaviour of the phase port, so the following is assumed: PHASESEL 00 selects
 CLKOS, PHASEDIR 1 advances the output, the step is applied on the falling edge of
@@ -941,7 +949,7 @@ loop, and ±2,400 ppm can stay qualified without being tracked, and the loop the
 phase build-out (see `Loop filter and steps`_). Such an offset is more than ten times
 the reference's assumed ±20 ppm.
 
-Loss is declared at most 1.92 µs after the last edge of a clean stop (by silence, or
+Loss reaches core at most 1.93 µs after the last edge of a clean stop (by silence, or
 earlier by the window), and at most about 2.2 µs after the onset of stray edges, which
 only the window catches.
 
@@ -1026,6 +1034,9 @@ the request. On the cycle after each later edge it loads spi_miso with the next 
 or data bit, and on the cycle after the 24th edge it loads the answer, or zero when no
 valid answer has arrived. When the view of spi_cs_n rises with a count of exactly 56
 and a write command, the write is issued with the last 32 bits of the input register.
+A transaction starts on a fall of the spi_cs_n view. The last view is part of the
+triplicated state and resets to low, so a transaction that is under way when the reg
+hard reset ends is ignored until spi_cs_n has been seen high.
 
 The count, the transaction flags and the spi_miso register are triplicated. The input
 register, the command and the output register are plain, because each lives for one
@@ -2325,8 +2336,10 @@ reg (hard)  Power-on until PLL_L has locked once                  Local time, re
 reg (soft)  As the hard reset, or a reg soft-reset request        Register file
 rx_a, rx_b  Power-on until start-up is done, or a soft-reset      Receivers, store write sides
             request
-core        As rx_a                                               Everything in core, store read
+core        As rx_a                                               Everything in core except the
+                                                                  PLL phase-port stage, store read
                                                                   sides, gearbox write side
+core (hard) Power-on until start-up is done                       PLL phase-port stage
 tx          As rx_a                                               Gearbox read side, lanes
 ref         As rx_a, synchronized on term_ref                     Reference edge counter
 =========== ===================================================== =================================
@@ -2441,16 +2454,20 @@ Reset of one domain
      - Every store and the gearbox go through the crossing reset, and their words are
        lost. Words arriving in rx while the crossings are not ready are dropped, and
        those dropped while core is in reset are not counted (see the table below). The lanes send zeros once the gearbox read side stops, and the framer
-       sends idle frames until the timing loop has settled again. Phase steps stop, and
-       the PLLs keep their present phase. The loops hold until their stores are
+       sends idle frames until the timing loop has settled again. No phase step begins,
+       and a step pulse that has begun completes, so each PLL keeps its phase or moves
+       by that one step. The loops hold until their stores are
        ready and their frame timers valid, and run on the nominal rate 3 × 2^G until a
        whole gate has been measured (up to two gates).
    * - tx
      - The lane shift register is cleared at once, so every lane sends zeros, and the
        gearbox read side restarts. The forwarded clock keeps running.
-     - The framer stops popping container words in mid-frame, sends zeros at the
-       remaining positions and idle frames from the next frame, until the gearbox runs
-       again. Container words already taken are lost. The stores fill meanwhile.
+     - The framer stops popping container words as soon as the gearbox reports not
+       ready and sends zeros at the remaining positions of that frame. Every frame in
+       which the gearbox was not ready is followed by an idle frame, so at least one
+       whole idle frame is sent after the gearbox runs again. Only the container words
+       already taken are lost, and the far end keeps container alignment. The stores
+       fill meanwhile.
    * - ref
      - The edge counter restarts from zero.
      - The jump in the count is seen as a fault. If the reference was qualified, loss

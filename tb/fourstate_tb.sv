@@ -200,9 +200,9 @@ module fourstate_tb;
   end
 
   // domain resets, each seen asserted and then released
-  localparam int DOMAINS = 6;
-  wire [DOMAINS-1:0][2:0] domain_reset = {dut.rst_ref, dut.rst_tx, dut.rst_core, dut.rst_rxb, dut.rst_rxa,
-                                          dut.rst_reg_hard};
+  localparam int DOMAINS = 7;
+  wire [DOMAINS-1:0][2:0] domain_reset = {dut.rst_core_hard, dut.rst_ref, dut.rst_tx, dut.rst_core, dut.rst_rxb,
+                                          dut.rst_rxa, dut.rst_reg_hard};
   logic [DOMAINS-1:0] released = '0;
   realtime released_at [DOMAINS];
 
@@ -213,7 +213,8 @@ module fourstate_tb;
       2: return "rx_b";
       3: return "core";
       4: return "tx";
-      default: return "ref";
+      5: return "ref";
+      default: return "core (hard)";
     endcase
   endfunction
 

@@ -37,6 +37,7 @@ module clock_reset #(
   output logic [2:0] rst_rxa,
   output logic [2:0] rst_rxb,
   output logic [2:0] rst_core,
+  output logic [2:0] rst_core_hard,
   output logic [2:0] rst_tx,
   output logic [2:0] rst_ref,
 
@@ -262,6 +263,7 @@ module clock_reset #(
   reset_sync3 rxa_sync (.clk(clk_rxa), .arst(~state.done | soft_rst_rxa), .rst(rst_rxa));
   reset_sync3 rxb_sync (.clk(clk_rxb), .arst(~state.done | soft_rst_rxb), .rst(rst_rxb));
   reset_sync3 core_sync (.clk(clk_core), .arst(~state.done | soft_rst_core), .rst(rst_core));
+  reset_sync3 core_hard_sync (.clk(clk_core), .arst(~state.done), .rst(rst_core_hard));
   reset_sync3 tx_sync (.clk(clk_tx), .arst(~state.done | soft_rst_tx), .rst(rst_tx));
   reset_sync3 ref_sync (.clk(term_ref), .arst(~state.done | soft_rst_ref), .rst(rst_ref));
 

@@ -96,11 +96,11 @@ module ref_monitor #(
   logic               gate_in_band, gate_in_range;
 
   // edge presence, short window and qualification gate
-  // Silence of 90 reg cycles, plus the synchronizers on both sides, declares loss at most 1.93 us after
-  // the last edge. A 2 us window holds 150 edges and a 50 us gate 3,750, and either count is uncertain
-  // by 2 edges. The window band of 147 to 153 allows one edge more. The gate band of 3,747 to 3,753
-  // accepts every reference within 266 ppm of local time and rejects every one beyond 1,333 ppm. The
-  // same band is applied to every gate while qualified, which keeps the whole tracking range.
+  // Silence of 90 reg cycles, plus the synchronizers on both sides, declares loss in core at most
+  // 1.93 us after the last edge. A 2 us window holds 150 edges and a 50 us gate 3,750, and either count
+  // is uncertain by 2 edges. The window band of 147 to 153 allows one edge more. The gate band of 3,747
+  // to 3,753 accepts every reference within 266 ppm of local time and rejects every one beyond
+  // 1,333 ppm. While qualified, every gate is held to the range band of 3,743 to 3,757 edges instead.
   assign edge_seen = state.count != state.count_last;
   assign silent = state.silence >= SILENCE_W'(SILENCE);
 

@@ -10,6 +10,7 @@ module tx_timing #(
 ) (
   input  logic                    clk,
   input  logic [2:0]              rst,
+  input  logic [2:0]              port_rst,
 
   input  logic [2:0][COUNT_W-1:0] ref_count_copies,
   input  logic                    holdover,
@@ -333,13 +334,43 @@ module tx_timing #(
   assign tracking = loop.tracking;
   assign phase_error = loop.error;
 
+  // phase port stage
+  // The port registers are cleared only with the clocks, not by the core reset, which is asserted
+  // at any point of a step. A pulse that has begun runs for its two cycles with its direction held,
+  // and in reset the sequencers are idle, so no pulse begins.
+  typedef struct packed {
+    logic core_dir;
+    logic core_step;
+    logic core_held;
+    logic tx_dir;
+    logic tx_step;
+    logic tx_held;
+  } port_t;
+
+  port_t port, port_next;
+  logic port_err;
+
+  always_comb begin
+    port_next.core_dir = port.core_step ? port.core_dir : stepper.core_dir;
+    port_next.core_step = port.core_step ? ~port.core_held : stepper.core_step;
+    port_next.core_held = port.core_step & ~port.core_held;
+    port_next.tx_dir = port.tx_step ? port.tx_dir : stepper.tx_dir;
+    port_next.tx_step = port.tx_step ? ~port.tx_held : stepper.tx_step;
+    port_next.tx_held = port.tx_step & ~port.tx_held;
+  end
+
+  tmr_reg #(.W($bits(port_t))) port_state (
+    .clk(clk), .rst(port_rst), .en(1'b1), .d(port_next),
+    .q(port), .copies(), .err(port_err)
+  );
+
   assign pllc_phasesel = 2'b00;
-  assign pllc_phasedir = stepper.core_dir;
-  assign pllc_phasestep = stepper.core_step;
+  assign pllc_phasedir = port.core_dir;
+  assign pllc_phasestep = port.core_step;
   assign pllc_phaseloadreg = 1'b0;
   assign pllt_phasesel = 2'b00;
-  assign pllt_phasedir = stepper.tx_dir;
-  assign pllt_phasestep = stepper.tx_step;
+  assign pllt_phasedir = port.tx_dir;
+  assign pllt_phasestep = port.tx_step;
   assign pllt_phaseloadreg = 1'b0;
 
   // The flag is registered beside its voters, because the alarm's first stage lies across the
@@ -348,6 +379,6 @@ module tx_timing #(
     if (rst[0])
       tmr_err <= 1'b0;
     else
-      tmr_err <= sync_err | stage_err | detector_err | loop_err | stepper_err;
+      tmr_err <= sync_err | stage_err | detector_err | loop_err | stepper_err | port_err;
 
 endmodule

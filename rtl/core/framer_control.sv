@@ -36,6 +36,7 @@ module framer_control #(
   logic [2:0][47:0]    latched_all, announced_all;
   logic [2:0][35:0]    ring_all, accumulator_all;
   logic [2:0][1:0]     state_all;
+  logic [2:0]          stopped_all;
   logic [2:0][8:0]     flags_all;
 
   for (genvar k = 0; k < 3; k++) begin : fields
@@ -48,6 +49,7 @@ module framer_control #(
     assign ring_all[k] = framer_all[k][FRAMER_RING +: 36];
     assign accumulator_all[k] = framer_all[k][FRAMER_ACC +: 36];
     assign state_all[k] = framer_all[k][FRAMER_STATE +: 2];
+    assign stopped_all[k] = framer_all[k][FRAMER_STOPPED];
     assign flags_all[k] = framer_all[k][FRAMER_FLAGS +: 9];
   end
 
@@ -138,10 +140,23 @@ module framer_control #(
     .own(framer_own[FRAMER_ACC +: 36]), .q(accumulator)
   );
 
+  // gearbox stop within the frame
+  // A frame in which the gearbox was not ready at any word takes no more container words, and
+  // the frame after it is idle. Its overhead may not have reached the lanes, so the far end
+  // would not know the Cm of a payload frame that followed it.
+  logic stopped, stopped_next;
+
+  assign stopped_next = ~frame_end & (stopped | ~gear_ready);
+
+  tmr_slice #(.W(1)) stopped_reg (
+    .clk(clk), .rst(rst), .copies(stopped_all), .d(stopped_next),
+    .own(framer_own[FRAMER_STOPPED]), .q(stopped)
+  );
+
   // frame state, decided at word 0
   logic [1:0] state, state_next;
 
-  assign state_next = frame_end ? {idle_request | ~gear_ready, holdover} : state;
+  assign state_next = frame_end ? {idle_request | stopped | ~gear_ready, holdover} : state;
 
   tmr_slice #(.W(2), .INIT(2'b10)) state_reg (
     .clk(clk), .rst(rst), .copies(state_all), .d(state_next),

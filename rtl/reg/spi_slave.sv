@@ -37,6 +37,7 @@ module spi_slave (
   // transaction state
   typedef struct packed {
     logic       sclk_last;
+    logic       cs_n_last;
     logic       active;
     logic [5:0] count;
     logic       step;
@@ -57,7 +58,9 @@ module spi_slave (
 
   logic start, finish, rise, load_data, accept_now, accept_end;
 
-  assign start = !cs_n_view && !state.active;
+  // A transaction starts only on a fall of cs_n. The last level resets to low, so a transaction
+  // that is already under way when the reset ends is ignored until cs_n has been high.
+  assign start = state.cs_n_last && !cs_n_view && !state.active;
   assign finish = cs_n_view && state.active;
   assign rise = state.active && !cs_n_view && sclk_view && !state.sclk_last;
   assign load_data = state.step && state.count == DATA_START;
@@ -69,6 +72,7 @@ module spi_slave (
   always_comb begin
     state_next = state;
     state_next.sclk_last = sclk_view;
+    state_next.cs_n_last = cs_n_view;
     state_next.step = rise;
     state_next.req = 1'b0;
 

@@ -35,7 +35,7 @@ module corvina_top #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic clk_local_ref;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0] rst_reg_hard, rst_reg, rst_rxa, rst_rxb, rst_core, rst_tx, rst_ref;
+  logic [2:0] rst_reg_hard, rst_reg, rst_rxa, rst_rxb, rst_core, rst_core_hard, rst_tx, rst_ref;
   logic ddr_rst_rxa, ddr_rst_rxb, ddr_rst_tx;
   logic lock_alarm, startup_done, clock_err;
   logic [2:0] pll_locked;
@@ -56,7 +56,7 @@ module corvina_top #(
     .clk_rxa(clk_rxa), .clk_rxb(clk_rxb), .clk_tx(clk_tx),
     .clk_reg(clk_reg), .clk_core(clk_core), .clk_local_ref(clk_local_ref),
     .rst_reg_hard(rst_reg_hard), .rst_reg(rst_reg), .rst_rxa(rst_rxa), .rst_rxb(rst_rxb),
-    .rst_core(rst_core), .rst_tx(rst_tx), .rst_ref(rst_ref),
+    .rst_core(rst_core), .rst_core_hard(rst_core_hard), .rst_tx(rst_tx), .rst_ref(rst_ref),
     .ddr_rst_rxa(ddr_rst_rxa), .ddr_rst_rxb(ddr_rst_rxb), .ddr_rst_tx(ddr_rst_tx),
     .pll_locked(pll_locked), .lock_alarm(lock_alarm), .startup_done(startup_done), .tmr_err(clock_err)
   );
@@ -105,7 +105,7 @@ module corvina_top #(
   );
 
   tx_timing timing (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_core), .port_rst(rst_core_hard),
     .ref_count_copies(ref_count_copies), .holdover(holdover), .ref_qualified(ref_qualified),
     .idle_request(idle_request), .idle_request_copies(idle_request_copies), .settled(timing_settled),
     .tracking(), .phase_error(),

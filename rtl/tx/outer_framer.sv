@@ -42,6 +42,7 @@ module outer_framer #(
   logic [2:0][30:0]   scrambler_in, scrambler_all;
   logic [2:0][47:0]   announced_in, announced_all;
   logic [2:0][1:0]    state_in, state_all;
+  logic [2:0]         stopped_in, stopped_all;
   logic [2:0][8:0]    flags_in, flags_all;
 
   for (genvar k = 0; k < 3; k++) begin : fields
@@ -50,6 +51,7 @@ module outer_framer #(
     assign scrambler_in[k] = framer_copies[k][FRAMER_SCRAMBLER +: 31];
     assign announced_in[k] = framer_copies[k][FRAMER_ANNOUNCED +: 48];
     assign state_in[k] = framer_copies[k][FRAMER_STATE +: 2];
+    assign stopped_in[k] = framer_copies[k][FRAMER_STOPPED];
     assign flags_in[k] = framer_copies[k][FRAMER_FLAGS +: 9];
   end
 
@@ -60,6 +62,7 @@ module outer_framer #(
   );
   tmr_export #(.W(48)) announced_stage (.clk(clk), .rst(rst), .d(announced_in), .q(announced_all));
   tmr_export #(.W(2), .INIT(2'b10)) state_stage (.clk(clk), .rst(rst), .d(state_in), .q(state_all));
+  tmr_export #(.W(1)) stopped_stage (.clk(clk), .rst(rst), .d(stopped_in), .q(stopped_all));
   tmr_export #(.W(9), .INIT(9'(1 << FLAG_AW))) flags_stage (.clk(clk), .rst(rst), .d(flags_in), .q(flags_all));
 
   logic [IW-1:0]    word_index;
@@ -67,8 +70,8 @@ module outer_framer #(
   logic [30:0]      scrambler;
   logic [3:0][11:0] cm_announced;
   logic [8:0]       flags;
-  logic [5:0]       err;
-  logic             idle, holdover_flag;
+  logic [6:0]       err;
+  logic             idle, holdover_flag, stopped;
 
   tmr_vote #(.W(IW)) index_vote (
     .a(index_all[0]), .b(index_all[1]), .c(index_all[2]), .y(word_index), .err(err[0])
@@ -92,6 +95,10 @@ module outer_framer #(
 
   tmr_vote #(.W(9)) flags_vote (
     .a(flags_all[0]), .b(flags_all[1]), .c(flags_all[2]), .y(flags), .err(err[5])
+  );
+
+  tmr_vote #(.W(1)) stopped_vote (
+    .a(stopped_all[0]), .b(stopped_all[1]), .c(stopped_all[2]), .y(stopped), .err(err[6])
   );
 
   // data_slot marks the current word as a data position
@@ -127,7 +134,8 @@ module outer_framer #(
   logic       take;
 
   assign container = word_index[1:0];
-  assign take = data_slot & ~idle & gear_ready;
+  // once the gearbox has stopped in this frame, the rest of the frame takes no word
+  assign take = data_slot & ~idle & ~stopped & gear_ready;
 
   // The pop and the word leave out the container's ready flag. The multiplexer applies it to
   // the pop and holds a zero word while not ready, so the flag does not travel to the framer
@@ -209,7 +217,7 @@ module outer_framer #(
   // status
   // The disagreement flags are registered per register before they are
   // merged, because the full compare tree does not fit in one cycle.
-  logic [5:0] err_q;
+  logic [6:0] err_q;
 
   always_ff @(posedge clk)
     if (data_reset) begin

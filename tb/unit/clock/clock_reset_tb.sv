@@ -6,7 +6,7 @@ module clock_reset_tb;
 
   localparam real REG_PERIOD = 20.0;
   localparam int CELLS = 6;
-  localparam int DOMAINS = 7;
+  localparam int DOMAINS = 8;
 
   int passed = 0;
   int failed = 0;
@@ -43,7 +43,7 @@ module clock_reset_tb;
 
   // unit under test
   logic eclk_rxa, eclk_rxb, eclk_tx, clk_rxa, clk_rxb, clk_tx, clk_reg, clk_core, clk_local_ref;
-  logic [2:0] rst_reg_hard, rst_reg, rst_rxa, rst_rxb, rst_core, rst_tx, rst_ref;
+  logic [2:0] rst_reg_hard, rst_reg, rst_rxa, rst_rxb, rst_core, rst_core_hard, rst_tx, rst_ref;
   logic ddr_rst_rxa, ddr_rst_rxb, ddr_rst_tx;
   logic [2:0] pll_locked;
   logic lock_alarm, startup_done, tmr_err;
@@ -58,15 +58,16 @@ module clock_reset_tb;
     .clk_rxa(clk_rxa), .clk_rxb(clk_rxb), .clk_tx(clk_tx),
     .clk_reg(clk_reg), .clk_core(clk_core), .clk_local_ref(clk_local_ref),
     .rst_reg_hard(rst_reg_hard), .rst_reg(rst_reg), .rst_rxa(rst_rxa), .rst_rxb(rst_rxb),
-    .rst_core(rst_core), .rst_tx(rst_tx), .rst_ref(rst_ref),
+    .rst_core(rst_core), .rst_core_hard(rst_core_hard), .rst_tx(rst_tx), .rst_ref(rst_ref),
     .ddr_rst_rxa(ddr_rst_rxa), .ddr_rst_rxb(ddr_rst_rxb), .ddr_rst_tx(ddr_rst_tx),
     .pll_locked(pll_locked), .lock_alarm(lock_alarm), .startup_done(startup_done), .tmr_err(tmr_err)
   );
 
   // domain resets
-  string domain_names [DOMAINS] = '{"rst_reg_hard", "rst_reg", "rst_rxa", "rst_rxb", "rst_core", "rst_tx", "rst_ref"};
+  string domain_names [DOMAINS] = '{"rst_reg_hard", "rst_reg", "rst_rxa", "rst_rxb", "rst_core", "rst_tx", "rst_ref",
+                                   "rst_core_hard"};
   logic [DOMAINS-1:0][2:0] domain_resets;
-  assign domain_resets = {rst_ref, rst_tx, rst_core, rst_rxb, rst_rxa, rst_reg, rst_reg_hard};
+  assign domain_resets = {rst_core_hard, rst_ref, rst_tx, rst_core, rst_rxb, rst_rxa, rst_reg, rst_reg_hard};
 
   realtime release_time [DOMAINS][3];
   bit released [DOMAINS][3];

@@ -56,7 +56,7 @@ module tx_timing_tb;
 
   // clocks and resets
   logic eclk_rxa, eclk_rxb, eclk_tx, clk_rxa, clk_rxb, clk_tx, clk_reg, clk_core, clk_local_ref;
-  logic [2:0] rst_reg_hard, rst_reg, rst_rxa, rst_rxb, rst_core, rst_tx, rst_ref;
+  logic [2:0] rst_reg_hard, rst_reg, rst_rxa, rst_rxb, rst_core, rst_core_hard, rst_tx, rst_ref;
   logic ddr_rst_rxa, ddr_rst_rxb, ddr_rst_tx;
   logic [2:0] pll_locked;
   logic lock_alarm, startup_done, clock_err;
@@ -77,7 +77,7 @@ module tx_timing_tb;
     .clk_rxa(clk_rxa), .clk_rxb(clk_rxb), .clk_tx(clk_tx),
     .clk_reg(clk_reg), .clk_core(clk_core), .clk_local_ref(clk_local_ref),
     .rst_reg_hard(rst_reg_hard), .rst_reg(rst_reg), .rst_rxa(rst_rxa), .rst_rxb(rst_rxb),
-    .rst_core(rst_core), .rst_tx(rst_tx), .rst_ref(rst_ref),
+    .rst_core(rst_core), .rst_core_hard(rst_core_hard), .rst_tx(rst_tx), .rst_ref(rst_ref),
     .ddr_rst_rxa(ddr_rst_rxa), .ddr_rst_rxb(ddr_rst_rxb), .ddr_rst_tx(ddr_rst_tx),
     .pll_locked(pll_locked), .lock_alarm(lock_alarm), .startup_done(startup_done), .tmr_err(clock_err)
   );
@@ -108,7 +108,7 @@ module tx_timing_tb;
   logic timing_err;
 
   tx_timing u_timing (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_core), .port_rst(rst_core_hard),
     .ref_count_copies(ref_count_copies), .holdover(holdover), .ref_qualified(ref_qualified),
     .idle_request(idle_request), .settled(settled), .tracking(tracking), .phase_error(phase_error),
     .pllc_phasesel(pllc_phasesel), .pllc_phasedir(pllc_phasedir),
