@@ -878,10 +878,13 @@ step in the same direction, that step waits one update and the owed PLL_T step i
 issued instead, so PLL_T never needs two steps in one update. The tx and core clocks
 keep their relative phase within one PLL_T step. PHASEDIR is set with the request, PHASESTEP is high for two core
 cycles, and the falling edge that applies the step comes 3 cycles after PHASEDIR and 2
-after the rise. PHASEDIR and PHASESTEP come from a triplicated port stage one cycle after
-the sequencers. The core reset does not clear this stage, because it is asserted at any
-point of a pulse, so a pulse that has begun runs its two cycles with PHASEDIR held. The
-sequencers are idle in reset, so no pulse begins. Steps of one PLL are at least 32 core cycles (341 ns) apart. PHASESEL
+after the rise. PHASEDIR and PHASESTEP come from a triplicated port stage, which only the
+core hard reset clears, because the core reset is asserted at any point of a pulse. A
+pulse that has begun therefore runs its two cycles with PHASEDIR held, and the sequencers
+are idle in reset, so no pulse begins. The core reset clears the sequencers
+asynchronously, so their outputs reach the port stage through a two-stage synchronizer,
+and a pulse takes the direction seen in the cycle before it. The port outputs follow the
+sequencers by three cycles. Steps of one PLL are at least 32 core cycles (341 ns) apart. PHASESEL
 is 00 (CLKOS) and PHASELOADREG is 0 on both PLLs. The vendor documentation does not
 state the behaviour of the phase port, so the following is assumed: PHASESEL 00 selects
 CLKOS, PHASEDIR 1 advances the output, the step is applied on the falling edge of

@@ -323,9 +323,11 @@ module tx_timing #(
       stepper_next.tx_owed = 1'b1;
   end
 
+  logic [2:0][$bits(stepper_t)-1:0] stepper_copies;
+
   tmr_reg #(.W($bits(stepper_t))) stepper_state (
     .clk(clk), .rst(rst), .en(1'b1), .d(stepper_next),
-    .q(stepper), .copies(), .err(stepper_err)
+    .q(stepper), .copies(stepper_copies), .err(stepper_err)
   );
 
   // outputs
@@ -335,9 +337,27 @@ module tx_timing #(
   assign phase_error = loop.error;
 
   // phase port stage
-  // The port registers are cleared only with the clocks, not by the core reset, which is asserted
-  // at any point of a step. A pulse that has begun runs for its two cycles with its direction held,
-  // and in reset the sequencers are idle, so no pulse begins.
+  // The port registers are cleared only at start-up, not by the core reset, which is asserted at
+  // any point of a step. A pulse that has begun runs for its two cycles with its direction held,
+  // and in reset the sequencers are idle, so no pulse begins. The core reset clears the sequencers
+  // asynchronously, so their outputs reach the port through a synchronizer, and a pulse takes the
+  // direction seen in the cycle before it.
+  logic [2:0][3:0] request_copies;
+  logic            core_dir_seen, core_step_seen, tx_dir_seen, tx_step_seen, request_err;
+
+  for (genvar k = 0; k < 3; k++) begin : request_copy
+    /* verilator lint_off UNUSEDSIGNAL */
+    stepper_t view;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign view = stepper_copies[k];
+    assign request_copies[k] = {view.core_dir, view.core_step, view.tx_dir, view.tx_step};
+  end
+
+  tmr_sync #(.W(4)) request_sync (
+    .clk(clk), .rst(port_rst), .async_in(request_copies),
+    .q({core_dir_seen, core_step_seen, tx_dir_seen, tx_step_seen}), .copies(), .err(request_err)
+  );
+
   typedef struct packed {
     logic core_dir;
     logic core_step;
@@ -351,11 +371,11 @@ module tx_timing #(
   logic port_err;
 
   always_comb begin
-    port_next.core_dir = port.core_step ? port.core_dir : stepper.core_dir;
-    port_next.core_step = port.core_step ? ~port.core_held : stepper.core_step;
+    port_next.core_dir = port.core_step | core_step_seen ? port.core_dir : core_dir_seen;
+    port_next.core_step = port.core_step ? ~port.core_held : core_step_seen;
     port_next.core_held = port.core_step & ~port.core_held;
-    port_next.tx_dir = port.tx_step ? port.tx_dir : stepper.tx_dir;
-    port_next.tx_step = port.tx_step ? ~port.tx_held : stepper.tx_step;
+    port_next.tx_dir = port.tx_step | tx_step_seen ? port.tx_dir : tx_dir_seen;
+    port_next.tx_step = port.tx_step ? ~port.tx_held : tx_step_seen;
     port_next.tx_held = port.tx_step & ~port.tx_held;
   end
 
@@ -379,6 +399,6 @@ module tx_timing #(
     if (rst[0])
       tmr_err <= 1'b0;
     else
-      tmr_err <= sync_err | stage_err | detector_err | loop_err | stepper_err | port_err;
+      tmr_err <= sync_err | stage_err | detector_err | loop_err | stepper_err | request_err | port_err;
 
 endmodule
