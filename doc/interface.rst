@@ -263,7 +263,9 @@ sequence.
    * - spi_*
      - reg
      - The SPI slave runs on the reg hard reset, which is asserted only at
-       power-on, and spi_miso is low while it is asserted. While the register file
+       power-on, and spi_miso is low while it is asserted. A transaction in progress
+       when it ends, or begun within one reg cycle after, is ignored (see Host
+       register bus). While the register file
        is in reset (reg soft reset) a read returns status 8'h00 and data 0 and a
        write is ignored. Core addresses behave the same while core is in reset.
    * - alarm_n, holdover_led, link_up
@@ -620,7 +622,10 @@ While the register file is in reset (reg soft reset) every read is not ready and
 write is ignored. spi_miso is held low while the reg hard reset is asserted, which gives
 the same not-ready word. A transaction that is under way when the reg hard reset ends is
 ignored until spi_cs_n has been high, so it also reads 8'h00 and 32'h0000_0000, and a
-write cut in this way is discarded.
+write cut in this way is discarded. The slave sees spi_cs_n from the first reg clock edge
+after the reset ends, so a transaction whose spi_cs_n falls before that edge (within
+20 ns of the end) is ignored in the same way, and one whose spi_cs_n falls later is
+served normally.
 
 Register map
 ~~~~~~~~~~~~

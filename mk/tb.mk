@@ -26,7 +26,7 @@ $(TB)/full/Vtb_top: $(TB_INPUTS)
 # A run with SHORT_EXPECT_<run> set is a planted fault that must fail on exactly that check.
 SHORT_RUNS := nominal negative negative-holdover negative-miso ref-ramp negative-wrap \
   negative-reset-source negative-reset-alarm negative-reset-late $(addprefix reset-,$(RESET_DOMAINS)) \
-  ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop
+  reset-core-steps power-on-spi ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop
 SHORT_ARGS_nominal := +seed=1
 SHORT_ARGS_negative := +seed=2 +fault=source +run_us=300
 SHORT_EXPECT_negative := tributary 5 bit-exact
@@ -51,6 +51,15 @@ SHORT_ARGS_reset-rx_b := +seed=22 +domain_reset=rx_b +run_us=600
 SHORT_ARGS_reset-core := +seed=23 +domain_reset=core +run_us=600
 SHORT_ARGS_reset-tx := +seed=24 +domain_reset=tx +run_us=600
 SHORT_ARGS_reset-ref := +seed=25 +domain_reset=ref +run_us=600
+
+# SPI reads and writes in progress as the reg hard reset ends, after PLL_L lock and after por_n pulses
+SHORT_ARGS_power-on-spi := +seed=29 +por_us=1.5 +power_on_access=1
+
+# Thirty core resets in traffic while the timing loop steps both PLLs forward to follow a term_ref
+# 230 ppm fast, and every fifth reset is asserted inside a PHASESTEP pulse, alternately of PLL_C and
+# PLL_T. The PLL models stop the run on a phase-port violation.
+SHORT_ARGS_reset-core-steps := +seed=34 +domain_reset=core +osc_ppm=0 +ref_ppm=230 +reset_repeat=30 \
+  +reset_aim_every=5 +run_us=900
 
 # one of each fault the campaigns cover in full: an outage, an upset, a JC flip, a RAM error
 CI_UPSET_MATCH ?= control1.framer

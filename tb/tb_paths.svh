@@ -20,6 +20,8 @@
 `define TB_HOLDOVER_STATE dut.holdover_reg
 `define TB_QUALIFIED_STATE dut.qualified_reg
 `define TB_LOOP_KP dut.loop_kp
+`define TB_PLL_L_STABLE dut.clocks.pll_local.stable_since
+`define TB_PLL_L_LOCK_NS dut.clocks.pll_local.lock_time_ns
 
 // loop state and the inputs of each engine's snapshot
 `define TB_CORE_RESET dut.rst_core
@@ -38,9 +40,16 @@
 `define TB_FORCE_LOOP_STAGING(value) force dut.trib_staging = value;
 `define TB_RELEASE_LOOP_STAGING release dut.trib_staging;
 
+// stepped PLLs
+`define TB_PLL_CORE dut.clocks.pll_core
+`define TB_PLL_TX dut.clocks.pll_tx
+
 // domain reset probes
 `define TB_REG_RESET dut.rst_reg
 `define TB_SOFT_REQUESTS dut.soft_rst
+`define TB_FORCE_SOFT_REQUESTS(value) force dut.soft_rst = value;
+`define TB_RELEASE_SOFT_REQUESTS release dut.soft_rst;
+`define TB_REG_CLK dut.clk_reg
 `define TB_ALARMS {dut.alarm_core, dut.alarm_reg, dut.alarm_rxb, dut.alarm_rxa}
 `define TB_FORCE_FLAGGED(domain) \
   if (domain == 1) force dut.rxa_flagged = 1'b1; \

@@ -39,6 +39,12 @@
 `define TB_QUALIFIED_STATE dut.netlist.qualified_reg
 `define TB_LOOP_KP dut.netlist.loop_kp
 
+// The power-on accesses time their first read from the lock timer of the PLL_L model by its
+// RTL path, so a run that asks for them on the netlist stops.
+`define TB_NO_POWER_ON_ACCESS
+`define TB_PLL_L_STABLE 0.0
+`define TB_PLL_L_LOCK_NS 0.0
+
 // voter flags
 // The top-level OR of the unit flags has no load and is removed by synthesis. Every unit
 // flag reaches one of the 16 voter groups that set the alarm and feed the monitor, so the
@@ -125,6 +131,10 @@ wire [N_TRIB-1:0] netlist_drop_clock;
 for (genvar t = 0; t < N_TRIB; t++) begin : g_netlist_drop
   assign netlist_drop_clock[t] = t < N_TRIB / 2 ? dut.netlist.clk_rxa : dut.netlist.clk_rxb;
 end
+
+// The phase ports are watched on the RTL only. At gate level the PLL models still stop the
+// run on a violation.
+`define TB_NO_PLL_PROBES
 
 // domain reset probes
 // The first-cycle probes force nets that synthesis renames or absorbs, so a run that asks

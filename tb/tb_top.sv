@@ -97,6 +97,7 @@ module tb_top #(
   real ref_ramp_at_us = -1.0;
   real ref_ramp_ppm_per_us = 20.0;
   real ref_ramp_to_ppm = 3200.0;
+  int power_on_access = 0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -136,6 +137,8 @@ module tb_top #(
     void'($value$plusargs("ref_ramp_at_us=%f", ref_ramp_at_us));
     void'($value$plusargs("ref_ramp_ppm_per_us=%f", ref_ramp_ppm_per_us));
     void'($value$plusargs("ref_ramp_to_ppm=%f", ref_ramp_to_ppm));
+    void'($value$plusargs("por_us=%f", por_us));
+    void'($value$plusargs("power_on_access=%d", power_on_access));
   end
 
   // private generator, so that campaign draws never disturb the models' random streams
@@ -853,6 +856,78 @@ module tb_top #(
         else if (domain_resets[d] != '0) copy_reset_events++;
     end
 
+  // phase ports of the stepped PLLs
+  // Every pulse is measured at the PLL pins against the model's limits. A core reset that rises
+  // while PHASESTEP is high, or in the instant that it falls, meets that pulse.
+  localparam string PLL_NAMES [2] = '{"pll_core", "pll_tx"};
+  longint step_pulses [2] = '{0, 0};
+  longint step_faults [2] = '{0, 0};
+  longint steps_met [2] = '{0, 0};
+  longint steps_begun_in_reset [2] = '{0, 0};
+  real step_narrowest [2] = '{1.0e9, 1.0e9};
+  real step_setup_least [2] = '{1.0e9, 1.0e9};
+  string step_first_fault [2] = '{"", ""};
+
+`ifndef TB_NO_PLL_PROBES
+  wire core_reset_seen = $countones(`TB_CORE_RESET) >= 2;
+  real step_pulse_min_ns;
+  real step_setup_min_ns;
+  wire [1:0] phase_step = {`TB_PLL_TX.PHASESTEP, `TB_PLL_CORE.PHASESTEP};
+  wire [1:0] phase_dir = {`TB_PLL_TX.PHASEDIR, `TB_PLL_CORE.PHASEDIR};
+  wire [1:0][1:0] phase_select = {{`TB_PLL_TX.PHASESEL1, `TB_PLL_TX.PHASESEL0},
+                                  {`TB_PLL_CORE.PHASESEL1, `TB_PLL_CORE.PHASESEL0}};
+  realtime step_rise [2] = '{-1.0, -1.0};
+
+  initial begin
+    step_pulse_min_ns = `TB_PLL_CORE.STEP_PULSE_MIN_NS;
+    step_setup_min_ns = `TB_PLL_CORE.STEP_SETUP_MIN_NS;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_phase_port
+    realtime moved = 0.0;
+    realtime fell = -1.0;
+    bit high = 1'b0;
+
+    // Edges are named, because Verilator runs a block with a plain sensitivity list only when
+    // a signal that the block reads changes.
+    always @(posedge phase_dir[p] or negedge phase_dir[p] or posedge phase_select[p][0] or negedge phase_select[p][0]
+             or posedge phase_select[p][1] or negedge phase_select[p][1])
+      moved = $realtime;
+
+    always @(posedge phase_step[p]) begin
+      step_rise[p] = $realtime;
+      high = 1'b1;
+      step_pulses[p]++;
+      if (core_reset_seen) steps_begun_in_reset[p]++;
+    end
+
+    // The pulse is judged 1 ps after it falls, so that a PHASEDIR change in the same instant is
+    // seen whatever order the simulator runs the two in.
+    always @(negedge phase_step[p]) if (high) begin
+      realtime width, setup;
+      high = 1'b0;
+      fell = $realtime;
+      #0.001;
+      width = fell - step_rise[p];
+      setup = fell - moved;
+      if (width < step_narrowest[p]) step_narrowest[p] = width;
+      if (setup < step_setup_least[p]) step_setup_least[p] = setup;
+      if (width < step_pulse_min_ns || setup < step_setup_min_ns) begin
+        if (step_faults[p] == 0)
+          step_first_fault[p] = $sformatf(", first at %0.3f us, %0.3f ns high with %0.3f ns of setup",
+                                          fell / 1000.0, width, setup);
+        step_faults[p]++;
+      end
+    end
+
+    always @(posedge core_reset_seen) if (resets_released && (high || fell == $realtime)) begin
+      steps_met[p]++;
+      $display("core reset at %0.3f us met a phase step of %0s %0.3f ns after its rise", $realtime / 1000.0,
+               PLL_NAMES[p], $realtime - step_rise[p]);
+    end
+  end
+`endif
+
   // the alarm discrete after start-up, sampled every 50 ns
   bit alarm_seen = 1'b0;
   real alarm_first = -1.0;
@@ -872,7 +947,7 @@ module tb_top #(
     logic [7:0] status;
     logic [31:0] data, pattern, kp;
     logic [1:0] state_before, state_after;
-    wait (resets_released);
+    wait (resets_released && power_on_access == 0);
     #20000.0;
     if (fault == "miso") force spi_miso = 1'b0;
 
@@ -899,6 +974,120 @@ module tb_top #(
     check("register LOOP_KP", status == 8'hA5 && data == kp && kp == 32'(`TB_LOOP_KP),
           $sformatf("status %02h, read %0d, read back %0d, core %0d", status, kp, data, `TB_LOOP_KP));
     reg_check_done = 1'b1;
+  end
+
+  // SPI accesses across the end of the reg hard reset
+  // The first reset ends when PLL_L locks and every later one when por_n rises after a new
+  // pulse, because nothing else asserts the reg hard reset.
+  localparam int POWER_ON_CASES = 6;
+  localparam int CASE_EDGES [POWER_ON_CASES] = '{30, 4, 20, 0, 0, 12};
+  localparam bit CASE_WRITE [POWER_ON_CASES] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+  localparam real POR_LOW_NS = 1500.0;
+
+  // The reset ends six reg cycles after LOCK of PLL_L rises (two synchronizer stages, the
+  // sequencer and three chain stages), and nine after por_n rises, with the three stages of
+  // the por synchronizer. LOCK comes on the first oscillator edge after the lock time, up to
+  // 40 ns late, and 10 ns is allowed for that.
+  localparam real LOCK_LATENCY_NS = 6 * 20.0 + 10.0;
+  localparam real POR_LATENCY_NS = 9 * 20.0;
+
+  wire reg_hard_reset = domain_resets[`TB_RESET_DOMAINS-1][0];
+  int host_edges = 0;
+  real last_edge_time = 0.0;
+  int edges_at_release = -2;
+  real release_after_edge = 0.0;
+
+  always @(negedge spi_cs_n) begin
+    host_edges = 0;
+    last_edge_time = $realtime;
+  end
+
+  always @(posedge spi_sclk) if (!spi_cs_n) begin
+    host_edges++;
+    last_edge_time = $realtime;
+  end
+
+  always @(negedge reg_hard_reset) begin
+    edges_at_release = spi_cs_n ? -1 : host_edges;
+    release_after_edge = $realtime - last_edge_time;
+  end
+
+  function automatic string placement(input int k);
+    if (edges_at_release == -1) return "reset ended with spi_cs_n high";
+    if (edges_at_release == -2) return "reset did not end";
+    return $sformatf("reset ended %0.0f ns after %0s, planned after %0d edges", release_after_edge,
+                     edges_at_release == 0 ? "the fall of spi_cs_n" : $sformatf("edge %0d", edges_at_release),
+                     CASE_EDGES[k]);
+  endfunction
+
+  initial if (power_on_access != 0) begin
+    logic [7:0] status;
+    logic [31:0] data;
+    logic [31:0] pattern;
+    real period;
+    real reset_end;
+    real start;
+    bit placed;
+`ifdef TB_NO_POWER_ON_ACCESS
+    $fatal(1, "gate level: +power_on_access is not supported");
+`endif
+    if (fault == "miso") force spi_miso = 1'b0;
+    period = 1000.0 / host.sclk_mhz;
+
+    // the reset is planned to end three quarters of a period after the chosen edge, which
+    // leaves about 100 ns to the slave's synchronized views of that edge and the next
+    for (int k = 0; k < POWER_ON_CASES; k++) begin
+      edges_at_release = -2;
+      if (k == 0) begin
+        wait (`TB_PLL_L_STABLE >= 0.0);
+        reset_end = `TB_PLL_L_STABLE + `TB_PLL_L_LOCK_NS + LOCK_LATENCY_NS;
+        start = reset_end - period * CASE_EDGES[k] - period / 4.0;
+        if (start < $realtime || por_us * 1000.0 > reset_end - POR_LATENCY_NS)
+          $fatal(1, "no room for the first power-on access: reg hard reset ends at %0.3f us, por_n rises at %0.3f us",
+                 reset_end / 1000.0, por_us);
+      end else begin
+        por_n = 1'b0;
+        start = $realtime + POR_LOW_NS;
+        reset_end = start + period * CASE_EDGES[k] + period / 4.0;
+      end
+      pattern = draw() | 32'h8000_0001;
+
+      fork
+        if (k != 0) begin
+          #(reset_end - POR_LATENCY_NS - $realtime);
+          por_n = 1'b1;
+        end
+        begin
+          #(start - $realtime);
+          if (CASE_WRITE[k]) host.spi_write(15'h0001, pattern);
+          else host.spi_read(15'h0002, status, data);
+        end
+      join
+      placed = edges_at_release == CASE_EDGES[k];
+
+      if (CASE_WRITE[k]) begin
+        host.spi_read(15'h0001, status, data);
+        check($sformatf("SPI write with the reg hard reset ending after %0d edges leaves SCRATCH at its reset value",
+                        CASE_EDGES[k]), placed && status == 8'hA5 && data == 32'h0,
+              $sformatf("%0s, wrote %08h, then status %02h, data %08h", placement(k), pattern, status, data));
+      end else begin
+        check($sformatf("SPI read with the reg hard reset ending after %0d edges returns the not-ready word",
+                        CASE_EDGES[k]), placed && status == 8'h00 && data == 32'h0,
+              $sformatf("%0s, status %02h, data %08h", placement(k), status, data));
+        host.spi_read(15'h0000, status, data);
+        check($sformatf("first whole SPI read after a reset ending %0d edges into a read returns ID",
+                        CASE_EDGES[k]),
+              status == 8'hA5 && data == 32'hC0F1_0100, $sformatf("status %02h, data %08h", status, data));
+      end
+    end
+
+    check("no voter disagreement outside injected upsets", flag_events == 0,
+          $sformatf("%0d events, first at %0.3f us", flag_events, flag_first_time / 1000.0));
+    $display("skip  tributary, link, register and monitor checks, because this run ends after its power-on accesses");
+    $display("simulated %0.1f us", $realtime / 1000.0);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "top-level testbench failed");
+    $finish;
   end
 
   // forwarded clock frequency over the last part of the run
@@ -1098,12 +1287,26 @@ module tb_top #(
   localparam int PROBE_READ_TRIB = 5;
   localparam logic [17:0] PROBE_KP = 18'd16385;
 
+  // With +reset_repeat the core reset is repeated at intervals of reset_gap_min_us to
+  // reset_gap_max_us, and every reset_aim_every-th one is placed inside a phase step.
+  int reset_repeat = 1;
+  real reset_gap_min_us = 12.0;
+  real reset_gap_max_us = 15.0;
+  int reset_aim_every = 0;
+
   initial begin
     void'($value$plusargs("domain_reset=%s", domain_reset));
     void'($value$plusargs("domain_reset_at_us=%f", domain_reset_at_us));
     void'($value$plusargs("recovery_us=%f", recovery_us));
+    void'($value$plusargs("reset_repeat=%d", reset_repeat));
+    void'($value$plusargs("reset_gap_min_us=%f", reset_gap_min_us));
+    void'($value$plusargs("reset_gap_max_us=%f", reset_gap_max_us));
+    void'($value$plusargs("reset_aim_every=%d", reset_aim_every));
     for (int k = 0; k < 6; k++) if (domain_reset == DOMAIN_NAMES[k]) reset_domain = k;
     if (domain_reset != "" && reset_domain < 0) $fatal(1, "unknown domain %s", domain_reset);
+    if ((reset_repeat != 1 || reset_aim_every != 0) && reset_domain != 3)
+      $fatal(1, "+reset_repeat and +reset_aim_every need +domain_reset=core");
+    if (reset_repeat < 1 || reset_gap_min_us > reset_gap_max_us) $fatal(1, "no reset train from these options");
 `ifdef TB_NO_DOMAIN_RESET
     if (reset_domain >= 0) $fatal(1, "gate level: +domain_reset is not supported");
 `endif
@@ -1115,6 +1318,8 @@ module tb_top #(
   int domain_reset_count [6];
   realtime reset_start = -1.0;
   realtime reset_end = -1.0;
+  realtime reset_last_start = -1.0;
+  realtime reset_shortest = 1.0e12;
 
   assign domain_view = {domain_resets[0][0], domain_resets[1][0], domain_resets[2][0], domain_resets[3][0],
                         domain_resets[4][0], `TB_REG_RESET[0]};
@@ -1126,8 +1331,16 @@ module tb_top #(
     always @(posedge domain_view[k]) if (resets_released) domain_reset_count[k]++;
   end
 
-  always @(posedge watched_reset) if (resets_released && reset_start < 0.0) reset_start = $realtime;
-  always @(negedge watched_reset) if (reset_start >= 0.0 && reset_end < 0.0) reset_end = $realtime;
+  // reset_start is the first reset and reset_end the end of the latest
+  always @(posedge watched_reset) if (resets_released) begin
+    if (reset_start < 0.0) reset_start = $realtime;
+    reset_last_start = $realtime;
+  end
+
+  always @(negedge watched_reset) if (reset_last_start >= 0.0) begin
+    reset_end = $realtime;
+    if (reset_end - reset_last_start < reset_shortest) reset_shortest = reset_end - reset_last_start;
+  end
 
   function automatic bit reset_affects(input int t);
     case (reset_domain)
@@ -1324,6 +1537,46 @@ module tb_top #(
           gear_offered && !gear_written, $sformatf("offered %b, written %b", gear_offered, gear_written));
   endtask
 
+  // A reset placed in a phase step raises the core request at the first reg clock edge that
+  // comes 1 ns or more into a PHASESTEP pulse of the chosen PLL, a timing that no host write can
+  // be aimed at, and holds it for the 64 reg cycles of a SOFT_RESET request. When no pulse comes
+  // within 20 us the host writes the reset instead.
+  localparam int SOFT_REQUEST_CYCLES = 64;
+  localparam real AIM_WAIT_NS = 20000.0;
+  int aims_placed [2] = '{0, 0};
+  int aims_missed [2] = '{0, 0};
+
+  task automatic aimed_reset(input int p);
+`ifdef TB_NO_PLL_PROBES
+    $fatal(1, "gate level: +reset_aim_every is not supported");
+`else
+    real deadline;
+    real offset;
+    bit placed;
+    placed = 1'b0;
+    deadline = $realtime + AIM_WAIT_NS;
+    while (!placed && $realtime < deadline) begin
+      @(posedge `TB_REG_CLK);
+      offset = $realtime - step_rise[p];
+      placed = phase_step[p] === 1'b1 && offset >= 1.0 && offset <= 2.0 * CORE_NS - 1.0;
+    end
+
+    if (placed) begin
+      `TB_FORCE_SOFT_REQUESTS(6'b00_1000)
+      aims_placed[p]++;
+      $display("core reset requested %0.3f ns into a phase step of %0s with PHASEDIR %b at %0.3f us", offset,
+               PLL_NAMES[p], phase_dir[p], $realtime / 1000.0);
+      repeat (SOFT_REQUEST_CYCLES) @(posedge `TB_REG_CLK);
+      `TB_RELEASE_SOFT_REQUESTS
+    end else begin
+      aims_missed[p]++;
+      $display("no phase step of %0s within %0.0f us, core reset written instead", PLL_NAMES[p],
+               AIM_WAIT_NS / 1000.0);
+      host.spi_write(15'h0002, 32'(1 << reset_domain));
+    end
+`endif
+  endtask
+
   // the reset, the planted alarm and the SPI access after a reg reset
   bit holdover_seen_after_reset = 1'b0;
 
@@ -1332,12 +1585,15 @@ module tb_top #(
   bit alarm_planted = 1'b0;
   bit alarm_cleared = 1'b0;
   bit reset_sequence_done = 1'b0;
+  bit payload_before_reset = 1'b0;
 
   initial if (reset_domain >= 0) begin
     logic [7:0] status;
     logic [31:0] data;
     logic [31:0] pattern;
     logic [3:0] alarm_bit;
+    real write_began;
+    real write_ns;
     wait (reg_check_done);
     if ($realtime < domain_reset_at_us * 1000.0) #(domain_reset_at_us * 1000.0 - $realtime);
 
@@ -1360,6 +1616,8 @@ module tb_top #(
     endcase
 
     $display("%0s soft reset requested at %0.3f us", domain_reset, $realtime / 1000.0);
+    payload_before_reset = model_frame_locked && !model_idle && min_compared() > 0;
+    write_began = $realtime;
     host.spi_write(15'h0002, 32'(1 << reset_domain));
 
     if (reset_domain == 0) begin
@@ -1387,6 +1645,26 @@ module tb_top #(
     alarm_cleared = (`TB_ALARMS & alarm_bit) == '0 && alarm_n === 1'b1;
     alarm_excused = 1'b0;
     $display("%0s reset from %0.3f us to %0.3f us", domain_reset, reset_start / 1000.0, reset_end / 1000.0);
+
+    // the rest of the train, each request a drawn gap after the one before
+    write_ns = reset_start - write_began;
+    for (int k = 1; k < reset_repeat; k++) begin
+      real gap;
+      int resets_before;
+      gap = draw_real(reset_gap_min_us, reset_gap_max_us) * 1000.0;
+      resets_before = domain_reset_count[reset_domain];
+      if (reset_aim_every > 0 && k % reset_aim_every == 0) begin
+        if ($realtime < reset_last_start + gap) #(reset_last_start + gap - $realtime);
+        aimed_reset((k / reset_aim_every - 1) % 2);
+      end else begin
+        if ($realtime < reset_last_start + gap - write_ns) #(reset_last_start + gap - write_ns - $realtime);
+        host.spi_write(15'h0002, 32'(1 << reset_domain));
+      end
+      wait (domain_reset_count[reset_domain] != resets_before && !watched_reset);
+    end
+    if (reset_repeat > 1)
+      $display("%0d %0s resets from %0.3f us to %0.3f us", domain_reset_count[reset_domain], domain_reset,
+               reset_start / 1000.0, reset_end / 1000.0);
     reset_sequence_done = 1'b1;
 
     #(reset_end + recovery_us * 1000.0 - $realtime);
@@ -1403,10 +1681,16 @@ module tb_top #(
       others = {others, $sformatf(" %0s %0d", DOMAIN_NAMES[k], domain_reset_count[k])};
       if (k != reset_domain && domain_reset_count[k] != 0) stray++;
     end
-    check($sformatf("one %0s reset issued through SOFT_RESET and no other domain reset", domain_reset),
-          reset_sequence_done && domain_reset_count[reset_domain] == 1 && stray == 0
-          && reset_end - reset_start >= 1280.0,
-          $sformatf("%0.3f us long, resets seen:%0s", (reset_end - reset_start) / 1000.0, others));
+    if (reset_repeat == 1)
+      check($sformatf("one %0s reset issued through SOFT_RESET and no other domain reset", domain_reset),
+            reset_sequence_done && domain_reset_count[reset_domain] == 1 && stray == 0 && reset_shortest >= 1280.0,
+            $sformatf("%0.3f us long, resets seen:%0s", reset_shortest / 1000.0, others));
+    else
+      check($sformatf("%0d %0s resets in traffic and no other domain reset", reset_repeat, domain_reset),
+            reset_sequence_done && payload_before_reset && domain_reset_count[reset_domain] == reset_repeat
+            && stray == 0 && reset_shortest >= 1280.0,
+            $sformatf("payload before the first %b, shortest %0.3f us, resets seen:%0s", payload_before_reset,
+                      reset_shortest / 1000.0, others));
     if (reset_domain inside {1, 2, 3})
       check($sformatf("alarm of %0s set before its reset and cleared by it", domain_reset), alarm_planted
             && alarm_cleared, $sformatf("set %b, cleared %b", alarm_planted, alarm_cleared));
@@ -2309,6 +2593,30 @@ module tb_top #(
 `endif
   endfunction
 
+  // PLL phase ports
+  // The models count their own violations as well, and with Verilator their $error stops
+  // the run first unless +verilator+error+limit is raised.
+  function automatic void phase_port_checks();
+`ifdef TB_NO_PLL_PROBES
+    $display("skip  PLL phase ports, because the netlist has no PLL probes");
+`else
+    int model_violations [2];
+    model_violations[0] = `TB_PLL_CORE.step_violations;
+    model_violations[1] = `TB_PLL_TX.step_violations;
+    for (int p = 0; p < 2; p++) begin
+      check($sformatf("phase steps of %0s meet the pulse and setup rules", PLL_NAMES[p]),
+            step_faults[p] == 0 && steps_begun_in_reset[p] == 0 && model_violations[p] == 0,
+            $sformatf("%0d pulses, %0d short or without setup%0s, %0d begun in a core reset, %0d model violations, narrowest %0.3f ns, least setup %0.3f ns",
+                      step_pulses[p], step_faults[p], step_first_fault[p], steps_begun_in_reset[p],
+                      model_violations[p], step_narrowest[p], step_setup_least[p]));
+      if (reset_aim_every > 0)
+        check($sformatf("core reset asserted inside a phase step of %0s", PLL_NAMES[p]), steps_met[p] > 0,
+              $sformatf("%0d pulses met by a reset, %0d resets placed, %0d not placed", steps_met[p], aims_placed[p],
+                        aims_missed[p]));
+    end
+`endif
+  endfunction
+
   // end of run
   initial begin
     longint expected_parity;
@@ -2472,6 +2780,7 @@ module tb_top #(
       end
     end
 
+    phase_port_checks();
     loop_checks();
     monitor_checks();
 

@@ -299,8 +299,11 @@ module EHXPLLL #(
   realtime last_step = -1.0e9;
   realtime load_rise = -1.0;
 
-  always @(PHASESEL1 or PHASESEL0) select_change = $realtime;
-  always @(PHASEDIR) direction_change = $realtime;
+  // Edges are named, because Verilator runs a block with a plain sensitivity list only when a
+  // signal that the block reads changes, which left both times at zero.
+  always @(posedge PHASESEL1 or negedge PHASESEL1 or posedge PHASESEL0 or negedge PHASESEL0)
+    select_change = $realtime;
+  always @(posedge PHASEDIR or negedge PHASEDIR) direction_change = $realtime;
   always @(posedge PHASESTEP) step_rise = $realtime;
   always @(posedge PHASELOADREG) load_rise = $realtime;
 
