@@ -336,12 +336,12 @@ order is fixed by construction the table says so.
    * - Gearbox
      - A tx reset and the framer in mid-frame
      - The write side stops one core cycle after it sees the reset, and an entry
-       written in that cycle is discarded. The framer stops popping as soon as the
-       gearbox reports not ready and pops nothing more in that frame, even if the
-       gearbox runs again, sending 32'h0 at the remaining data positions without an
-       underrun strobe. A frame in which the gearbox was not ready at any word is
-       followed by an idle frame, so payload resumes only after a whole idle frame
-       has been sent with the gearbox ready. Container words already taken are lost.
+       written in that cycle is discarded. The framer keeps popping at the data
+       positions of the frame in progress, and the words popped while the gearbox is
+       not ready are lost, so each container stays aligned at the far end. A frame in
+       which the gearbox was not ready at any word is followed by an idle frame, so
+       payload resumes only after a whole idle frame has been sent with the gearbox
+       ready.
    * - Gearbox
      - A core reset and the lanes
      - The read side stops after the crossing handshake and the lanes send zeros.
@@ -360,8 +360,8 @@ order is fixed by construction the table says so.
    * - Gearbox
      - A fetch and an empty FIFO (underflow)
      - The read side stops, the lanes send zeros, write ready drops, and the read
-       side restarts from its start level. The framer pops nothing more in that frame
-       and sends the next frame idle, as in a tx reset.
+       side restarts from its start level. The framer keeps popping in that frame and
+       sends the next frame idle, as in a tx reset.
    * - PLL phase port
      - A PLL_C step request and a step in progress
      - Cannot meet. A request comes once per update (80 core cycles) and a step takes
@@ -370,7 +370,9 @@ order is fixed by construction the table says so.
      - A core reset and a step pulse in progress
      - The phase-port registers are not cleared by the core reset, so a pulse that
        has begun stays high for its two cycles with PHASEDIR held, and its step is
-       applied. No pulse begins while core is in reset. The step debt is cleared,
+       applied. The port follows the sequencers by three core cycles, so a pulse
+       begun just before the reset can reach the pins up to two core cycles after it
+       is asserted. No other pulse begins while core is in reset. The step debt is cleared,
        which leaves PLL_T and PLL_C up to 15 debt units (208 ps) apart.
    * - Rate crossing
      - An rx reset and the measured rate

@@ -98,11 +98,12 @@ reference monitor's holdover state, sampled with the idle decision.
 
 Whether a frame is idle is decided on its first word, from the transmit timing loop
 (idle until it has settled) and from the gearbox. A frame is idle when the gearbox is
-not ready at its first word or was not ready at any word of the frame before. Once the
-gearbox reports not ready, the framer pops no more container words in that frame, even
-if the gearbox runs again, and sends 32'h0 at its remaining data positions. The overhead
-of such a frame may not have reached the lanes, so the frame after it is idle and a
-payload frame always follows a frame that was sent whole. The gearbox stop flag is part
+not ready at its first word or was not ready at any word of the frame before, because the
+overhead that announced its Cm may not have reached the lanes. A payload frame pops a
+container word at every position that the justification selects, also while the gearbox
+is not ready and discards it. The far end keeps frame alignment through a stop shorter
+than a frame and takes a word at each of these positions, so the container keeps its
+alignment and a stop costs only the words popped during it. The gearbox stop flag is part
 of the triplicated framer state. The first frame after a core reset is always idle and
 announces Cm = 0 for every container.
 
@@ -778,11 +779,9 @@ Outer framer
 ------------
 
 The outer framer runs one word per core cycle. At a payload position it evaluates the
-outer rule for the position's container and, when the frame is not idle and the
-gearbox write side is ready, pops the container's next word. The framer registers the
-three copies of the gearbox ready terms beside its pop logic and votes them there, so
-it sees ready one cycle late, and a word popped in the cycle after ready falls is lost
-with the gearbox contents. The framer fields that the word assembly reads (word index,
+outer rule for the position's container and, when the frame is not idle, pops the
+container's next word. The gearbox ready terms only decide whether the next frame is
+idle (see `Outer frame`_), in the control blocks. The framer fields that the word assembly reads (word index,
 multiframe count, scrambler state, announced counts, frame state and word flags) are
 registered once per copy at the framer's input, with the reset values of the control
 blocks, and voted there. Each copy then reaches the framer from a register beside its
@@ -880,11 +879,12 @@ keep their relative phase within one PLL_T step. PHASEDIR is set with the reques
 cycles, and the falling edge that applies the step comes 3 cycles after PHASEDIR and 2
 after the rise. PHASEDIR and PHASESTEP come from a triplicated port stage, which only the
 core hard reset clears, because the core reset is asserted at any point of a pulse. A
-pulse that has begun therefore runs its two cycles with PHASEDIR held, and the sequencers
-are idle in reset, so no pulse begins. The core reset clears the sequencers
-asynchronously, so their outputs reach the port stage through a two-stage synchronizer,
-and a pulse takes the direction seen in the cycle before it. The port outputs follow the
-sequencers by three cycles. Steps of one PLL are at least 32 core cycles (341 ns) apart. PHASESEL
+pulse that has begun therefore runs its two cycles with PHASEDIR held. The core reset
+clears the sequencers asynchronously, so their outputs reach the port stage through a
+two-stage synchronizer, and a pulse takes the direction seen in the cycle before it. The
+port outputs follow the sequencers by three cycles. The sequencers are idle in reset, so a
+pulse that starts at the port after the reset is asserted is one that the sequencer
+began before it, and none starts later than two core cycles into the reset. Steps of one PLL are at least 32 core cycles (341 ns) apart. PHASESEL
 is 00 (CLKOS) and PHASELOADREG is 0 on both PLLs. The vendor documentation does not
 state the behaviour of the phase port, so the following is assumed: PHASESEL 00 selects
 CLKOS, PHASEDIR 1 advances the output, the step is applied on the falling edge of
@@ -2457,20 +2457,21 @@ Reset of one domain
      - Every store and the gearbox go through the crossing reset, and their words are
        lost. Words arriving in rx while the crossings are not ready are dropped, and
        those dropped while core is in reset are not counted (see the table below). The lanes send zeros once the gearbox read side stops, and the framer
-       sends idle frames until the timing loop has settled again. No phase step begins,
-       and a step pulse that has begun completes, so each PLL keeps its phase or moves
+       sends idle frames until the timing loop has settled again. A step pulse that
+       has begun completes, and no other begins, so each PLL keeps its phase or moves
        by that one step. The loops hold until their stores are
        ready and their frame timers valid, and run on the nominal rate 3 × 2^G until a
        whole gate has been measured (up to two gates).
    * - tx
      - The lane shift register is cleared at once, so every lane sends zeros, and the
        gearbox read side restarts. The forwarded clock keeps running.
-     - The framer stops popping container words as soon as the gearbox reports not
-       ready and sends zeros at the remaining positions of that frame. Every frame in
-       which the gearbox was not ready is followed by an idle frame, so at least one
-       whole idle frame is sent after the gearbox runs again. Only the container words
-       already taken are lost, and the far end keeps container alignment. The stores
-       fill meanwhile.
+     - The framer keeps popping container words at the positions of the frame in
+       progress, and the words popped while the gearbox is not ready are lost. Every
+       frame in which the gearbox was not ready is followed by an idle frame, so at
+       least one whole idle frame is sent after the gearbox runs again. At full size the
+       far end keeps frame and container alignment. A short frame is shorter than the
+       stop, so with short frames the far end loses frame alignment and finds it again.
+       The stores fill meanwhile.
    * - ref
      - The edge counter restarts from zero.
      - The jump in the count is seen as a fault. If the reference was qualified, loss

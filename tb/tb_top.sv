@@ -858,7 +858,10 @@ module tb_top #(
 
   // phase ports of the stepped PLLs
   // Every pulse is measured at the PLL pins against the model's limits. A core reset that rises
-  // while PHASESTEP is high, or in the instant that it falls, meets that pulse.
+  // while PHASESTEP is high, or in the instant that it falls, meets that pulse. The port follows
+  // the sequencers through a synchronizer, so a pulse that the sequencer began before the reset
+  // reaches the pins up to two core cycles after it, and only a later one counts as begun in reset.
+  localparam real PORT_LAG_NS = 3.0 * 1.0e3 / 93.75;
   localparam string PLL_NAMES [2] = '{"pll_core", "pll_tx"};
   longint step_pulses [2] = '{0, 0};
   longint step_faults [2] = '{0, 0};
@@ -870,6 +873,8 @@ module tb_top #(
 
 `ifndef TB_NO_PLL_PROBES
   wire core_reset_seen = $countones(`TB_CORE_RESET) >= 2;
+  realtime core_reset_rise = -1.0;
+  always @(posedge core_reset_seen) core_reset_rise = $realtime;
   real step_pulse_min_ns;
   real step_setup_min_ns;
   wire [1:0] phase_step = {`TB_PLL_TX.PHASESTEP, `TB_PLL_CORE.PHASESTEP};
@@ -898,7 +903,7 @@ module tb_top #(
       step_rise[p] = $realtime;
       high = 1'b1;
       step_pulses[p]++;
-      if (core_reset_seen) steps_begun_in_reset[p]++;
+      if (core_reset_seen && $realtime - core_reset_rise > PORT_LAG_NS) steps_begun_in_reset[p]++;
     end
 
     // The pulse is judged 1 ps after it falls, so that a PHASEDIR change in the same instant is

@@ -15,8 +15,8 @@ module control_check (
 
   // Fields that the container multiplexer or the framer word assembly vote with a flag of
   // their own are left out (walker index, frame count, commit flags, next JC words and wrap
-  // flags, framer word and multiframe counters, scrambler, announced counts, frame state, gearbox
-  // stop flag and strobes), and so are the inputs, whose sources flag them.
+  // flags, framer word and multiframe counters, scrambler, announced counts, frame state and
+  // strobes), and so are the inputs, whose sources flag them.
   localparam int WALKER_CHECKED = WALKER_NEXT_JC - WALKER_ACC + 2;
   localparam int FRAMER_CHECKED = FRAMER_ANNOUNCED - FRAMER_ACC + 48 + 3;
   localparam int W = N_CONT * (WALKER_CHECKED + loop_pkg::TRIB_STATE_W) + FRAMER_CHECKED + N_TIMER * TIMER_W

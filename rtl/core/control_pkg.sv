@@ -26,9 +26,9 @@ package control_pkg;
   // framer state
   localparam int FRAMER_FLAGS = 0;
   localparam int FRAMER_STATE = FRAMER_FLAGS + 9;
-  localparam int FRAMER_STOPPED = FRAMER_STATE + 2;
-  localparam int FRAMER_ACC = FRAMER_STOPPED + 1;
-  localparam int FRAMER_RING = FRAMER_ACC + 36;
+  localparam int FRAMER_ACC = FRAMER_STATE + 2;
+  localparam int FRAMER_STOPPED = FRAMER_ACC + 36;
+  localparam int FRAMER_RING = FRAMER_STOPPED + 1;
   localparam int FRAMER_ANNOUNCED = FRAMER_RING + 36;
   localparam int FRAMER_LATCHED = FRAMER_ANNOUNCED + 48;
   localparam int FRAMER_SCRAMBLER = FRAMER_LATCHED + 48;

@@ -141,9 +141,8 @@ module framer_control #(
   );
 
   // gearbox stop within the frame
-  // A frame in which the gearbox was not ready at any word takes no more container words, and
-  // the frame after it is idle. Its overhead may not have reached the lanes, so the far end
-  // would not know the Cm of a payload frame that followed it.
+  // The frame after one in which the gearbox was not ready at any word is idle, because the
+  // overhead that announced its Cm may not have reached the lanes.
   logic stopped, stopped_next;
 
   assign stopped_next = ~frame_end & (stopped | ~gear_ready);

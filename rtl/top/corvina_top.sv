@@ -345,7 +345,7 @@ module corvina_top #(
     .clk(clk_core), .rst(rst_core), .framer_copies(framer_state),
     .word_ready(cont_word_ready), .word_pop(cont_word_pop), .word(cont_word),
     .loop_start(), .frame_idle(frame_idle),
-    .gear_data(gear_data), .gear_valid(gear_valid), .gear_ready_copies(gear_ready_copies),
+    .gear_data(gear_data), .gear_valid(gear_valid),
     .underrun(), .tmr_err(framer_err)
   );
 

@@ -79,7 +79,7 @@ module gearbox (
 
   // Entries are taken whenever the crossing is out of reset, so the read side
   // can reach its start level. wready only rises once the read side runs,
-  // because the framer must not place container words in a FIFO that may
+  // because the framer must not start a payload frame in a FIFO that may
   // still be discarded.
   assign wready = write_ok & running_seen;
 

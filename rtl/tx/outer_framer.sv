@@ -11,7 +11,6 @@ module outer_framer #(
   output logic                                  frame_idle,
   output logic [159:0]                          gear_data,
   output logic                                  gear_valid,
-  input  logic [2:0][1:0]                       gear_ready_copies,
   output logic                                  underrun,
   output logic                                  tmr_err
 );
@@ -35,14 +34,12 @@ module outer_framer #(
   // input, so each copy reaches its voter here from a register beside it and has a whole
   // cycle to cross from its control block. The framer therefore works one cycle behind the
   // control blocks. Its outputs (container pops, gearbox data and valid, the idle flag) move
-  // together, and the gearbox ready that it applies keeps its one-cycle lag. Each stage
-  // resets to the value that the control blocks reset to.
+  // together. Each stage resets to the value that the control blocks reset to.
   logic [2:0][IW-1:0] index_in, index_all;
   logic [2:0][11:0]   multiframe_in, multiframe_all;
   logic [2:0][30:0]   scrambler_in, scrambler_all;
   logic [2:0][47:0]   announced_in, announced_all;
   logic [2:0][1:0]    state_in, state_all;
-  logic [2:0]         stopped_in, stopped_all;
   logic [2:0][8:0]    flags_in, flags_all;
 
   for (genvar k = 0; k < 3; k++) begin : fields
@@ -51,7 +48,6 @@ module outer_framer #(
     assign scrambler_in[k] = framer_copies[k][FRAMER_SCRAMBLER +: 31];
     assign announced_in[k] = framer_copies[k][FRAMER_ANNOUNCED +: 48];
     assign state_in[k] = framer_copies[k][FRAMER_STATE +: 2];
-    assign stopped_in[k] = framer_copies[k][FRAMER_STOPPED];
     assign flags_in[k] = framer_copies[k][FRAMER_FLAGS +: 9];
   end
 
@@ -62,7 +58,6 @@ module outer_framer #(
   );
   tmr_export #(.W(48)) announced_stage (.clk(clk), .rst(rst), .d(announced_in), .q(announced_all));
   tmr_export #(.W(2), .INIT(2'b10)) state_stage (.clk(clk), .rst(rst), .d(state_in), .q(state_all));
-  tmr_export #(.W(1)) stopped_stage (.clk(clk), .rst(rst), .d(stopped_in), .q(stopped_all));
   tmr_export #(.W(9), .INIT(9'(1 << FLAG_AW))) flags_stage (.clk(clk), .rst(rst), .d(flags_in), .q(flags_all));
 
   logic [IW-1:0]    word_index;
@@ -70,8 +65,8 @@ module outer_framer #(
   logic [30:0]      scrambler;
   logic [3:0][11:0] cm_announced;
   logic [8:0]       flags;
-  logic [6:0]       err;
-  logic             idle, holdover_flag, stopped;
+  logic [5:0]       err;
+  logic             idle, holdover_flag;
 
   tmr_vote #(.W(IW)) index_vote (
     .a(index_all[0]), .b(index_all[1]), .c(index_all[2]), .y(word_index), .err(err[0])
@@ -97,10 +92,6 @@ module outer_framer #(
     .a(flags_all[0]), .b(flags_all[1]), .c(flags_all[2]), .y(flags), .err(err[5])
   );
 
-  tmr_vote #(.W(1)) stopped_vote (
-    .a(stopped_all[0]), .b(stopped_all[1]), .c(stopped_all[2]), .y(stopped), .err(err[6])
-  );
-
   // data_slot marks the current word as a data position
   logic data_slot, word_aw, word_jc, word_stat, word_bip_high, word_bip_low;
 
@@ -114,28 +105,15 @@ module outer_framer #(
   assign frame_idle = idle;
   assign gear_valid = flags[FLAG_GEAR_VALID];
 
-  // gearbox ready, one cycle late
-  // The ready copies are registered beside the pop logic, because the gearbox sits by the
-  // lanes. A word popped in the cycle after ready falls is lost with the gearbox contents.
-  logic [2:0][1:0] ready_copies;
-  logic [1:0]      ready_terms;
-  logic            gear_ready;
-
-  tmr_export #(.W(2)) ready_stage (.clk(clk), .rst(rst), .d(gear_ready_copies), .q(ready_copies));
-
-  tmr_majority #(.W(2)) ready_vote (
-    .a(ready_copies[0]), .b(ready_copies[1]), .c(ready_copies[2]), .y(ready_terms)
-  );
-
-  assign gear_ready = &ready_terms;
-
   // container pops
   logic [1:0] container;
   logic       take;
 
   assign container = word_index[1:0];
-  // once the gearbox has stopped in this frame, the rest of the frame takes no word
-  assign take = data_slot & ~idle & ~stopped & gear_ready;
+  // A payload frame pops at every position that the justification selects, also while the
+  // gearbox is not ready and drops the word. The far end keeps frame lock through a short stop
+  // and takes a word at each of these positions, so a skipped pop would shift the container.
+  assign take = data_slot & ~idle;
 
   // The pop and the word leave out the container's ready flag. The multiplexer applies it to
   // the pop and holds a zero word while not ready, so the flag does not travel to the framer
@@ -217,7 +195,7 @@ module outer_framer #(
   // status
   // The disagreement flags are registered per register before they are
   // merged, because the full compare tree does not fit in one cycle.
-  logic [6:0] err_q;
+  logic [5:0] err_q;
 
   always_ff @(posedge clk)
     if (data_reset) begin
