@@ -26,7 +26,8 @@ $(TB)/full/Vtb_top: $(TB_INPUTS)
 # A run with SHORT_EXPECT_<run> set is a planted fault that must fail on exactly that check.
 SHORT_RUNS := nominal negative negative-holdover negative-miso ref-ramp negative-wrap \
   negative-reset-source negative-reset-alarm negative-reset-late $(addprefix reset-,$(RESET_DOMAINS)) \
-  reset-core-steps power-on-spi ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop
+  reset-core-steps power-on-spi negative-cs-view negative-first-cycle-expect negative-first-cycle-place \
+  ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop
 SHORT_ARGS_nominal := +seed=1
 SHORT_ARGS_negative := +seed=2 +fault=source +run_us=300
 SHORT_EXPECT_negative := tributary 5 bit-exact
@@ -52,8 +53,25 @@ SHORT_ARGS_reset-core := +seed=23 +domain_reset=core +run_us=600
 SHORT_ARGS_reset-tx := +seed=24 +domain_reset=tx +run_us=600
 SHORT_ARGS_reset-ref := +seed=25 +domain_reset=ref +run_us=600
 
-# SPI reads and writes in progress as the reg hard reset ends, after PLL_L lock and after por_n pulses
+# SPI reads and writes in progress as the reg hard reset ends, after PLL_L lock and after por_n pulses,
+# then reads and writes whose spi_cs_n falls either side of the first reg edge after a por_n pulse
 SHORT_ARGS_power-on-spi := +seed=29 +por_us=1.5 +power_on_access=1
+
+# The slave's cs_n view is held high through the reset and its first reg edge, so a transaction
+# that begins before that edge is served.
+SHORT_ARGS_negative-cs-view := $(SHORT_ARGS_power-on-spi) +fault=cs_view_high
+SHORT_EXPECT_negative-cs-view := SPI read with spi_cs_n falling before the first reg edge
+
+# The four first-cycle cases with their expected outcomes swapped, or with every fall of spi_cs_n
+# moved out of its window, must fail on exactly those four checks.
+FIRST_CYCLE_CHECK := SPI (read|write) with spi_cs_n falling (in the first reg cycle|before the first reg edge) after the reg hard reset
+
+$(TB)/short/negative-first-cycle-%.passed: $(TB)/short/Vtb_top mk/tb.mk
+	! $< $(SHORT_ARGS_power-on-spi) +fault=first_cycle_$* > $(TB)/short/negative-first-cycle-$*.log 2>&1
+	grep -q '^[0-9]* passed, 4 failed$$' $(TB)/short/negative-first-cycle-$*.log
+	test $$(grep -Ec '^FAIL  $(FIRST_CYCLE_CHECK)' $(TB)/short/negative-first-cycle-$*.log) -eq 4
+	@echo "$(TB)/short/negative-first-cycle-$*.log: the four first-cycle checks failed on +fault=first_cycle_$*"
+	touch $@
 
 # Thirty core resets in traffic while the timing loop steps both PLLs forward to follow a term_ref
 # 230 ppm fast, and every fifth reset is asserted inside a PHASESTEP pulse, alternately of PLL_C and

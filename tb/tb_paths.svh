@@ -50,6 +50,8 @@
 `define TB_FORCE_SOFT_REQUESTS(value) force dut.soft_rst = value;
 `define TB_RELEASE_SOFT_REQUESTS release dut.soft_rst;
 `define TB_REG_CLK dut.clk_reg
+`define TB_FORCE_SPI_CS_VIEW(value) force dut.bus.slave.cs_n_view = value;
+`define TB_RELEASE_SPI_CS_VIEW release dut.bus.slave.cs_n_view;
 `define TB_ALARMS {dut.alarm_core, dut.alarm_reg, dut.alarm_rxb, dut.alarm_rxa}
 `define TB_FORCE_FLAGGED(domain) \
   if (domain == 1) force dut.rxa_flagged = 1'b1; \

@@ -996,7 +996,7 @@ module tb_top #(
   localparam real LOCK_LATENCY_NS = 6 * 20.0 + 10.0;
   localparam real POR_LATENCY_NS = 9 * 20.0;
 
-  wire reg_hard_reset = domain_resets[`TB_RESET_DOMAINS-1][0];
+  wire reg_hard_reset = $countones(domain_resets[`TB_RESET_DOMAINS-1]) >= 2;
   int host_edges = 0;
   real last_edge_time = 0.0;
   int edges_at_release = -2;
@@ -1024,6 +1024,115 @@ module tb_top #(
                      edges_at_release == 0 ? "the fall of spi_cs_n" : $sformatf("edge %0d", edges_at_release),
                      CASE_EDGES[k]);
   endfunction
+
+`ifndef TB_NO_POWER_ON_ACCESS
+  // first-cycle accesses after the reg hard reset
+  // The reset leaves the slave's flip-flops on a reg edge, so the pins are first sampled on the
+  // edge after it. Early cases let spi_cs_n fall half-way to that edge, late cases a tenth of a
+  // reg period after it.
+  localparam real RESET_WAIT_NS = POR_LATENCY_NS + 1000.0;
+  real reg_edge_last = -1.0;
+  real reg_period = 20.0;
+  int reset_ends = 0;
+  real reset_end_time = -1.0;
+  real edges_after_end [2] = '{-1.0, -1.0};
+  bit cs_high_at_end = 1'b0;
+  real cs_fall_time = -1.0;
+
+  always @(posedge `TB_REG_CLK) begin
+    if (reg_edge_last >= 0.0) reg_period = $realtime - reg_edge_last;
+    reg_edge_last = $realtime;
+    if (reset_end_time >= 0.0 && $realtime > reset_end_time) begin
+      if (edges_after_end[0] < 0.0) edges_after_end[0] = $realtime;
+      else if (edges_after_end[1] < 0.0) edges_after_end[1] = $realtime;
+    end
+  end
+
+  always @(posedge reg_hard_reset) reset_end_time = -1.0;
+
+  always @(negedge reg_hard_reset) begin
+    reset_end_time = $realtime;
+    edges_after_end = '{-1.0, -1.0};
+    cs_high_at_end = spi_cs_n;
+    reset_ends++;
+  end
+
+  always @(negedge spi_cs_n) cs_fall_time = $realtime;
+
+  task automatic first_cycle_access(input bit write, input bit late);
+    logic [7:0] status;
+    logic [31:0] data, pattern;
+    int ends_before;
+    bit misplace, ended, placed, served;
+    real deadline, fall, after_end, after_edge;
+    string name, where;
+
+    pattern = draw() | 32'h8000_0001;
+    name = $sformatf("SPI %0s with spi_cs_n falling %0s after the reg hard reset %0s", write ? "write" : "read",
+                     late ? "in the first reg cycle" : "before the first reg edge",
+                     write ? (late ? "sets SCRATCH" : "leaves SCRATCH at its reset value")
+                           : (late ? "returns ID" : "returns the not-ready word"));
+
+    // reset end placed by a por_n pulse
+    ends_before = reset_ends;
+    if (fault == "cs_view_high") `TB_FORCE_SPI_CS_VIEW(1'b1)
+    por_n = 1'b0;
+    #(POR_LOW_NS);
+    por_n = 1'b1;
+
+    // fall of spi_cs_n against the reset end and the next reg edge
+    // The planted fault first_cycle_place moves every fall out of its window without changing its
+    // outcome, an early one to two reg cycles before the reset end and a late one into the second
+    // reg cycle after it.
+    misplace = fault == "first_cycle_place";
+    if (misplace && !late) begin
+      #(POR_LATENCY_NS - 2.0 * reg_period);
+    end else begin
+      deadline = $realtime + RESET_WAIT_NS;
+      while (reset_ends == ends_before && $realtime < deadline) #1.0;
+      if (reset_ends != ends_before) begin
+        if (late) begin
+          do @(posedge `TB_REG_CLK); while ($realtime <= reset_end_time);
+          #(reg_period / 10.0 + (misplace ? reg_period : 0.0));
+        end else begin
+          #((reset_end_time + reg_edge_last + reg_period) / 2.0 - $realtime);
+        end
+      end
+    end
+
+    fork
+      if (fault == "cs_view_high") begin
+        wait (edges_after_end[0] >= 0.0);
+        #(reg_period / 2.0);
+        `TB_RELEASE_SPI_CS_VIEW
+      end
+      if (write) host.spi_write(15'h0001, pattern);
+      else host.spi_read(15'h0000, status, data);
+    join
+    fall = cs_fall_time;
+    ended = reset_ends != ends_before;
+    if (write) host.spi_read(15'h0001, status, data);
+
+    // The planted fault first_cycle_expect swaps the outcomes that the cases expect.
+    served = late ^ (fault == "first_cycle_expect");
+    after_end = fall - reset_end_time;
+    after_edge = fall - edges_after_end[0];
+    placed = ended && cs_high_at_end && (late ? after_edge > 0.0 && fall < edges_after_end[1]
+                                              : after_end > 0.0 && after_edge < 0.0);
+    if (!ended)
+      where = $sformatf("reg hard reset did not end during the transaction");
+    else
+      where = $sformatf("spi_cs_n fell %0.3f ns after the reset end and %0.3f ns after the first reg edge, planned %0s it",
+                        after_end, after_edge, late ? "after" : "before");
+    if (ended && !cs_high_at_end) where = {where, ", with spi_cs_n low at the reset end"};
+    if (write)
+      check(name, placed && status == 8'hA5 && data == (served ? pattern : 32'h0),
+            $sformatf("%0s, wrote %08h, then status %02h, data %08h", where, pattern, status, data));
+    else
+      check(name, placed && (served ? status == 8'hA5 && data == 32'hC0F1_0100 : status == 8'h00 && data == 32'h0),
+            $sformatf("%0s, status %02h, data %08h", where, status, data));
+  endtask
+`endif
 
   initial if (power_on_access != 0) begin
     logic [7:0] status;
@@ -1085,6 +1194,12 @@ module tb_top #(
               status == 8'hA5 && data == 32'hC0F1_0100, $sformatf("status %02h, data %08h", status, data));
       end
     end
+
+`ifndef TB_NO_POWER_ON_ACCESS
+    for (int write = 0; write < 2; write++)
+      for (int late = 0; late < 2; late++)
+        first_cycle_access(write[0], late[0]);
+`endif
 
     check("no voter disagreement outside injected upsets", flag_events == 0,
           $sformatf("%0d events, first at %0.3f us", flag_events, flag_first_time / 1000.0));
