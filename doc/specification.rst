@@ -103,7 +103,10 @@ overhead that announced its Cm may not have reached the lanes. A payload frame p
 container word at every position that the justification selects, also while the gearbox
 is not ready and discards it. The far end keeps frame alignment through a stop shorter
 than a frame and takes a word at each of these positions, so the container keeps its
-alignment and a stop costs only the words popped during it. The gearbox stop flag is part
+alignment. The far end delivers the words of the stop as errored data, except where the
+stop meets a container alignment word. It releases a container frame only between two
+good alignment words, so such a stop costs each tributary of the container three
+container frames. The gearbox stop flag is part
 of the triplicated framer state. The first frame after a core reset is always idle and
 announces Cm = 0 for every container.
 
@@ -2469,7 +2472,8 @@ Reset of one domain
        progress, and the words popped while the gearbox is not ready are lost. Every
        frame in which the gearbox was not ready is followed by an idle frame, so at
        least one whole idle frame is sent after the gearbox runs again. At full size the
-       far end keeps frame and container alignment. A short frame is shorter than the
+       far end keeps frame and container alignment (see `Outer frame`_ for the cost of
+       the stop). A short frame is shorter than the
        stop, so with short frames the far end loses frame alignment and finds it again.
        The stores fill meanwhile.
    * - ref

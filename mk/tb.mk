@@ -7,7 +7,7 @@ UNIT_SOURCES := $(ECP5_SIM_FILES) $(RTL_FILES)
 UNIT_TESTS := tmr_tb store_reset_tb gearbox_reset_tb loop_tb rate_tb monitor_smoke_tb monitor_tb monitor_sources_tb regbus_tb \
   regmap_tb
 
-.PHONY: sim-short sim-full sim-campaign unit-test
+.PHONY: sim-short sim-full sim-full-reset-tx sim-campaign unit-test
 
 # each domain reset alone, issued through SOFT_RESET in mid-traffic
 RESET_DOMAINS := reg rx_a rx_b core tx ref
@@ -27,7 +27,7 @@ $(TB)/full/Vtb_top: $(TB_INPUTS)
 SHORT_RUNS := nominal negative negative-holdover negative-miso ref-ramp negative-wrap \
   negative-reset-source negative-reset-alarm negative-reset-late $(addprefix reset-,$(RESET_DOMAINS)) \
   reset-core-steps power-on-spi negative-cs-view negative-first-cycle-expect negative-first-cycle-place \
-  ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop
+  ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop reset-tx-early reset-tx-middle reset-tx-late
 SHORT_ARGS_nominal := +seed=1
 SHORT_ARGS_negative := +seed=2 +fault=source +run_us=300
 SHORT_EXPECT_negative := tributary 5 bit-exact
@@ -79,6 +79,12 @@ $(TB)/short/negative-first-cycle-%.passed: $(TB)/short/Vtb_top mk/tb.mk
 SHORT_ARGS_reset-core-steps := +seed=34 +domain_reset=core +osc_ppm=0 +ref_ppm=230 +reset_repeat=30 \
   +reset_aim_every=5 +run_us=900
 
+# tx resets placed early, in the middle and late in a short frame, judged frame by frame
+TX_RESET_ARGS := +domain_reset=tx +recovery_us=50
+SHORT_ARGS_reset-tx-early := +seed=40 +reset_phase_us=0.1 +domain_reset_at_us=170 +run_us=260 $(TX_RESET_ARGS)
+SHORT_ARGS_reset-tx-middle := +seed=41 +reset_phase_us=0.8 +domain_reset_at_us=200 +run_us=290 $(TX_RESET_ARGS)
+SHORT_ARGS_reset-tx-late := +seed=42 +reset_phase_us=1.5 +domain_reset_at_us=170 +run_us=260 $(TX_RESET_ARGS)
+
 # one of each fault the campaigns cover in full: an outage, an upset, a JC flip, a RAM error
 CI_UPSET_MATCH ?= control1.framer
 SHORT_ARGS_ci-outage := +seed=30 +outage_at_us=200 +outage_us=10 +run_us=500
@@ -98,8 +104,19 @@ $(TB)/short/negative-wrap.passed: $(TB)/short/Vtb_top mk/tb.mk
 
 sim-short: $(foreach run,$(SHORT_RUNS),$(TB)/short/$(run).passed)
 
+# a tx reset 2 us into a full-size payload frame, which fails sim-full without keeping the
+# long run from running
+FULL_RESET_TX_ARGS := +seed=3 +domain_reset=tx +domain_reset_at_us=170 +reset_phase_us=2.0 +recovery_us=100 \
+  +run_us=320 +stats=0
+
+sim-full-reset-tx: $(TB)/full/Vtb_top
+	$(TB_RUN) $(TB)/full/reset-tx.log $< $(FULL_RESET_TX_ARGS)
+
 sim-full: $(TB)/full/Vtb_top
-	$(TB_RUN) $(TB)/full/full.log $< +seed=3 +run_us=10500 +stats=1
+	status=0; \
+	$(TB_RUN) $(TB)/full/reset-tx.log $< $(FULL_RESET_TX_ARGS) || status=1; \
+	$(TB_RUN) $(TB)/full/full.log $< +seed=3 +run_us=10500 +stats=1 || status=1; \
+	exit $$status
 
 # campaigns outside ci: upsets against a reference run, justification flips, reference outages
 CAMPAIGN := $(TB)/campaign

@@ -70,6 +70,7 @@ module demux_model
   longint outer_jc_errors [CONTAINERS];
   longint cont_frames [CONTAINERS];
   longint cont_losses [CONTAINERS];
+  longint cont_gap_losses [CONTAINERS];
   longint cont_pattern_errors [CONTAINERS];
   longint cont_stuff_errors [CONTAINERS];
   longint slot_jc_errors [TRIBUTARIES];
@@ -213,6 +214,7 @@ module demux_model
       outer_jc_errors[c] = 0;
       cont_frames[c] = 0;
       cont_losses[c] = 0;
+      cont_gap_losses[c] = 0;
       cont_pattern_errors[c] = 0;
       cont_stuff_errors[c] = 0;
     end
@@ -548,9 +550,14 @@ module demux_model
   endfunction
 
   // container alignment
+  // Alignment given up with the outer frame is counted apart from cont_losses, because it
+  // follows a frame loss that the lane counters already report.
   function automatic void container_gap(int c);
     cont_candidates[c].clear();
-    if (cont_lock[c]) note($sformatf("container %0d loses alignment after unknown words", c));
+    if (cont_lock[c]) begin
+      cont_gap_losses[c]++;
+      note($sformatf("container %0d loses alignment after unknown words", c));
+    end
     container_unlock(c);
   endfunction
 
@@ -817,6 +824,24 @@ module demux_model
     for (int l = 0; l < LANES; l++) total += lane_losses[l];
     for (int c = 0; c < CONTAINERS; c++) total += cont_losses[c];
     return total;
+  endfunction
+
+  function automatic longint cont_loss_count();
+    longint total;
+    total = 0;
+    for (int c = 0; c < CONTAINERS; c++) total += cont_losses[c];
+    return total;
+  endfunction
+
+  function automatic longint cont_gap_count();
+    longint total;
+    total = 0;
+    for (int c = 0; c < CONTAINERS; c++) total += cont_gap_losses[c];
+    return total;
+  endfunction
+
+  function automatic int last_frame_count();
+    return last_count;
   endfunction
 
   function automatic longint frame_count();

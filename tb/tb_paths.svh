@@ -80,3 +80,9 @@
 `define TB_SCRUB_TARGET dut.monitoring.scrubber.target
 `define TB_SCRUB_ADDRESS dut.monitoring.scrubber.address
 `define TB_FORCE_MONITOR_BLIND force dut.count_pulse = '0; force dut.event_pulse = '0;
+`define TB_FRAMER_INDEX dut.framer.word_index
+`define TB_FRAMER_MULTIFRAME dut.framer.multiframe
+`define TB_FRAMER_IDLE dut.framer.idle
+`define TB_FRAMER_READY dut.control0.gear_ready
+`define TB_FRAMER_COUNTS dut.framer.cm_announced
+`define TB_FRAMER_POPS dut.cont_word_pop

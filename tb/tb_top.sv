@@ -1642,6 +1642,7 @@ module tb_top #(
         probe_wait();
         @(posedge `TB_CORE_CLK);
         #0.1;
+        gear_valid_forced = 1'b1;
         `TB_FORCE_GEAR_VALID
         @(negedge `TB_CORE_CLK);
         gear_offered = `TB_GEAR_WRITE_VALID;
@@ -1649,6 +1650,7 @@ module tb_top #(
         @(posedge `TB_CORE_CLK);
         #0.1;
         `TB_RELEASE_GEAR_VALID
+        gear_valid_forced = 1'b0;
       end
     join
     check("gearbox read side idle with lanes at zero in the first tx cycle after the tx reset",
@@ -1697,6 +1699,371 @@ module tb_top #(
 `endif
   endtask
 
+  // outer frames across a tx reset
+  // From the SOFT_RESET write on, every framer frame is logged with its idle flag, its own
+  // counts, the word at which the gearbox was first not ready and its pops. Every entry
+  // offered to the gearbox is looked for at the pins, so a frame counts as sent whole only
+  // when all of its entries reached the lanes.
+  localparam int FRAME_ENTRIES = OUTER_WORDS / N_LANE;
+  localparam real FRAME_NS = OUTER_WORDS * CORE_NS;
+  localparam int POSITIONS = (OUTER_WORDS - OUTER_OH) / N_CONT;
+  localparam int SLOT_WORDS = (CONT_WORDS - CONT_OH) / 4;
+  // a SOFT_RESET write asserts the reset 56 sclk periods and the request pipeline after it starts
+  localparam real SOFT_RESET_DELAY_NS = 11362.0;
+
+  // loss bound
+  // A word popped less than the lane 0 latency (168.0 ns) and one lane word before the tx
+  // reset has not wholly left the pins and is lost with the gearbox. These in-flight words are
+  // consecutive, and a container takes at most one of any four.
+  localparam real IN_FLIGHT_NS = 168.0 + 32.0 * UI_NS;
+  localparam int IN_FLIGHT_WORDS = int'($ceil(IN_FLIGHT_NS / CORE_NS));
+  localparam int IN_FLIGHT_CONT_WORDS = (IN_FLIGHT_WORDS + N_CONT - 1) / N_CONT;
+
+  typedef struct {
+    logic [11:0] multiframe;
+    real         start;
+    bit          idle;
+    int          counts [N_CONT];
+    bit          counts_known;
+    int          announced [N_CONT];
+    longint      pops_before [N_CONT];
+    int          pops [N_CONT];
+    int          misplaced;
+    int          not_ready_word;
+    int          not_ready_selected;
+    int          not_ready_pops;
+    int          entries_sent;
+    bit          received;
+  } frame_record_t;
+
+  typedef struct {
+    int           frame;
+    int           entry;
+    logic [159:0] data;
+    real          written;
+  } entry_record_t;
+
+  real reset_phase_us = -1.0;
+  bit frame_watch = 1'b0;
+  bit gear_valid_forced = 1'b0;
+  event framer_frame_start;
+  frame_record_t frame_log [$];
+  entry_record_t entries_in_flight [$];
+  int entry_frame = -1;
+  int entry_number = 0;
+  logic [N_LANE-1:0][31:0] pin_shift = '0;
+  logic control_ready = 1'b1;
+  longint pops_total [N_CONT];
+  longint pops_at_reset [N_CONT];
+  longint pops_at_ready [N_CONT];
+  bit stop_open = 1'b0;
+  bit stop_seen = 1'b0;
+  bit stop_closed = 1'b0;
+  real frame_lock_lost_at = -1.0;
+  real watch_end = -1.0;
+  longint missing_at_reset [N_TRIB];
+  longint dropped_at_reset [N_TRIB];
+  longint errors_at_reset [N_TRIB];
+  longint lost_in_reset [N_TRIB];
+  longint errors_in_reset [N_TRIB];
+  bit loss_measured = 1'b0;
+  longint cont_losses_at_reset = -1;
+  longint caw_errors_at_reset [N_CONT];
+  longint cont_gaps_at_reset = -1;
+  logic [N_CONT-1:0] cont_locked_at_recovery = '0;
+
+  initial begin
+    void'($value$plusargs("reset_phase_us=%f", reset_phase_us));
+    for (int c = 0; c < N_CONT; c++) pops_total[c] = 0;
+  end
+
+`ifndef TB_NO_DOMAIN_RESET
+  // framer side
+  // The framer works one core cycle behind the control blocks, so it is paired with the
+  // gearbox ready that the control blocks saw one cycle earlier.
+  always @(negedge `TB_CORE_CLK) if (frame_watch) begin
+    int last;
+    int word;
+    int c;
+    bit ready;
+    bit selected;
+    logic [N_CONT-1:0] pops;
+
+    ready = control_ready;
+    control_ready = `TB_FRAMER_READY;
+    word = int'(`TB_FRAMER_INDEX);
+    pops = `TB_FRAMER_POPS;
+
+    if (word == 0) begin
+      frame_record_t record;
+      last = frame_log.size() - 1;
+      record.multiframe = 12'(`TB_FRAMER_MULTIFRAME);
+      record.start = $realtime;
+      record.idle = `TB_FRAMER_IDLE;
+      record.counts_known = last >= 0;
+      for (int k = 0; k < N_CONT; k++) begin
+        record.counts[k] = last >= 0 ? frame_log[last].announced[k] : 0;
+        record.announced[k] = 0;
+        record.pops_before[k] = pops_total[k];
+        record.pops[k] = 0;
+      end
+      record.misplaced = 0;
+      record.not_ready_word = -1;
+      record.not_ready_selected = 0;
+      record.not_ready_pops = 0;
+      record.entries_sent = 0;
+      record.received = 1'b0;
+      frame_log.push_back(record);
+      -> framer_frame_start;
+    end
+
+    last = frame_log.size() - 1;
+    if (last >= 0) begin
+      if (word == OUTER_OH)
+        for (int k = 0; k < N_CONT; k++) frame_log[last].announced[k] = int'(`TB_FRAMER_COUNTS[k][11:3]);
+      if (!ready && frame_log[last].not_ready_word < 0) frame_log[last].not_ready_word = word;
+
+      c = word >= OUTER_OH ? (word - OUTER_OH) % N_CONT : 0;
+      selected = word >= OUTER_OH && !frame_log[last].idle
+                 && demux_pkg::carries_data((word - OUTER_OH) / N_CONT + 1, frame_log[last].counts[c], POSITIONS);
+      if (frame_log[last].counts_known && pops != (selected ? N_CONT'(1) << c : '0)) frame_log[last].misplaced++;
+      if (!ready && selected) begin
+        frame_log[last].not_ready_selected++;
+        if (pops[c]) frame_log[last].not_ready_pops++;
+      end
+      for (int k = 0; k < N_CONT; k++) if (pops[k]) frame_log[last].pops[k]++;
+    end
+
+    for (int k = 0; k < N_CONT; k++) if (pops[k]) pops_total[k]++;
+
+    // the stop runs from the tx reset until the framer sees the gearbox ready again
+    if (stop_open && !ready) stop_seen = 1'b1;
+    if (stop_open && stop_seen && ready) begin
+      pops_at_ready = pops_total;
+      stop_open = 1'b0;
+      stop_closed = 1'b1;
+    end
+  end
+
+  // entries offered to the gearbox, numbered from the lane 0 alignment word
+  always @(negedge `TB_CORE_CLK) if (frame_watch && `TB_GEAR_WRITE_VALID && !gear_valid_forced) begin
+    logic [159:0] entry;
+    entry = `TB_GEAR_DATA;
+    if (entry[159:140] == {OUTER_FAS, 4'd0} && (entry_frame < 0 || entry_number == FRAME_ENTRIES - 1)) begin
+      entry_frame = -1;
+      for (int f = frame_log.size() - 1; f >= 0 && entry_frame < 0; f--)
+        if (frame_log[f].multiframe == entry[139:128]) entry_frame = f;
+      entry_number = 0;
+    end else if (entry_frame >= 0) begin
+      entry_number++;
+    end
+    if (entry_frame >= 0 && entry_number < FRAME_ENTRIES)
+      entries_in_flight.push_back('{frame: entry_frame, entry: entry_number, data: entry, written: $realtime});
+  end
+
+  // Entries reach the pins in the order written. One that a later entry overtakes, or that
+  // is not seen within 1 us, was dropped in the gearbox.
+  always @(fwd_clk_out) if (frame_watch) begin
+    logic [159:0] pins;
+    #(UI_NS / 2.0);
+    for (int l = 0; l < N_LANE; l++) pin_shift[l] = {pin_shift[l][30:0], lane_out[l]};
+    pins = {pin_shift[0], pin_shift[1], pin_shift[2], pin_shift[3], pin_shift[4]};
+    for (int k = 0; k < entries_in_flight.size(); k++)
+      if (entries_in_flight[k].data == pins) begin
+        entry_record_t sent;
+        repeat (k) void'(entries_in_flight.pop_front());
+        sent = entries_in_flight.pop_front();
+        frame_log[sent.frame].entries_sent++;
+        break;
+      end
+    while (entries_in_flight.size() != 0 && $realtime - entries_in_flight[0].written > 1000.0)
+      void'(entries_in_flight.pop_front());
+  end
+
+  // frames that the far end assembled
+  always @(u_demux.frames) if (frame_watch)
+    for (int f = frame_log.size() - 1; f >= 0; f--)
+      if (frame_log[f].multiframe == 12'(u_demux.last_frame_count())) begin
+        frame_log[f].received = 1'b1;
+        break;
+      end
+
+  // counts at the start of the reset
+  always @(posedge watched_reset) if (reset_domain == 4 && resets_released && !loss_measured && !stop_closed
+                                      && !stop_open) begin
+    for (int t = 0; t < N_TRIB; t++) begin
+      missing_at_reset[t] = missing_bits[t];
+      dropped_at_reset[t] = store_dropped(t);
+      errors_at_reset[t] = longint'(trib_check[t].errors);
+    end
+    pops_at_reset = pops_total;
+    cont_losses_at_reset = u_demux.cont_loss_count();
+    for (int c = 0; c < N_CONT; c++) caw_errors_at_reset[c] = u_demux.cont_pattern_errors[c];
+    cont_gaps_at_reset = u_demux.cont_gap_count();
+    stop_open = 1'b1;
+  end
+
+  always @(negedge model_frame_locked) if (frame_watch && (stop_open || stop_closed) && frame_lock_lost_at < 0.0)
+    frame_lock_lost_at = $realtime;
+`endif
+
+  // taken at the recovery point
+  function automatic void measure_reset_loss();
+    for (int t = 0; t < N_TRIB; t++) begin
+      lost_in_reset[t] = missing_bits[t] - missing_at_reset[t] - (store_dropped(t) - dropped_at_reset[t]);
+      errors_in_reset[t] = longint'(trib_check[t].errors) - errors_at_reset[t];
+    end
+    cont_locked_at_recovery = model_cont_locked;
+    watch_end = $realtime;
+    loss_measured = 1'b1;
+    frame_watch = 1'b0;
+    $display("frame  mfc   start us  idle  counts          pops            misplaced  not ready at  selected  popped  entries sent  far end");
+    foreach (frame_log[f])
+      $display("%5d  %4d  %9.3f  %4d  %3d %3d %3d %3d %3d %3d %3d %3d  %9d  %12d  %8d  %6d  %12d  %7d", f,
+               frame_log[f].multiframe, frame_log[f].start / 1000.0, frame_log[f].idle, frame_log[f].counts[0],
+               frame_log[f].counts[1], frame_log[f].counts[2], frame_log[f].counts[3], frame_log[f].pops[0],
+               frame_log[f].pops[1], frame_log[f].pops[2], frame_log[f].pops[3], frame_log[f].misplaced,
+               frame_log[f].not_ready_word, frame_log[f].not_ready_selected, frame_log[f].not_ready_pops,
+               frame_log[f].entries_sent, frame_log[f].received);
+  endfunction
+
+  function automatic void report_frame_checks();
+    int cut;
+    int resumed;
+    int first_lost;
+    int relock;
+    int missed;
+    int done;
+    int misplaced;
+    int short_count;
+    real phase;
+    bit placed;
+    bit counted;
+    bit bounded;
+    bit contiguous;
+    longint bound [N_CONT];
+    longint span [N_CONT];
+    longint most_lost;
+    longint most_errors;
+    int worst;
+    longint cont_losses;
+    longint cont_gaps;
+
+    cut = -1;
+    resumed = -1;
+    misplaced = 0;
+    foreach (frame_log[f]) begin
+      if (frame_log[f].start <= reset_start && frame_log[f].start + FRAME_NS > reset_start) cut = f;
+      if (resumed < 0 && f > 0 && frame_log[f].start > reset_start && !frame_log[f].idle) resumed = f;
+      misplaced += frame_log[f].misplaced;
+    end
+
+    // pops of the cut frame
+    phase = cut >= 0 ? (reset_start - frame_log[cut].start) / 1000.0 : -1.0;
+    placed = cut >= 0 && !frame_log[cut].idle && frame_log[cut].counts_known && phase >= 0.0
+             && (reset_phase_us < 0.0 || distance(phase, reset_phase_us) <= 0.5);
+    short_count = 0;
+    for (int c = 0; c < N_CONT && cut >= 0; c++)
+      if (frame_log[cut].pops[c] != frame_log[cut].counts[c]) short_count++;
+    check("frame cut by the tx reset pops every position that its counts select, also while the gearbox is not ready",
+          placed && frame_log[cut].not_ready_word >= 0 && frame_log[cut].not_ready_selected > 0
+          && frame_log[cut].not_ready_pops == frame_log[cut].not_ready_selected && short_count == 0 && misplaced == 0,
+          cut < 0 ? "reset not inside a logged frame"
+                  : $sformatf("frame %0d idle %0d, reset %0.3f us after its start%0s, not ready from word %0d, counts %0d %0d %0d %0d, pops %0d %0d %0d %0d, %0d of %0d selected positions popped while not ready, %0d words of all logged frames popped off the selected positions",
+                              frame_log[cut].multiframe, frame_log[cut].idle, phase,
+                              reset_phase_us < 0.0 ? "" : $sformatf(" (%0.3f us asked)", reset_phase_us),
+                              frame_log[cut].not_ready_word, frame_log[cut].counts[0], frame_log[cut].counts[1],
+                              frame_log[cut].counts[2], frame_log[cut].counts[3], frame_log[cut].pops[0],
+                              frame_log[cut].pops[1], frame_log[cut].pops[2], frame_log[cut].pops[3],
+                              frame_log[cut].not_ready_pops, frame_log[cut].not_ready_selected, misplaced));
+
+    check("first payload frame after the tx reset follows a whole idle frame on the lanes",
+          resumed > 0 && frame_log[resumed - 1].idle && frame_log[resumed - 1].entries_sent == FRAME_ENTRIES,
+          resumed <= 0 ? "no payload frame after the reset"
+                       : $sformatf("payload from frame %0d at %0.3f us, frame %0d before it idle %0d with %0d of %0d entries on the lanes",
+                                   frame_log[resumed].multiframe, frame_log[resumed].start / 1000.0,
+                                   frame_log[resumed - 1].multiframe, frame_log[resumed - 1].idle,
+                                   frame_log[resumed - 1].entries_sent, FRAME_ENTRIES));
+
+    // frames that the far end assembled, up to those still in flight at the recovery point
+    done = 0;
+    first_lost = -1;
+    relock = -1;
+    missed = 0;
+    foreach (frame_log[f])
+      if (frame_log[f].start + FRAME_NS + 1000.0 < watch_end) begin
+        done = f + 1;
+        if (!frame_log[f].received) begin
+          missed++;
+          if (first_lost < 0) first_lost = f;
+        end else if (first_lost >= 0 && relock < 0) begin
+          relock = f;
+        end
+      end
+    contiguous = first_lost >= 0 && relock > first_lost && missed == relock - first_lost;
+
+    // Words lost at the far end map onto the slots of their container frame, so a tributary
+    // loses at most a quarter of its container's lost words, rounded up. The far end releases a
+    // container frame only when the alignment words at both its ends are good, so a stop that
+    // meets a container alignment word loses the frames on both sides of it and the next one,
+    // whose counts were announced in a frame not taken. With short frames
+    // every container frame that the dropped outer frames touch is lost, and so is the first
+    // whole one after them, whose counts were announced in a lost frame.
+    counted = loss_measured && stop_closed && (!SHORT || contiguous);
+    for (int c = 0; c < N_CONT; c++) begin
+      if (!counted) begin
+        span[c] = -1;
+        bound[c] = -1;
+      end else if (SHORT) begin
+        span[c] = frame_log[relock].pops_before[c] - frame_log[first_lost].pops_before[c];
+        bound[c] = 32 * SLOT_WORDS * ((span[c] + CONT_WORDS - 1) / CONT_WORDS + 2);
+      end else begin
+        span[c] = pops_at_ready[c] - pops_at_reset[c] + IN_FLIGHT_CONT_WORDS;
+        bound[c] = 32 * ((span[c] + 3) / 4)
+                   + (u_demux.cont_pattern_errors[c] > caw_errors_at_reset[c] ? 32 * 3 * SLOT_WORDS : 0);
+      end
+    end
+    bounded = counted;
+    most_lost = -1;
+    most_errors = 0;
+    worst = 0;
+    for (int t = 0; t < N_TRIB && counted; t++) begin
+      if (lost_in_reset[t] < 0 || lost_in_reset[t] > bound[t / 4] || errors_in_reset[t] != 0) bounded = 1'b0;
+      if (lost_in_reset[t] - bound[t / 4] > lost_in_reset[worst] - bound[worst / 4]) worst = t;
+      if (lost_in_reset[t] > most_lost) most_lost = lost_in_reset[t];
+      if (errors_in_reset[t] > most_errors) most_errors = errors_in_reset[t];
+    end
+    check(SHORT ? "tributary bits lost in the tx reset within the container frames that the dropped outer frames touch"
+                : "tributary bits lost in the tx reset within the words popped during the stop and in flight, and three container frames where it met a container alignment word",
+          bounded,
+          !counted ? $sformatf("not measured (stop closed %b, %0d frames missed at the far end from frame %0d)",
+                               stop_closed, missed, first_lost)
+                   : $sformatf("up to %0d bits per tributary and %0d checker errors, tributary %0d lost %0d bits against %0d, container words %0d %0d %0d %0d%0s",
+                               most_lost, most_errors, worst, lost_in_reset[worst], bound[worst / 4], span[0],
+                               span[1], span[2], span[3],
+                               SHORT ? $sformatf(" in frames %0d to %0d", frame_log[first_lost].multiframe,
+                                                 frame_log[relock - 1].multiframe)
+                                     : $sformatf(" in the stop with %0d in flight", IN_FLIGHT_CONT_WORDS)));
+
+    // far-end alignment
+    cont_losses = cont_losses_at_reset < 0 ? -1 : u_demux.cont_loss_count() - cont_losses_at_reset;
+    cont_gaps = cont_gaps_at_reset < 0 ? -1 : u_demux.cont_gap_count() - cont_gaps_at_reset;
+    if (SHORT)
+      check("far end loses container alignment with frame alignment in the tx reset and finds both again",
+            contiguous && cut >= 0 && (first_lost == cut || first_lost == cut - 1) && model_frame_locked
+            && cont_gaps == N_CONT && cont_losses == 0 && cont_locked_at_recovery == '1 && model_cont_locked == '1,
+            $sformatf("%0d of %0d frames missed at the far end from frame %0d (reset in frame %0d), %0d containers dropped with the frame, %0d container alignment losses, containers locked %b at recovery and %b at the end",
+                      missed, done, first_lost < 0 ? -1 : int'(frame_log[first_lost].multiframe),
+                      cut < 0 ? -1 : int'(frame_log[cut].multiframe), cont_gaps, cont_losses,
+                      cont_locked_at_recovery, model_cont_locked));
+    else
+      check("far end keeps frame and container alignment through the tx reset",
+            cont_losses_at_reset >= 0 && done > cut + 2 && missed == 0 && frame_lock_lost_at < 0.0
+            && cont_losses == 0 && cont_gaps == 0 && model_cont_locked == '1,
+            $sformatf("%0d of %0d frames missed at the far end, frame lock lost at %0.3f us, %0d container alignment losses, %0d containers dropped with the frame, containers locked %b",
+                      missed, done, frame_lock_lost_at / 1000.0, cont_losses, cont_gaps, model_cont_locked));
+  endfunction
+
   // the reset, the planted alarm and the SPI access after a reg reset
   bit holdover_seen_after_reset = 1'b0;
 
@@ -1734,6 +2101,19 @@ module tb_top #(
       4: fork probe_tx_side(); join_none
       default: ;
     endcase
+
+    // placed so that the reset is asserted reset_phase_us after an outer frame starts
+    if (reset_domain == 4) begin
+      frame_watch = 1'b1;
+      if (reset_phase_us >= 0.0) begin
+        real delay_ns;
+        wait (monitor_base_done);
+        @(framer_frame_start);
+        delay_ns = reset_phase_us * 1000.0 - SOFT_RESET_DELAY_NS;
+        while (delay_ns < 0.0) delay_ns += FRAME_NS;
+        #(delay_ns);
+      end
+    end
 
     $display("%0s soft reset requested at %0.3f us", domain_reset, $realtime / 1000.0);
     payload_before_reset = model_frame_locked && !model_idle && min_compared() > 0;
@@ -1789,6 +2169,7 @@ module tb_top #(
 
     #(reset_end + recovery_us * 1000.0 - $realtime);
     take_recovery_snapshot();
+    if (reset_domain == 4) measure_reset_loss();
     $display("recovery point at %0.1f us", $realtime / 1000.0);
   end
 
@@ -1820,6 +2201,7 @@ module tb_top #(
       check("ref reset runs through holdover and back", holdover_seen_after_reset && !holdover_led && !model_idle,
             $sformatf("holdover seen %b, holdover now %b, idle now %b", holdover_seen_after_reset, holdover_led,
                       model_idle));
+    if (reset_domain == 4) report_frame_checks();
     if (link_lost_by_reset())
       check($sformatf("link regains frame after the %0s reset", domain_reset), recovered && model_frame_locked
             && frame_drops == recovered_frame_drops && u_demux.loss_count() == recovered_losses
