@@ -542,9 +542,15 @@ module regmap_tb;
                 40'h0);
 
     // first access in the first reg cycles after the reg hard reset ends, other domains still in reset
-    for (int gap = 0; gap < 4; gap++) begin
+    // The slave sees spi_cs_n from the first reg edge after the reset, so a fall before that edge
+    // is ignored and reads the not-ready word.
+    power_on();
+    #1.0;
+    expect_read("ID read starting before the first reg edge after the reg hard reset reads the not-ready word",
+                ADDRESS[ID], NOT_READY, 32'h0, 1'b1);
+    for (int gap = 1; gap < 5; gap++) begin
       int index;
-      index = gap == 0 ? ID : gap == 1 ? SOFT_RESET : gap == 2 ? STATUS : LOOP_KP;
+      index = gap == 1 ? ID : gap == 2 ? SOFT_RESET : gap == 3 ? STATUS : LOOP_KP;
       power_on();
       reg_cycles(gap);
       #1.0;
@@ -552,6 +558,11 @@ module regmap_tb;
                       index, 1'b1);
     end
     power_on();
+    #1.0;
+    write(ADDRESS[SCRATCH], 32'h5EED_0001, 1'b1);
+    expect_register("SCRATCH write starting before the first reg edge after the reg hard reset is ignored", SCRATCH);
+    power_on();
+    reg_cycles(1);
     #1.0;
     write(ADDRESS[SCRATCH], 32'h5EED_0001, 1'b1);
     stored[SCRATCH] = 32'h5EED_0001;
