@@ -559,7 +559,7 @@ test was seen to fail on the release 1.1 design before its fix.
      - The interface document states both outcomes.
      - ``tb/unit/regmap_tb.sv`` (``make unit-test``): reset values, read-back, read-only
        and pulse fields, not-ready reads in each reset and accesses around reset edges,
-       1,504 checks, written from the interface document. reg_file line coverage
+       1,506 checks, written from the interface document. reg_file line coverage
        100 %. A run with every expected value wrong fails every check.
    * - RL-4
      - The runs that reset a domain skipped the monitor readout, so nothing checked
@@ -572,3 +572,73 @@ test was seen to fail on the release 1.1 design before its fix.
        and reset-ref. The check was seen to fail with a wrong expected effect in a
        scratch build: an rx reset expected to clear the counters and a ref reset
        expected to leave no trace entry.
+
+Findings on release 1.3
+-----------------------
+
+A reading of the release 1.3 image at the ports of corvina_top, with legal inputs only,
+found the cases below. Each test was seen to fail on the release 1.3 design before its
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RL-5
+     - A tx reset in mid-frame stopped the gearbox. The framer skipped the positions
+       that the justification selected while the gearbox was not ready and resumed
+       popping when it was ready again, while the far end, which keeps frame alignment,
+       took a word at each of them, so each container shifted and lost its alignment.
+       The idle decision looked at the ready level on the last word of a frame only, so
+       the frame after a restart carried payload whose Cm had been announced in a frame
+       that never reached the lanes.
+     - Major
+     - The framer pops at every selected position of a payload frame, and the gearbox
+       drops the words it takes while not ready. A triplicated per-frame stop flag,
+       set when the gearbox reports not ready, makes the next frame idle, so a payload
+       frame always follows a whole frame on the lanes.
+     - ``make sim-full`` step sim-full-reset-tx: a tx reset 2.0 µs into a full-size
+       payload frame, every selected position popped, frame and container alignment
+       kept, the bits lost per tributary within the bound of the specification (Reset of
+       one domain). Short runs reset-tx-early, reset-tx-middle and reset-tx-late. On the
+       release 1.3 design the full-size run failed four checks (126 positions skipped,
+       a payload frame after a frame with 274 of 304 entries on the lanes, 6,240 bits
+       lost, four container alignment losses) and reset-tx-middle failed two.
+   * - RL-6
+     - The SPI slave started a transaction in the first reg cycle after the reg hard
+       reset whenever its cs_n view was low, so a read that was in progress when the
+       reset ended was taken up in mid-stream and returned its status and data shifted
+       into the host's data field (status 8'h00 with data 32'h0000_0297), or a status
+       byte that is neither 8'hA5 nor 8'h00.
+     - Major
+     - The slave starts a transaction only on a fall of its cs_n view. The last view is
+       part of the triplicated slave state and resets to low, so a transaction in
+       progress when the reset ends is ignored until spi_cs_n has been high.
+     - ``make sim-short`` run power-on-spi: six transactions cut by the end of the reg
+       hard reset, after 0 to 30 edges, return the not-ready word or leave SCRATCH
+       unchanged; transactions whose spi_cs_n falls just before and just after the
+       first reg edge. Runs negative-cs-view, negative-first-cycle-expect and
+       negative-first-cycle-place show the checks failing. ``tb/unit/regmap_tb.sv``.
+       On the release 1.3 design five of the checks of power-on-spi failed.
+   * - RL-7
+     - A core reset asserted inside a PHASESTEP pulse of PLL_C or PLL_T cut the pulse,
+       and PHASEDIR changed on the same edge, against the pulse and setup rules of the
+       phase port (specification, Loop filter and steps).
+     - Major
+     - PHASEDIR and PHASESTEP of both PLLs come from a triplicated port stage that only
+       the core hard reset, asserted until start-up is done, clears. The sequencer
+       outputs reach it through a two-stage triplicated synchronizer, and a pulse keeps
+       the direction held in the cycle before it, so a step that has begun completes
+       and a cut request gives a whole pulse or none.
+     - ``make sim-short`` run reset-core-steps: thirty core resets in traffic while the
+       loop steps both PLLs, every fifth forced on the soft-reset request a few ns into
+       a PHASESTEP pulse; a
+       monitor at the PLL pins checks pulse width and setup, and the EHXPLLL model
+       checks them too. ``make crossings`` on the routed image. On the release 1.3
+       design the run stopped in the EHXPLLL model at the first aimed reset (pulse
+       3.8 ns, setup 0 ns).

@@ -54,58 +54,59 @@ Icarus Verilog 13. Build products go to `build/`.
 
 ## Status
 
-Release 1.3 is the release run of commit fc4f712 (`runs/2026-12-22-release-fc4f712.md`),
-made with `make release` from a clean checkout. It meets the timing sign-off: the
-committed seed 1 and seeds 3 and 4 meet every clock, hold included, and seed 2 misses
-rx_a and rx_b. Every simulation, coverage, planted-fault and crossing step passed. The
-three control blocks and the receivers are placed without regions, which stays open
-(`runs/2026-12-22-pnr-regions.md`). The figures below come from the release 1.3 run
-unless a row names another. Release 1.2, the run of commit 2980653
-(`runs/2026-12-22-release-2980653.md`), met every clock on seed 4 only, and the
-registers added before the far readers of the stores, crossings and framer closed it
-again (`runs/2026-12-22-closure-rounds.md`).
+Release 1.4 is the release run of commit 8d1285c (`runs/2026-12-23-release-8d1285c.md`),
+made with `make release` from a clean checkout: 14 steps passed and pnr-seed-2 failed. It
+repairs the outer framer across a gearbox stop, the SPI slave at the end of the reg hard
+reset and the PLL phase port in a core reset, each with a top-level test that fails on
+release 1.3 (`doc/design_review.rst`, findings on release 1.3). It meets the timing
+sign-off: the committed seed 1 and seeds 3 and 4 meet every clock, hold included, and
+seed 2 misses rx_a. Every simulation, coverage, planted-fault and crossing step passed.
+The three control blocks and the receivers are placed without regions, which stays open
+(`runs/2026-12-22-pnr-regions.md`). The figures below come from the release 1.4 run
+unless a row names another.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed: 998 s as the ci step of the release run, and 949 s for `bash .ci/run` on a clean clone of fc4f712 with an empty HOME | `make ci`, `bash .ci/run` |
-| Short-frame top-level testbench, 21 runs | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 9 planted faults caught | `make sim-short` in the release run |
-| Full-frame run | 50 passed, 0 failed, 1,567,337 to 1,567,625 bits per tributary, all exact | `make sim-full` |
-| Upset in every triplicated copy, short frames | 4,260 planned, 4,260 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
+| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, and 665 s for `bash .ci/run` on a clean clone of 8d1285c with an empty HOME | `make ci`, `bash .ci/run` |
+| Short-frame top-level testbench, 29 runs | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 12 planted faults caught; SPI transactions across the end of the reg hard reset and in the first reg cycle after it; thirty core resets, five of them aimed into a PHASESTEP pulse, with every pulse at least 21.1 ns wide and 31.8 ns of setup; tx resets at three phases of a short frame, each followed by a whole idle frame | `make sim-short` in the release run |
+| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; a tx reset 2.0 µs into a payload frame: 57 passed, every selected position popped, frame and container alignment kept, 9,376 bits lost per tributary against a bound of 9,728 | `make sim-full`, with sim-full-reset-tx |
+| Upset in every triplicated copy, short frames | 4,272 planned, 4,272 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
 | Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
 | Reference ramped to 3,200 ppm in mid-traffic | holdover and framed idle, every tributary exact | `make sim-short`, run ref-ramp |
 | Reference at constant offsets | every offset from 0 to ±2,800 ppm settles into one state over 400 gates, within ±266 ppm qualified at the first gate, beyond ±1,333 ppm never | `make unit-clock`, runs ref-settle and ref-drift |
 | Icarus four-state run of the image, short frames | 165 passed, 0 failed, both planted unknowns caught | `make fourstate` |
-| Line coverage, short frames | 98.1 % of the instrumented lines that synthesis sees; reg_file 100 %, lowest xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
+| Line coverage, short frames | 98.2 % of the instrumented lines that synthesis sees; reg_file 100 %, lowest xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
 | Gate-level smoke test | 45 passed, 0 failed, every tributary exact, three planted faults caught | `make gate-smoke` |
 | Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander` |
-| Unit tests | tmr 17, store reset 12, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, register map 1,504 checks, all passed; clock-domain unit tests 61 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
+| Unit tests | tmr 17, store reset 13, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, register map 1,506 checks, all passed; clock-domain unit tests 61 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
 | Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
-| Netlist copy check | three core_control instances of 3,274 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
-| Synthesis | mapped without wide LUTs; 69,302 TRELLIS_COMB (82 %), 54,041 TRELLIS_FF (64 %), 56 DP16KD, 13 MULT18X18D after placement of seed 1; split per unit in the specification | `make synth`, `make unit-utilization` |
-| Clocks on the committed seed and one other | seed 1: core 100.15, rx_a 160.00, rx_b 172.59, tx 197.90, reg 98.91, term_ref 116.43 MHz; seeds 3 and 4 also meet every clock; no hold violation on any seed | pnr-seed-1 to 4 and seed-check in the release run |
+| Netlist copy check | three core_control instances of 3,275 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
+| Synthesis | mapped without wide LUTs; 69,288 TRELLIS_COMB (82 %), 54,093 TRELLIS_FF (64 %), 56 DP16KD, 13 MULT18X18D after placement of seed 1; 65,654 LUT4 equivalent, split per unit in the specification | `make synth`, `make unit-utilization` |
+| Clocks on the committed seed and one other | seed 1: core 103.99, rx_a 171.06, rx_b 178.92, tx 187.58, reg 98.64, term_ref 118.68 MHz; seeds 3 and 4 also meet every clock; no hold violation on any seed | pnr-seed-1 to 4 and seed-check in the release run |
 | Planted faults | 13 caught, 0 failed | `make mutants-all` in the release run |
-| Clock crossings of the routed seed 1 | 225 crossings, none unlisted, every one within its bound; reclocked and bypassed synchronizers rejected | the release step crossings-seed-1 |
+| Clock crossings of the routed seed 1 | 226 crossings, none unlisted, every one within its bound; reclocked and bypassed synchronizers rejected | the release step crossings-seed-1 |
 
 ### Open
 
 | Item | State |
 | --- | --- |
-| Seed 2 | Misses rx_a (139.94 MHz) and rx_b (138.75 MHz) against 152.30. The sign-off needs the committed seed and one other, which seeds 1, 3 and 4 give. See known issue 1. |
+| Seed 2 | Misses rx_a (134.88 MHz) against 152.30. The sign-off needs the committed seed and one other, which seeds 1, 3 and 4 give. See known issue 1. |
 | Separated regions for the three core_control instances | Not in the image. Without binding, the static placer gives a legal placement with every control cell in its own region, but router1 and router2 could not route it, as squares or as stripes, because the copies' fan-out to each other's voters doubles the wire (`runs/2026-12-22-pnr-regions.md`). See known issue 2. |
 | Receivers against the left I/O | Not in the image. With the receivers constrained to boxes against the left edge, seeds 1 and 2 of the release 1.1 netlist routed at core 92.35 and 90.00 MHz and rx_a 140.69 and 130.96 MHz (`runs/2026-12-22-pnr-regions.md`). See known issue 3. |
-| Utilization against the estimates | 65,660 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
+| Utilization against the estimates | 65,654 LUT4 equivalent against 50,200, mostly in the triplicated state and the loops. See known issue 4. |
 
 ## Known issues
 
-1. Seed 2 of release 1.3 misses rx_a (139.94 MHz) and rx_b (138.75 MHz), while seeds 1,
-   3 and 4 meet every clock, seed 3 by 0.002 ns on rx_a. The worst rx paths on every seed
-   start at a store's write counter or write pointer, whose copies sit 15 to 35 tiles
-   from their voter on seed 2, and the cause of that spread has not been found
-   (`runs/2026-12-22-release-fc4f712.md`). nextpnr's timing varies by up to 10 % between
-   seeds of one netlist.
+1. Seed 2 of release 1.4 misses rx_a (134.88 MHz against 152.30), as seed 2 of release
+   1.3 missed rx_a and rx_b, while seeds 1, 3 and 4 meet every clock. Its worst rx_a path
+   runs from copy 1 of `trib[4].store.write_counter`, 40 tiles from its voter (2.20 ns of
+   routing), to the store's write pointer. On seed 2 of release 1.3 the copies of those
+   registers sat 15 to 35 tiles from their voter, and the cause of that spread has not been
+   found (`runs/2026-12-23-release-8d1285c.md`). nextpnr's timing varies by up to 10 %
+   between seeds of one netlist.
 2. The three core_control instances are not placed in separated regions, which the
    requirements ask for, and this target is missed after three different attempts
    (`runs/2026-12-22-pnr-regions.md`). Region constraints with a few anchors and no
@@ -130,11 +131,12 @@ again (`runs/2026-12-22-closure-rounds.md`).
    the same way (`runs/2026-12-21-pnr-1c6ab41.md`, `runs/2026-12-21-pnr-regions-980b8ef.md`).
    Without regions the placer keeps 54 to 80 % of the receiver cells within 12 columns of
    the pads (59 % on seed 1 of release 1.1, 65 % on seed 1 of release 1.3). Receiver boxes have
-   not been tried on the release 1.3 netlist, whose store write-side paths are registered.
-4. The utilization is far above the estimates in the triplicated state (36,336 LUT4
+   not been tried on the release 1.3 or 1.4 netlists, whose store write-side paths are
+   registered.
+4. The utilization is far above the estimates in the triplicated state (36,326 LUT4
    equivalent against 9,000), because each control block votes all three copies of the
-   frame control and computes its own next state, and in the loops (7,507 against
-   5,000, release 1.3), because the filters of the measured rate and duration that the wander
+   frame control and computes its own next state, and in the loops (7,501 against
+   5,000, release 1.4), because the filters of the measured rate and duration that the wander
    tolerance needs add 138 state bits to each tributary engine. Holding the loop records
    between updates took the image from 76,982 to 65,534 LUT4 equivalent (980ee0e).
 5. The far-end wander is within its tolerance with a margin of 6 UI in the drifting
@@ -211,3 +213,33 @@ again (`runs/2026-12-22-closure-rounds.md`).
     crossing is reset in the cycle between refuses a request that the multiplexer
     counted, and the position carries a zero word as a starved one does. The tributary
     loses that word in a reset that loses its store contents anyway.
+20. A tx reset stops the lanes for longer than a short frame (1.7 µs), so with short
+    frames the far end misses outer frames, loses container alignment with them and finds
+    both again. Each tributary then loses 2,176 to 3,264 bits (runs reset-tx-early,
+    -middle and -late). At full size the far end keeps both alignments, but a stop that
+    meets a container alignment word costs each tributary of that container three
+    container frames (9,376 bits in sim-full-reset-tx), because the far end releases a
+    container frame only between two good alignment words.
+21. The full-size tx-reset check allows no tributary bit errors. At its committed phase
+    (2.0 µs into a frame) the stop meets the container alignment words and the lost
+    words are dropped. A stop placed 6.0 µs into a frame misses them, and the far end
+    delivers the words of the stop as 148 bit errors, which that check would count as a
+    failure. The bound on lost words also takes the lane latency of 21 words in flight
+    from the specification rather than from a measurement, and a reset within about
+    0.22 µs of a full-size frame start, which also loses the frame's alignment words,
+    has not been run.
+22. The core resets that reset-core-steps places inside a PHASESTEP pulse are forced on
+    the soft-reset request net, bypassing the register file, because no host write can
+    be timed to a few ns. None of its 25 written resets met a pulse by chance. Until
+    release 1.4 the EHXPLLL model's PHASEDIR and PHASESEL setup check never ran under
+    Verilator, because its change times were taken in blocks with plain sensitivity
+    lists that Verilator did not run, so the earlier releases did not check that setup
+    in simulation. A pulse that the sequencer began just before a core reset reaches the
+    pins up to two core cycles after the reset is asserted.
+23. The power-on-spi run places every fall of spi_cs_n at the same offsets from the end
+    of the reg hard reset (10 ns and 22 ns), because the reset always ends on a reg clock
+    edge in simulation, so it says nothing about setup or metastability at the pin.
+24. The planted run negative-cs-view requires only the read check of power-on-spi to
+    fail. The write check fails on it too (release 1.4), but the run does not require
+    that, so a write check that could no longer fail would go unnoticed there; the runs
+    negative-first-cycle-expect and -place require all four first-cycle checks to fail.
