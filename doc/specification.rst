@@ -104,9 +104,13 @@ container word at every position that the justification selects, also while the 
 is not ready and discards it. The far end keeps frame alignment through a stop shorter
 than a frame and takes a word at each of these positions, so the container keeps its
 alignment. The far end delivers the words of the stop as errored data, except where the
-stop meets a container alignment word. It releases a container frame only between two
-good alignment words, so such a stop costs each tributary of the container three
-container frames. The gearbox stop flag is part
+stop meets an alignment word. It releases a container frame only between two good
+container alignment words, so a stop that meets one costs each tributary of the container
+three container frames. It releases an outer frame only between two good outer alignment
+words in the same way, so a stop that meets the outer alignment words, as a tx reset
+near the start or the end of a frame does, costs the two outer frames on both sides of
+them, every container frame that those touch, and the next container frame, whose counts
+were announced in a lost frame. The gearbox stop flag is part
 of the triplicated framer state. The first frame after a core reset is always idle and
 announces Cm = 0 for every container.
 

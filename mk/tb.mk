@@ -104,17 +104,26 @@ $(TB)/short/negative-wrap.passed: $(TB)/short/Vtb_top mk/tb.mk
 
 sim-short: $(foreach run,$(SHORT_RUNS),$(TB)/short/$(run).passed)
 
-# a tx reset 2 us into a full-size payload frame, which fails sim-full without keeping the
-# long run from running
-FULL_RESET_TX_ARGS := +seed=3 +domain_reset=tx +domain_reset_at_us=170 +reset_phase_us=2.0 +recovery_us=100 \
-  +run_us=320 +stats=0
+# full-size tx resets at four phases of a payload frame, where the stop meets the cut frame's
+# outer alignment words, a container alignment word, no alignment word and the next frame's
+# outer alignment words; a failed run fails sim-full without keeping the long run from running
+FULL_RESET_TX_RUNS := reset-tx-early reset-tx reset-tx-middle reset-tx-late
+FULL_RESET_TX_ARGS := +seed=3 +domain_reset=tx +domain_reset_at_us=170 +recovery_us=100 +stats=0
+FULL_ARGS_reset-tx-early := $(FULL_RESET_TX_ARGS) +reset_phase_us=0.1 +stop_meets=outer +run_us=320
+FULL_ARGS_reset-tx := $(FULL_RESET_TX_ARGS) +reset_phase_us=2.0 +stop_meets=container +run_us=320
+FULL_ARGS_reset-tx-middle := $(FULL_RESET_TX_ARGS) +reset_phase_us=6.0 +stop_meets=none +run_us=320
+
+# this reset comes 13.5 us later in the frame than that of reset-tx, so the run is longer by 20 us
+# to keep the time after recovery
+FULL_ARGS_reset-tx-late := $(FULL_RESET_TX_ARGS) +reset_phase_us=15.5 +stop_meets=outer +run_us=340
+
+full_reset_tx = $(foreach run,$(FULL_RESET_TX_RUNS),$(TB_RUN) $(TB)/full/$(run).log $< $(FULL_ARGS_$(run)) || status=1;)
 
 sim-full-reset-tx: $(TB)/full/Vtb_top
-	$(TB_RUN) $(TB)/full/reset-tx.log $< $(FULL_RESET_TX_ARGS)
+	status=0; $(full_reset_tx) exit $$status
 
 sim-full: $(TB)/full/Vtb_top
-	status=0; \
-	$(TB_RUN) $(TB)/full/reset-tx.log $< $(FULL_RESET_TX_ARGS) || status=1; \
+	status=0; $(full_reset_tx) \
 	$(TB_RUN) $(TB)/full/full.log $< +seed=3 +run_us=10500 +stats=1 || status=1; \
 	exit $$status
 

@@ -1744,6 +1744,7 @@ module tb_top #(
   } entry_record_t;
 
   real reset_phase_us = -1.0;
+  string stop_meets = "";
   bit frame_watch = 1'b0;
   bit gear_valid_forced = 1'b0;
   event framer_frame_start;
@@ -1769,11 +1770,13 @@ module tb_top #(
   bit loss_measured = 1'b0;
   longint cont_losses_at_reset = -1;
   longint caw_errors_at_reset [N_CONT];
+  longint lane_errors_at_reset = -1;
   longint cont_gaps_at_reset = -1;
   logic [N_CONT-1:0] cont_locked_at_recovery = '0;
 
   initial begin
     void'($value$plusargs("reset_phase_us=%f", reset_phase_us));
+    void'($value$plusargs("stop_meets=%s", stop_meets));
     for (int c = 0; c < N_CONT; c++) pops_total[c] = 0;
   end
 
@@ -1899,6 +1902,7 @@ module tb_top #(
     pops_at_reset = pops_total;
     cont_losses_at_reset = u_demux.cont_loss_count();
     for (int c = 0; c < N_CONT; c++) caw_errors_at_reset[c] = u_demux.cont_pattern_errors[c];
+    lane_errors_at_reset = lane_pattern_errors();
     cont_gaps_at_reset = u_demux.cont_gap_count();
     stop_open = 1'b1;
   end
@@ -1906,6 +1910,13 @@ module tb_top #(
   always @(negedge model_frame_locked) if (frame_watch && (stop_open || stop_closed) && frame_lock_lost_at < 0.0)
     frame_lock_lost_at = $realtime;
 `endif
+
+  function automatic longint lane_pattern_errors();
+    longint total;
+    total = 0;
+    for (int l = 0; l < N_LANE; l++) total += u_demux.pattern_errors[l];
+    return total;
+  endfunction
 
   // taken at the recovery point
   function automatic void measure_reset_loss();
@@ -1948,6 +1959,12 @@ module tb_top #(
     int worst;
     longint cont_losses;
     longint cont_gaps;
+    longint stop_words [N_CONT];
+    longint error_bound [N_CONT];
+    longint lane_errors;
+    logic [N_CONT-1:0] container_met;
+    bit outer_met;
+    string met;
 
     cut = -1;
     resumed = -1;
@@ -2006,44 +2023,78 @@ module tb_top #(
     // loses at most a quarter of its container's lost words, rounded up. The far end releases a
     // container frame only when the alignment words at both its ends are good, so a stop that
     // meets a container alignment word loses the frames on both sides of it and the next one,
-    // whose counts were announced in a frame not taken. With short frames
-    // every container frame that the dropped outer frames touch is lost, and so is the first
-    // whole one after them, whose counts were announced in a lost frame.
-    counted = loss_measured && stop_closed && (!SHORT || contiguous);
+    // whose counts were announced in a frame not taken. With short frames, and at full size where
+    // the stop meets the outer alignment words, every container frame that the dropped outer
+    // frames touch is lost, and so is the first whole one after them, whose counts were announced
+    // in a lost frame. At full size the words of the stop may arrive as errored data instead.
+    lane_errors = lane_errors_at_reset < 0 ? -1 : lane_pattern_errors() - lane_errors_at_reset;
+    outer_met = !SHORT && lane_errors > 0;
+    counted = loss_measured && stop_closed && (SHORT ? contiguous : lane_errors >= 0 && (!outer_met || contiguous));
     for (int c = 0; c < N_CONT; c++) begin
+      stop_words[c] = counted && !SHORT ? pops_at_ready[c] - pops_at_reset[c] + IN_FLIGHT_CONT_WORDS : 0;
+      error_bound[c] = 32 * ((stop_words[c] + 3) / 4);
+      container_met[c] = !SHORT && u_demux.cont_pattern_errors[c] > caw_errors_at_reset[c];
       if (!counted) begin
         span[c] = -1;
         bound[c] = -1;
-      end else if (SHORT) begin
+      end else if (SHORT || outer_met) begin
         span[c] = frame_log[relock].pops_before[c] - frame_log[first_lost].pops_before[c];
         bound[c] = 32 * SLOT_WORDS * ((span[c] + CONT_WORDS - 1) / CONT_WORDS + 2);
       end else begin
-        span[c] = pops_at_ready[c] - pops_at_reset[c] + IN_FLIGHT_CONT_WORDS;
-        bound[c] = 32 * ((span[c] + 3) / 4)
-                   + (u_demux.cont_pattern_errors[c] > caw_errors_at_reset[c] ? 32 * 3 * SLOT_WORDS : 0);
+        span[c] = stop_words[c];
+        bound[c] = error_bound[c] + (container_met[c] ? 32 * 3 * SLOT_WORDS : 0);
       end
     end
+    met = outer_met ? "outer" : container_met != '0 ? "container" : "none";
+
+    if (!SHORT && stop_meets != "")
+      check("tx reset stop meets the alignment words that its phase was chosen for",
+            loss_measured && stop_closed && lane_errors >= 0 && met == stop_meets,
+            $sformatf("%0s asked, %0s met, %0d lane alignment word errors, container alignment word errors %0d %0d %0d %0d",
+                      stop_meets, met, lane_errors, u_demux.cont_pattern_errors[0] - caw_errors_at_reset[0],
+                      u_demux.cont_pattern_errors[1] - caw_errors_at_reset[1],
+                      u_demux.cont_pattern_errors[2] - caw_errors_at_reset[2],
+                      u_demux.cont_pattern_errors[3] - caw_errors_at_reset[3]));
+
     bounded = counted;
     most_lost = -1;
     most_errors = 0;
     worst = 0;
     for (int t = 0; t < N_TRIB && counted; t++) begin
-      if (lost_in_reset[t] < 0 || lost_in_reset[t] > bound[t / 4] || errors_in_reset[t] != 0) bounded = 1'b0;
-      if (lost_in_reset[t] - bound[t / 4] > lost_in_reset[worst] - bound[worst / 4]) worst = t;
+      if (lost_in_reset[t] < 0 || errors_in_reset[t] < 0 || errors_in_reset[t] > error_bound[t / 4]
+          || lost_in_reset[t] + errors_in_reset[t] > bound[t / 4])
+        bounded = 1'b0;
+      if (lost_in_reset[t] + errors_in_reset[t] - bound[t / 4]
+          > lost_in_reset[worst] + errors_in_reset[worst] - bound[worst / 4])
+        worst = t;
       if (lost_in_reset[t] > most_lost) most_lost = lost_in_reset[t];
       if (errors_in_reset[t] > most_errors) most_errors = errors_in_reset[t];
     end
-    check(SHORT ? "tributary bits lost in the tx reset within the container frames that the dropped outer frames touch"
-                : "tributary bits lost in the tx reset within the words popped during the stop and in flight, and three container frames where it met a container alignment word",
-          bounded,
-          !counted ? $sformatf("not measured (stop closed %b, %0d frames missed at the far end from frame %0d)",
-                               stop_closed, missed, first_lost)
-                   : $sformatf("up to %0d bits per tributary and %0d checker errors, tributary %0d lost %0d bits against %0d, container words %0d %0d %0d %0d%0s",
-                               most_lost, most_errors, worst, lost_in_reset[worst], bound[worst / 4], span[0],
-                               span[1], span[2], span[3],
-                               SHORT ? $sformatf(" in frames %0d to %0d", frame_log[first_lost].multiframe,
-                                                 frame_log[relock - 1].multiframe)
-                                     : $sformatf(" in the stop with %0d in flight", IN_FLIGHT_CONT_WORDS)));
+    if (SHORT)
+      check("tributary bits lost in the tx reset within the container frames that the dropped outer frames touch",
+            bounded,
+            !counted ? $sformatf("not measured (stop closed %b, %0d frames missed at the far end from frame %0d)",
+                                 stop_closed, missed, first_lost)
+                     : $sformatf("up to %0d bits per tributary and %0d checker errors, tributary %0d lost %0d bits against %0d, container words %0d %0d %0d %0d in frames %0d to %0d",
+                                 most_lost, most_errors, worst, lost_in_reset[worst], bound[worst / 4], span[0],
+                                 span[1], span[2], span[3], frame_log[first_lost].multiframe,
+                                 frame_log[relock - 1].multiframe));
+    else
+      check("tributary bits lost or errored in the tx reset within the words of the stop, and the container frames of an alignment word that it met",
+            bounded,
+            !counted ? $sformatf("not measured (stop closed %b, %0d lane alignment word errors, %0d frames missed at the far end from frame %0d)",
+                                 stop_closed, lane_errors, missed, first_lost)
+                     : $sformatf("alignment words met by the stop: %0s, up to %0d bits lost and %0d checker errors per tributary, tributary %0d lost %0d bits with %0d errors against %0d (errors against %0d), words of the stop %0d %0d %0d %0d with %0d in flight%0s",
+                                 met, most_lost, most_errors, worst, lost_in_reset[worst], errors_in_reset[worst],
+                                 bound[worst / 4], error_bound[worst / 4], stop_words[0], stop_words[1],
+                                 stop_words[2], stop_words[3], IN_FLIGHT_CONT_WORDS,
+                                 outer_met ? $sformatf(", container words %0d %0d %0d %0d in dropped frames %0d to %0d",
+                                                       span[0], span[1], span[2], span[3],
+                                                       frame_log[first_lost].multiframe,
+                                                       frame_log[relock - 1].multiframe)
+                                           : container_met != '0 ? $sformatf(", container alignment words met %b",
+                                                                             container_met)
+                                                                 : ""));
 
     // far-end alignment
     cont_losses = cont_losses_at_reset < 0 ? -1 : u_demux.cont_loss_count() - cont_losses_at_reset;
@@ -2056,6 +2107,15 @@ module tb_top #(
                       missed, done, first_lost < 0 ? -1 : int'(frame_log[first_lost].multiframe),
                       cut < 0 ? -1 : int'(frame_log[cut].multiframe), cont_gaps, cont_losses,
                       cont_locked_at_recovery, model_cont_locked));
+    else if (outer_met)
+      check("far end keeps frame alignment through the tx reset and drops the two outer frames around the alignment words that the stop met",
+            cont_losses_at_reset >= 0 && done > cut + 2 && contiguous && missed == 2 && cut >= 0
+            && (first_lost == cut || first_lost == cut - 1) && frame_lock_lost_at < 0.0 && cont_losses == 0
+            && cont_gaps == N_CONT && model_cont_locked == '1,
+            $sformatf("%0d of %0d frames missed at the far end from frame %0d (reset in frame %0d), frame lock lost at %0.3f us, %0d container alignment losses, %0d containers dropped with the frame, containers locked %b at recovery and %b at the end",
+                      missed, done, first_lost < 0 ? -1 : int'(frame_log[first_lost].multiframe),
+                      cut < 0 ? -1 : int'(frame_log[cut].multiframe), frame_lock_lost_at / 1000.0, cont_losses,
+                      cont_gaps, cont_locked_at_recovery, model_cont_locked));
     else
       check("far end keeps frame and container alignment through the tx reset",
             cont_losses_at_reset >= 0 && done > cut + 2 && missed == 0 && frame_lock_lost_at < 0.0
@@ -2102,7 +2162,8 @@ module tb_top #(
       default: ;
     endcase
 
-    // placed so that the reset is asserted reset_phase_us after an outer frame starts
+    // placed so that the reset is asserted reset_phase_us after an outer frame starts, and never
+    // in the first logged frame, whose counts were announced before the log began
     if (reset_domain == 4) begin
       frame_watch = 1'b1;
       if (reset_phase_us >= 0.0) begin
@@ -2110,7 +2171,7 @@ module tb_top #(
         wait (monitor_base_done);
         @(framer_frame_start);
         delay_ns = reset_phase_us * 1000.0 - SOFT_RESET_DELAY_NS;
-        while (delay_ns < 0.0) delay_ns += FRAME_NS;
+        while (delay_ns < 0.0 || delay_ns + SOFT_RESET_DELAY_NS < FRAME_NS) delay_ns += FRAME_NS;
         #(delay_ns);
       end
     end
