@@ -62,16 +62,17 @@ release 1.3 (`doc/design_review.rst`, findings on release 1.3). It meets the tim
 sign-off: the committed seed 1 and seeds 3 and 4 meet every clock, hold included, and
 seed 2 misses rx_a. Every simulation, coverage, planted-fault and crossing step passed.
 The three control blocks and the receivers are placed without regions, which stays open
-(`runs/2026-12-22-pnr-regions.md`). The figures below come from the release 1.4 run
-unless a row names another.
+(`runs/2026-12-22-pnr-regions.md`). Commit ff54d68 changes only the testbench, to
+reset tx at three more phases of a full-size frame, and its `make sim-full` passed. The
+figures below come from the release 1.4 run unless a row names another.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, and 665 s for `bash .ci/run` on a clean clone of 8d1285c with an empty HOME | `make ci`, `bash .ci/run` |
+| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, and 649 s for `bash .ci/run` on a clean clone of ff54d68 with an empty HOME | `make ci`, `bash .ci/run` |
 | Short-frame top-level testbench, 29 runs | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 12 planted faults caught; SPI transactions across the end of the reg hard reset and in the first reg cycle after it; thirty core resets, five of them aimed into a PHASESTEP pulse, with every pulse at least 21.1 ns wide and 31.8 ns of setup; tx resets at three phases of a short frame, each followed by a whole idle frame | `make sim-short` in the release run |
-| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; a tx reset 2.0 µs into a payload frame: 57 passed, every selected position popped, frame and container alignment kept, 9,376 bits lost per tributary against a bound of 9,728 | `make sim-full`, with sim-full-reset-tx |
+| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; tx resets 0.1, 2.0, 6.0 and 15.5 µs into a payload frame, 58 passed each: every selected position popped, frame lock and container alignment kept, at most 9,376 bits lost or 148 errored per tributary within the bounds of the specification (`runs/2026-12-23-full-reset-tx-phases.md`, commit ff54d68) | `make sim-full`, with sim-full-reset-tx |
 | Upset in every triplicated copy, short frames | 4,272 planned, 4,272 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
 | Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
@@ -217,17 +218,15 @@ unless a row names another.
     frames the far end misses outer frames, loses container alignment with them and finds
     both again. Each tributary then loses 2,176 to 3,264 bits (runs reset-tx-early,
     -middle and -late). At full size the far end keeps both alignments, but a stop that
-    meets a container alignment word costs each tributary of that container three
-    container frames (9,376 bits in sim-full-reset-tx), because the far end releases a
-    container frame only between two good alignment words.
-21. The full-size tx-reset check allows no tributary bit errors. At its committed phase
-    (2.0 µs into a frame) the stop meets the container alignment words and the lost
-    words are dropped. A stop placed 6.0 µs into a frame misses them, and the far end
-    delivers the words of the stop as 148 bit errors, which that check would count as a
-    failure. The bound on lost words also takes the lane latency of 21 words in flight
-    from the specification rather than from a measurement, and a reset within about
-    0.22 µs of a full-size frame start, which also loses the frame's alignment words,
-    has not been run.
+    meets an alignment word costs each tributary 9,376 bits (three container frames), and
+    one that meets no alignment word delivers the words of the stop as errored data
+    (148 bit errors), because the far end releases a frame only between two good
+    alignment words (`runs/2026-12-23-full-reset-tx-phases.md`).
+21. The full-size tx-reset check allows 32 errored bits for each word of the stop, while
+    the PRBS checker can count up to three errors for one flipped source bit, so a few
+    errors of another cause inside the stop would go unnoticed. The run at 15.5 µs meets
+    its loss bound by 32 bits. The lane latency of 21 words in flight in the bounds comes
+    from the specification, not from a measurement.
 22. The core resets that reset-core-steps places inside a PHASESTEP pulse are forced on
     the soft-reset request net, bypassing the register file, because no host write can
     be timed to a few ns. None of its 25 written resets met a pulse by chance. Until

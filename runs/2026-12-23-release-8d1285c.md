@@ -116,5 +116,6 @@ reset-core-steps are forced on the soft-reset request net, not written through t
 register file. The full-size tx reset runs at one phase only (2.0 µs into a frame); a stop
 placed 6.0 µs into a frame, tried while the test was written, gave 148 bit errors that
 its bit-error check would count as a failure, and a reset within 0.22 µs
-of a frame start has not been run. The SPI falls of power-on-spi sit at fixed offsets
+of a frame start has not been run. Commit ff54d68 adds those phases
+(`2026-12-23-full-reset-tx-phases.md`). The SPI falls of power-on-spi sit at fixed offsets
 from the end of the reg hard reset.
