@@ -602,17 +602,21 @@ fix.
        drops the words it takes while not ready. A triplicated per-frame stop flag,
        set when the gearbox reports not ready, makes the next frame idle, so a payload
        frame always follows a whole frame on the lanes.
-     - ``make sim-full-reset-tx``, also run by ``make sim-full``: tx resets 0.1, 2.0,
-       6.0 and 15.5 µs into a full-size payload frame, whose stops meet the outer
-       alignment words, a container alignment word, none, and the next frame's outer
-       alignment words. Every selected position is popped, the far end keeps frame lock
-       and container alignment and drops only the frames that the specification gives
-       (Outer frame), and the bits lost or errored per tributary stay within its bound.
-       Short runs reset-tx-early, reset-tx-middle and reset-tx-late. On the release 1.3
+     - ``make sim-full-reset-tx``, also run by ``make sim-full``: tx resets 0.1, 0.2,
+       2.0, 3.2, 6.0 and 15.5 µs into a full-size payload frame, whose stops meet the
+       outer alignment words, the STAT and JC copies of the outer overhead, container
+       alignment words, the JC copies of every slot, none of these, and the next frame's
+       outer alignment words. Every selected position is popped, the lanes stop for less
+       than a frame, the far end keeps frame lock and drops only the frames and container
+       frames that the specification gives (Outer frame, Cost of a tx reset), and the bits
+       lost or errored per tributary stay within its bound. Short runs reset-tx-early,
+       reset-tx-middle, reset-tx-late, reset-tx-overhead and reset-tx-none. On the release 1.3
        design the 2.0 µs run failed four checks (126 positions skipped, a payload frame
        after a frame with 274 of 304 entries on the lanes, 6,240 bits lost, four
-       container alignment losses), each phase of the four failed two to four checks of
-       the later testbench, and reset-tx-middle failed two.
+       container alignment losses), each of the four full-size phases of the testbench
+       of commit ff54d68 failed two to four checks, the 0.2 and 3.2 µs runs and the short
+       runs reset-tx-overhead and reset-tx-none failed two, four, one and three checks,
+       and reset-tx-middle failed two.
    * - RL-6
      - The SPI slave started a transaction in the first reg cycle after the reg hard
        reset whenever its cs_n view was low, so a read that was in progress when the

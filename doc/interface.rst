@@ -338,7 +338,8 @@ order is fixed by construction the table says so.
      - The write side stops one core cycle after it sees the reset, and an entry
        written in that cycle is discarded. The framer keeps popping at the data
        positions of the frame in progress, and the words popped while the gearbox is
-       not ready are lost, so each container stays aligned at the far end. A frame in
+       not ready are lost, so the far end takes each container's words at the positions
+       they were sent in (specification, Outer frame and Cost of a tx reset). A frame in
        which the gearbox was not ready at any word is followed by an idle frame, so
        payload resumes only after a whole idle frame has been sent with the gearbox
        ready.

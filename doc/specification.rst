@@ -104,14 +104,25 @@ container word at every position that the justification selects, also while the 
 is not ready and discards it. The far end keeps frame alignment through a stop shorter
 than a frame and takes a word at each of these positions, so the container keeps its
 alignment. The far end delivers the words of the stop as errored data, except where the
-stop meets an alignment word. It releases a container frame only between two good
-container alignment words, so a stop that meets one costs each tributary of the container
-three container frames. It releases an outer frame only between two good outer alignment
-words in the same way, so a stop that meets the outer alignment words, as a tx reset
-near the start or the end of a frame does, costs the two outer frames on both sides of
-them, every container frame that those touch, and the next container frame, whose counts
-were announced in a lost frame. The gearbox stop flag is part
-of the triplicated framer state. The first frame after a core reset is always idle and
+stop meets an alignment word or takes two of the three copies of a JC or STAT field
+(`Justification control (JC)`_):
+
+- It releases an outer frame only between two good outer alignment words, so a stop that
+  meets the outer alignment words costs the two outer frames on both sides of them, every
+  container frame that those touch, and the next container frame, whose counts were
+  announced in a lost frame.
+- A stop that takes the STAT copies of a frame, or the JC copies of a container in the
+  outer overhead, keeps the frame but loses the data of every container in that frame, or
+  of that container in the frame that the JC announces. The container loses its
+  alignment and finds it again, so the cost is that of a dropped frame: every container
+  frame that the frame touches and the next one.
+- It releases a container frame only between two good container alignment words, so a
+  stop that meets one costs each tributary of the container three container frames.
+- A stop that takes the JC copies of a slot in a container frame costs that tributary its
+  next container frame.
+
+`Cost of a tx reset`_ gives what each case cost in simulation. The gearbox stop flag is
+part of the triplicated framer state. The first frame after a core reset is always idle and
 announces Cm = 0 for every container.
 
 BIP-8 of lane L over frame n is the exclusive OR, over every word of lane L in frame n
@@ -2475,11 +2486,10 @@ Reset of one domain
      - The framer keeps popping container words at the positions of the frame in
        progress, and the words popped while the gearbox is not ready are lost. Every
        frame in which the gearbox was not ready is followed by an idle frame, so at
-       least one whole idle frame is sent after the gearbox runs again. At full size the
-       far end keeps frame and container alignment (see `Outer frame`_ for the cost of
-       the stop). A short frame is shorter than the
-       stop, so with short frames the far end loses frame alignment and finds it again.
-       The stores fill meanwhile.
+       least one whole idle frame is sent after the gearbox runs again. The stop is
+       shorter than a frame at either size, so the far end keeps frame alignment, and its
+       cost depends on the words that it meets (`Cost of a tx reset`_). The stores fill
+       meanwhile.
    * - ref
      - The edge counter restarts from zero.
      - The jump in the count is seen as a fault. If the reference was qualified, loss
@@ -2493,6 +2503,45 @@ Reset of one domain
      - The configuration crossing sends the reset values to core, so the loop gains,
        slew limit and tributary enables return to their reset values. Nothing else
        outside reg is affected, and a core access in flight completes.
+
+Cost of a tx reset
+~~~~~~~~~~~~~~~~~~
+
+The lanes are low from the tx reset until the gearbox read side runs again, for 928 to
+961 unit intervals (1.55 to 1.60 µs), which is 29 or 30 lane words, in every run below.
+A frame lasts 1,024 unit intervals with short frames (1.707 µs) and 9,728 at full size,
+so the far end keeps frame alignment through the stop at either size (`Outer frame`_).
+The words that the stop meets decide what it costs. At full size a stop lies within one
+or two frames and most phases meet no alignment word. With short frames the stop covers
+29 or 30 of the 32 lane words of a frame, so it meets the outer alignment words (lane
+word 0) of the frame that it begins in or of the next, unless it begins in lane word 1, 2
+or 3. Lane words 1 and 2 hold the JC and STAT copies of the outer overhead (word i of the
+frame is lane word i div 5), so such a stop takes them, as in reset-tx-overhead, unless it
+begins after the STAT copies in lane word 2, as in reset-tx-none.
+
+The runs are those of ``make sim-full`` (full size, Cm 324 in the outer frame) and
+``make sim-short`` (short frames, Cm 34 or 35); the figures are per tributary, the
+largest of the sixteen. Errored bits are those that the far end's PRBS checker counts.
+
+=============================== ====================== ================================= ======================
+The stop meets                  Runs                   Far end                           Lost and errored bits
+=============================== ====================== ================================= ======================
+Outer alignment words           full reset-tx-early,   Two outer frames dropped, frame   9,376 lost at full
+                                reset-tx-late; short   lock kept, every container        size; 2,176 to 3,264
+                                reset-tx-early,        aligned again                     lost in short frames
+                                -middle, -late,
+                                reset-tx
+STAT and outer JC copies        full and short         No frame dropped, the data of     9,376 lost at full
+                                reset-tx-overhead      every container lost in two       size; 2,176 lost in
+                                                       frames, every container aligned   short frames
+                                                       again
+Container alignment words       full reset-tx          Alignment kept                    9,376 lost
+Slot JC copies of every slot    full reset-tx-jc       Alignment kept, one container     3,136 lost, 129
+                                                       frame of each tributary lost      errored
+None of these                   full reset-tx-middle,  Alignment kept, the words of the  0 lost; 148 errored at
+                                short reset-tx-none    stop errored                      full size, 170 in
+                                                                                         short frames
+=============================== ====================== ================================= ======================
 
 The performance monitor and the event trace are in core, so only a core reset clears
 them. It clears every counter, the snapshot count, the trace and TRACE_LOST. An event

@@ -27,7 +27,8 @@ $(TB)/full/Vtb_top: $(TB_INPUTS)
 SHORT_RUNS := nominal negative negative-holdover negative-miso ref-ramp negative-wrap \
   negative-reset-source negative-reset-alarm negative-reset-late $(addprefix reset-,$(RESET_DOMAINS)) \
   reset-core-steps power-on-spi negative-cs-view negative-first-cycle-expect negative-first-cycle-place \
-  ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop reset-tx-early reset-tx-middle reset-tx-late
+  ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop reset-tx-early reset-tx-middle reset-tx-late \
+  reset-tx-overhead reset-tx-none
 SHORT_ARGS_nominal := +seed=1
 SHORT_ARGS_negative := +seed=2 +fault=source +run_us=300
 SHORT_EXPECT_negative := tributary 5 bit-exact
@@ -79,11 +80,21 @@ $(TB)/short/negative-first-cycle-%.passed: $(TB)/short/Vtb_top mk/tb.mk
 SHORT_ARGS_reset-core-steps := +seed=34 +domain_reset=core +osc_ppm=0 +ref_ppm=230 +reset_repeat=30 \
   +reset_aim_every=5 +run_us=900
 
-# tx resets placed early, in the middle and late in a short frame, judged frame by frame
+# tx resets placed early, in the middle and late in a short frame, judged frame by frame. The stop
+# covers most of a short frame, so these three meet the outer alignment words; the stop of
+# reset-tx-overhead begins just after them and takes the STAT and JC copies of the outer overhead,
+# and that of reset-tx-none lies between the overhead and the next frame's alignment words.
 TX_RESET_ARGS := +domain_reset=tx +recovery_us=50
-SHORT_ARGS_reset-tx-early := +seed=40 +reset_phase_us=0.1 +domain_reset_at_us=170 +run_us=260 $(TX_RESET_ARGS)
-SHORT_ARGS_reset-tx-middle := +seed=41 +reset_phase_us=0.8 +domain_reset_at_us=200 +run_us=290 $(TX_RESET_ARGS)
-SHORT_ARGS_reset-tx-late := +seed=42 +reset_phase_us=1.5 +domain_reset_at_us=170 +run_us=260 $(TX_RESET_ARGS)
+SHORT_ARGS_reset-tx-early := +seed=40 +reset_phase_us=0.1 +domain_reset_at_us=170 +run_us=260 +stop_meets=outer \
+  $(TX_RESET_ARGS)
+SHORT_ARGS_reset-tx-middle := +seed=41 +reset_phase_us=0.8 +domain_reset_at_us=200 +run_us=290 +stop_meets=outer \
+  $(TX_RESET_ARGS)
+SHORT_ARGS_reset-tx-late := +seed=42 +reset_phase_us=1.5 +domain_reset_at_us=170 +run_us=260 +stop_meets=outer \
+  $(TX_RESET_ARGS)
+SHORT_ARGS_reset-tx-overhead := +seed=40 +reset_phase_us=0.2 +domain_reset_at_us=170 +run_us=260 +stop_meets=overhead \
+  $(TX_RESET_ARGS)
+SHORT_ARGS_reset-tx-none := +seed=40 +reset_phase_us=0.3 +domain_reset_at_us=170 +run_us=260 +stop_meets=none \
+  $(TX_RESET_ARGS)
 
 # one of each fault the campaigns cover in full: an outage, an upset, a JC flip, a RAM error
 CI_UPSET_MATCH ?= control1.framer
@@ -104,13 +115,16 @@ $(TB)/short/negative-wrap.passed: $(TB)/short/Vtb_top mk/tb.mk
 
 sim-short: $(foreach run,$(SHORT_RUNS),$(TB)/short/$(run).passed)
 
-# full-size tx resets at four phases of a payload frame, where the stop meets the cut frame's
-# outer alignment words, a container alignment word, no alignment word and the next frame's
+# full-size tx resets at six phases of a payload frame, where the stop meets the cut frame's
+# outer alignment words, the STAT and JC copies of its overhead, a container alignment word, the
+# JC copies of every slot in a container frame, no alignment word or copy, and the next frame's
 # outer alignment words; a failed run fails sim-full without keeping the long run from running
-FULL_RESET_TX_RUNS := reset-tx-early reset-tx reset-tx-middle reset-tx-late
+FULL_RESET_TX_RUNS := reset-tx-early reset-tx-overhead reset-tx reset-tx-jc reset-tx-middle reset-tx-late
 FULL_RESET_TX_ARGS := +seed=3 +domain_reset=tx +domain_reset_at_us=170 +recovery_us=100 +stats=0
 FULL_ARGS_reset-tx-early := $(FULL_RESET_TX_ARGS) +reset_phase_us=0.1 +stop_meets=outer +run_us=320
+FULL_ARGS_reset-tx-overhead := $(FULL_RESET_TX_ARGS) +reset_phase_us=0.2 +stop_meets=overhead +run_us=320
 FULL_ARGS_reset-tx := $(FULL_RESET_TX_ARGS) +reset_phase_us=2.0 +stop_meets=container +run_us=320
+FULL_ARGS_reset-tx-jc := $(FULL_RESET_TX_ARGS) +reset_phase_us=3.2 +stop_meets=jc +run_us=320
 FULL_ARGS_reset-tx-middle := $(FULL_RESET_TX_ARGS) +reset_phase_us=6.0 +stop_meets=none +run_us=320
 
 # this reset comes 13.5 us later in the frame than that of reset-tx, so the run is longer by 20 us

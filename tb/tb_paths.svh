@@ -86,3 +86,4 @@
 `define TB_FRAMER_READY dut.control0.gear_ready
 `define TB_FRAMER_COUNTS dut.framer.cm_announced
 `define TB_FRAMER_POPS dut.cont_word_pop
+`define TB_FRAMER_GEAR_VALID dut.framer.flags[control_pkg::FLAG_GEAR_VALID]

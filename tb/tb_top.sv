@@ -1773,6 +1773,20 @@ module tb_top #(
   longint lane_errors_at_reset = -1;
   longint cont_gaps_at_reset = -1;
   logic [N_CONT-1:0] cont_locked_at_recovery = '0;
+  int zero_run [N_LANE] = '{default: 0};
+  int stop_ui [N_LANE] = '{default: 0};
+  int last_sent_frame = -1;
+  int last_sent_entry = -1;
+  int run_after_frame = -1;
+  int run_after_entry = -1;
+  int stop_after_frame = -1;
+  int stop_after_entry = -1;
+  int stop_resumed_frame = -1;
+  int stop_resumed_entry = -1;
+  bit stop_pending = 1'b0;
+  longint stat_errors_at_reset = 0;
+  longint outer_jc_at_reset [N_CONT];
+  longint slot_jc_at_reset [N_TRIB];
 
   initial begin
     void'($value$plusargs("reset_phase_us=%f", reset_phase_us));
@@ -1848,8 +1862,10 @@ module tb_top #(
     end
   end
 
-  // entries offered to the gearbox, numbered from the lane 0 alignment word
-  always @(negedge `TB_CORE_CLK) if (frame_watch && `TB_GEAR_WRITE_VALID && !gear_valid_forced) begin
+  // Entries offered to the gearbox, numbered from the lane 0 alignment word. While the tx reset
+  // probe forces the gearbox valid, the framer's own valid tells whether the cycle offers an entry.
+  always @(negedge `TB_CORE_CLK) if (frame_watch && (gear_valid_forced ? `TB_FRAMER_GEAR_VALID
+                                                                       : `TB_GEAR_WRITE_VALID)) begin
     logic [159:0] entry;
     entry = `TB_GEAR_DATA;
     if (entry[159:140] == {OUTER_FAS, 4'd0} && (entry_frame < 0 || entry_number == FRAME_ENTRIES - 1)) begin
@@ -1877,8 +1893,37 @@ module tb_top #(
         repeat (k) void'(entries_in_flight.pop_front());
         sent = entries_in_flight.pop_front();
         frame_log[sent.frame].entries_sent++;
+        last_sent_frame = sent.frame;
+        last_sent_entry = sent.entry;
         break;
       end
+    // the stop at the pins: the longest run of zeros on each lane that ends after the tx reset
+    for (int l = 0; l < N_LANE; l++)
+      if (lane_out[l] === 1'b0) begin
+        if (zero_run[l] == 0 && l == 0) begin
+          run_after_frame = last_sent_frame;
+          run_after_entry = last_sent_entry;
+        end
+        zero_run[l]++;
+      end else begin
+        if ((stop_open || stop_closed) && zero_run[l] > stop_ui[l]) begin
+          stop_ui[l] = zero_run[l];
+          if (l == 0) begin
+            stop_after_frame = run_after_frame;
+            stop_after_entry = run_after_entry;
+            stop_resumed_frame = last_sent_frame;
+            stop_resumed_entry = last_sent_entry;
+            stop_pending = 1'b1;
+          end
+        end
+        zero_run[l] = 0;
+      end
+    // the first entry matched after the stop is the one that the lanes resumed with
+    if (stop_pending && (last_sent_frame != stop_resumed_frame || last_sent_entry != stop_resumed_entry)) begin
+      stop_resumed_frame = last_sent_frame;
+      stop_resumed_entry = last_sent_entry;
+      stop_pending = 1'b0;
+    end
     while (entries_in_flight.size() != 0 && $realtime - entries_in_flight[0].written > 1000.0)
       void'(entries_in_flight.pop_front());
   end
@@ -1904,6 +1949,9 @@ module tb_top #(
     for (int c = 0; c < N_CONT; c++) caw_errors_at_reset[c] = u_demux.cont_pattern_errors[c];
     lane_errors_at_reset = lane_pattern_errors();
     cont_gaps_at_reset = u_demux.cont_gap_count();
+    stat_errors_at_reset = u_demux.stat_errors;
+    for (int c = 0; c < N_CONT; c++) outer_jc_at_reset[c] = u_demux.outer_jc_errors[c];
+    for (int t = 0; t < N_TRIB; t++) slot_jc_at_reset[t] = u_demux.slot_jc_errors[t];
     stop_open = 1'b1;
   end
 
@@ -1963,8 +2011,15 @@ module tb_top #(
     longint error_bound [N_CONT];
     longint lane_errors;
     logic [N_CONT-1:0] container_met;
+    logic [N_CONT-1:0] overhead_taken;
+    logic [N_TRIB-1:0] jc_taken;
+    longint trib_bound [N_TRIB];
+    bit stat_taken;
+    int stop_frame;
     bit outer_met;
     string met;
+    int stop_shortest;
+    int stop_longest;
 
     cut = -1;
     resumed = -1;
@@ -2002,6 +2057,36 @@ module tb_top #(
                                    frame_log[resumed - 1].multiframe, frame_log[resumed - 1].idle,
                                    frame_log[resumed - 1].entries_sent, FRAME_ENTRIES));
 
+    // The far end keeps frame alignment only through a stop shorter than a frame (Outer frame).
+    stop_shortest = stop_ui[0];
+    stop_longest = stop_ui[0];
+    for (int l = 1; l < N_LANE; l++) begin
+      if (stop_ui[l] < stop_shortest) stop_shortest = stop_ui[l];
+      if (stop_ui[l] > stop_longest) stop_longest = stop_ui[l];
+    end
+    check("lanes stopped by the tx reset for less than a frame",
+          stop_closed && stop_shortest >= 32 && stop_longest < FRAME_ENTRIES * 32 && stop_after_frame >= 0
+          && !stop_pending,
+          $sformatf("every lane low for %0d to %0d UI (%0.3f to %0.3f us) against a frame of %0d UI, lane 0 low after lane word %0d of frame %0d and resumed with lane word %0d of frame %0d",
+                    stop_shortest, stop_longest, stop_shortest * UI_NS / 1000.0, stop_longest * UI_NS / 1000.0,
+                    FRAME_ENTRIES * 32, stop_after_entry,
+                    stop_after_frame < 0 ? -1 : int'(frame_log[stop_after_frame].multiframe), stop_resumed_entry,
+                    stop_resumed_frame < 0 ? -1 : int'(frame_log[stop_resumed_frame].multiframe)));
+
+    $display("far-end JC and STAT errors in the tx reset: STAT %0d, outer JC %0d %0d %0d %0d, slot JC %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, container gaps %0d, frame lock lost at %0.3f us",
+             u_demux.stat_errors - stat_errors_at_reset,
+             u_demux.outer_jc_errors[0] - outer_jc_at_reset[0], u_demux.outer_jc_errors[1] - outer_jc_at_reset[1],
+             u_demux.outer_jc_errors[2] - outer_jc_at_reset[2], u_demux.outer_jc_errors[3] - outer_jc_at_reset[3],
+             u_demux.slot_jc_errors[0] - slot_jc_at_reset[0], u_demux.slot_jc_errors[1] - slot_jc_at_reset[1],
+             u_demux.slot_jc_errors[2] - slot_jc_at_reset[2], u_demux.slot_jc_errors[3] - slot_jc_at_reset[3],
+             u_demux.slot_jc_errors[4] - slot_jc_at_reset[4], u_demux.slot_jc_errors[5] - slot_jc_at_reset[5],
+             u_demux.slot_jc_errors[6] - slot_jc_at_reset[6], u_demux.slot_jc_errors[7] - slot_jc_at_reset[7],
+             u_demux.slot_jc_errors[8] - slot_jc_at_reset[8], u_demux.slot_jc_errors[9] - slot_jc_at_reset[9],
+             u_demux.slot_jc_errors[10] - slot_jc_at_reset[10], u_demux.slot_jc_errors[11] - slot_jc_at_reset[11],
+             u_demux.slot_jc_errors[12] - slot_jc_at_reset[12], u_demux.slot_jc_errors[13] - slot_jc_at_reset[13],
+             u_demux.slot_jc_errors[14] - slot_jc_at_reset[14], u_demux.slot_jc_errors[15] - slot_jc_at_reset[15],
+             u_demux.cont_gap_count() - cont_gaps_at_reset, frame_lock_lost_at / 1000.0);
+
     // frames that the far end assembled, up to those still in flight at the recovery point
     done = 0;
     first_lost = -1;
@@ -2019,95 +2104,100 @@ module tb_top #(
       end
     contiguous = first_lost >= 0 && relock > first_lost && missed == relock - first_lost;
 
-    // Words lost at the far end map onto the slots of their container frame, so a tributary
-    // loses at most a quarter of its container's lost words, rounded up. The far end releases a
-    // container frame only when the alignment words at both its ends are good, so a stop that
-    // meets a container alignment word loses the frames on both sides of it and the next one,
-    // whose counts were announced in a frame not taken. With short frames, and at full size where
-    // the stop meets the outer alignment words, every container frame that the dropped outer
-    // frames touch is lost, and so is the first whole one after them, whose counts were announced
-    // in a lost frame. At full size the words of the stop may arrive as errored data instead.
+    // What the stop met, as the far end saw it (Outer frame, Justification control). The far end
+    // delivers the words of the stop as errored data, 32 bits a word, except where the stop
+    // meets an alignment word or takes two of the three copies of a JC or STAT field. Words lost
+    // at the far end map onto the slots of their container frame, so a tributary loses at most a
+    // quarter of its container's lost words, rounded up.
+    // - outer alignment words: the far end drops the two outer frames around them, and every
+    //   container frame that those touch is lost, with the first whole one after them, whose
+    //   counts were announced in a lost frame.
+    // - STAT copies, or a container's JC copies in the outer overhead: the far end takes no data
+    //   of the container in the frame that the STAT belongs to or that the JC announces, and
+    //   loses the container frames that those frames touch and the next, as for a dropped frame.
+    // - a container alignment word: the container frames on both sides of it and the next.
+    // - a slot's JC copies in a container frame: the next container frame of that tributary.
     lane_errors = lane_errors_at_reset < 0 ? -1 : lane_pattern_errors() - lane_errors_at_reset;
-    outer_met = !SHORT && lane_errors > 0;
-    counted = loss_measured && stop_closed && (SHORT ? contiguous : lane_errors >= 0 && (!outer_met || contiguous));
+    outer_met = lane_errors > 0;
+    stat_taken = u_demux.stat_errors > stat_errors_at_reset;
+    overhead_taken = '0;
+    container_met = '0;
+    jc_taken = '0;
     for (int c = 0; c < N_CONT; c++) begin
-      stop_words[c] = counted && !SHORT ? pops_at_ready[c] - pops_at_reset[c] + IN_FLIGHT_CONT_WORDS : 0;
+      overhead_taken[c] = stat_taken || u_demux.outer_jc_errors[c] > outer_jc_at_reset[c];
+      container_met[c] = u_demux.cont_pattern_errors[c] > caw_errors_at_reset[c];
+    end
+    for (int t = 0; t < N_TRIB; t++) jc_taken[t] = u_demux.slot_jc_errors[t] > slot_jc_at_reset[t];
+    // the first frame that the stop reached at the pins, and the one after it, whose counts its
+    // overhead announced
+    stop_frame = stop_after_frame < 0 ? -1
+               : stop_after_entry == FRAME_ENTRIES - 1 ? stop_after_frame + 1 : stop_after_frame;
+    counted = loss_measured && stop_closed && lane_errors >= 0 && (!outer_met || contiguous)
+              && (overhead_taken == '0 || (stop_frame >= 0 && stop_frame + 2 < frame_log.size()));
+    for (int c = 0; c < N_CONT; c++) begin
+      stop_words[c] = counted ? pops_at_ready[c] - pops_at_reset[c] + IN_FLIGHT_CONT_WORDS : 0;
       error_bound[c] = 32 * ((stop_words[c] + 3) / 4);
-      container_met[c] = !SHORT && u_demux.cont_pattern_errors[c] > caw_errors_at_reset[c];
       if (!counted) begin
         span[c] = -1;
         bound[c] = -1;
-      end else if (SHORT || outer_met) begin
+      end else if (outer_met) begin
         span[c] = frame_log[relock].pops_before[c] - frame_log[first_lost].pops_before[c];
         bound[c] = 32 * SLOT_WORDS * ((span[c] + CONT_WORDS - 1) / CONT_WORDS + 2);
+      end else if (overhead_taken[c]) begin
+        span[c] = frame_log[stop_frame + 2].pops_before[c] - frame_log[stop_frame].pops_before[c];
+        bound[c] = error_bound[c] + 32 * SLOT_WORDS * ((span[c] + CONT_WORDS - 1) / CONT_WORDS + 2);
       end else begin
         span[c] = stop_words[c];
         bound[c] = error_bound[c] + (container_met[c] ? 32 * 3 * SLOT_WORDS : 0);
       end
     end
-    met = outer_met ? "outer" : container_met != '0 ? "container" : "none";
+    met = outer_met ? "outer" : overhead_taken != '0 ? "overhead" : container_met != '0 ? "container"
+        : jc_taken != '0 ? "jc" : "none";
 
-    if (!SHORT && stop_meets != "")
-      check("tx reset stop meets the alignment words that its phase was chosen for",
+    if (stop_meets != "")
+      check("tx reset stop meets the words that its phase was chosen for",
             loss_measured && stop_closed && lane_errors >= 0 && met == stop_meets,
-            $sformatf("%0s asked, %0s met, %0d lane alignment word errors, container alignment word errors %0d %0d %0d %0d",
-                      stop_meets, met, lane_errors, u_demux.cont_pattern_errors[0] - caw_errors_at_reset[0],
-                      u_demux.cont_pattern_errors[1] - caw_errors_at_reset[1],
-                      u_demux.cont_pattern_errors[2] - caw_errors_at_reset[2],
-                      u_demux.cont_pattern_errors[3] - caw_errors_at_reset[3]));
+            $sformatf("%0s asked, %0s met, %0d lane alignment word errors, STAT taken %b, outer JC taken %b, container alignment words met %b, slot JC taken %b",
+                      stop_meets, met, lane_errors, stat_taken, overhead_taken, container_met, jc_taken));
 
     bounded = counted;
     most_lost = -1;
     most_errors = 0;
     worst = 0;
     for (int t = 0; t < N_TRIB && counted; t++) begin
+      trib_bound[t] = bound[t / 4] + (jc_taken[t] && !outer_met && !overhead_taken[t / 4] && !container_met[t / 4]
+                                      ? 32 * SLOT_WORDS : 0);
       if (lost_in_reset[t] < 0 || errors_in_reset[t] < 0 || errors_in_reset[t] > error_bound[t / 4]
-          || lost_in_reset[t] + errors_in_reset[t] > bound[t / 4])
+          || lost_in_reset[t] + errors_in_reset[t] > trib_bound[t])
         bounded = 1'b0;
-      if (lost_in_reset[t] + errors_in_reset[t] - bound[t / 4]
-          > lost_in_reset[worst] + errors_in_reset[worst] - bound[worst / 4])
+      if (lost_in_reset[t] + errors_in_reset[t] - trib_bound[t]
+          > lost_in_reset[worst] + errors_in_reset[worst] - trib_bound[worst])
         worst = t;
       if (lost_in_reset[t] > most_lost) most_lost = lost_in_reset[t];
       if (errors_in_reset[t] > most_errors) most_errors = errors_in_reset[t];
     end
-    if (SHORT)
-      check("tributary bits lost in the tx reset within the container frames that the dropped outer frames touch",
-            bounded,
-            !counted ? $sformatf("not measured (stop closed %b, %0d frames missed at the far end from frame %0d)",
-                                 stop_closed, missed, first_lost)
-                     : $sformatf("up to %0d bits per tributary and %0d checker errors, tributary %0d lost %0d bits against %0d, container words %0d %0d %0d %0d in frames %0d to %0d",
-                                 most_lost, most_errors, worst, lost_in_reset[worst], bound[worst / 4], span[0],
-                                 span[1], span[2], span[3], frame_log[first_lost].multiframe,
-                                 frame_log[relock - 1].multiframe));
-    else
-      check("tributary bits lost or errored in the tx reset within the words of the stop, and the container frames of an alignment word that it met",
-            bounded,
-            !counted ? $sformatf("not measured (stop closed %b, %0d lane alignment word errors, %0d frames missed at the far end from frame %0d)",
-                                 stop_closed, lane_errors, missed, first_lost)
-                     : $sformatf("alignment words met by the stop: %0s, up to %0d bits lost and %0d checker errors per tributary, tributary %0d lost %0d bits with %0d errors against %0d (errors against %0d), words of the stop %0d %0d %0d %0d with %0d in flight%0s",
-                                 met, most_lost, most_errors, worst, lost_in_reset[worst], errors_in_reset[worst],
-                                 bound[worst / 4], error_bound[worst / 4], stop_words[0], stop_words[1],
-                                 stop_words[2], stop_words[3], IN_FLIGHT_CONT_WORDS,
-                                 outer_met ? $sformatf(", container words %0d %0d %0d %0d in dropped frames %0d to %0d",
-                                                       span[0], span[1], span[2], span[3],
-                                                       frame_log[first_lost].multiframe,
-                                                       frame_log[relock - 1].multiframe)
-                                           : container_met != '0 ? $sformatf(", container alignment words met %b",
-                                                                             container_met)
-                                                                 : ""));
+    check("tributary bits lost or errored in the tx reset within the words of the stop and the container frames that the far end could not take",
+          bounded,
+          !counted ? $sformatf("not measured (stop closed %b, %0d lane alignment word errors, %0d frames missed at the far end from frame %0d, stop reached the pins in frame %0d)",
+                               stop_closed, lane_errors, missed, first_lost, stop_frame)
+                   : $sformatf("stop met %0s, up to %0d bits lost and %0d checker errors per tributary, tributary %0d lost %0d bits with %0d errors against %0d (errors against %0d), words of the stop %0d %0d %0d %0d with %0d in flight%0s",
+                               met, most_lost, most_errors, worst, lost_in_reset[worst], errors_in_reset[worst],
+                               trib_bound[worst], error_bound[worst / 4], stop_words[0], stop_words[1],
+                               stop_words[2], stop_words[3], IN_FLIGHT_CONT_WORDS,
+                               outer_met ? $sformatf(", container words %0d %0d %0d %0d in dropped frames %0d to %0d",
+                                                     span[0], span[1], span[2], span[3],
+                                                     frame_log[first_lost].multiframe,
+                                                     frame_log[relock - 1].multiframe)
+                               : overhead_taken != '0 ? $sformatf(", container words %0d %0d %0d %0d in frames %0d and %0d",
+                                                                  span[0], span[1], span[2], span[3],
+                                                                  frame_log[stop_frame].multiframe,
+                                                                  frame_log[stop_frame + 1].multiframe)
+                               : ""));
 
     // far-end alignment
     cont_losses = cont_losses_at_reset < 0 ? -1 : u_demux.cont_loss_count() - cont_losses_at_reset;
     cont_gaps = cont_gaps_at_reset < 0 ? -1 : u_demux.cont_gap_count() - cont_gaps_at_reset;
-    if (SHORT)
-      check("far end loses container alignment with frame alignment in the tx reset and finds both again",
-            contiguous && cut >= 0 && (first_lost == cut || first_lost == cut - 1) && model_frame_locked
-            && cont_gaps == N_CONT && cont_losses == 0 && cont_locked_at_recovery == '1 && model_cont_locked == '1,
-            $sformatf("%0d of %0d frames missed at the far end from frame %0d (reset in frame %0d), %0d containers dropped with the frame, %0d container alignment losses, containers locked %b at recovery and %b at the end",
-                      missed, done, first_lost < 0 ? -1 : int'(frame_log[first_lost].multiframe),
-                      cut < 0 ? -1 : int'(frame_log[cut].multiframe), cont_gaps, cont_losses,
-                      cont_locked_at_recovery, model_cont_locked));
-    else if (outer_met)
+    if (outer_met)
       check("far end keeps frame alignment through the tx reset and drops the two outer frames around the alignment words that the stop met",
             cont_losses_at_reset >= 0 && done > cut + 2 && contiguous && missed == 2 && cut >= 0
             && (first_lost == cut || first_lost == cut - 1) && frame_lock_lost_at < 0.0 && cont_losses == 0
@@ -2117,11 +2207,12 @@ module tb_top #(
                       cut < 0 ? -1 : int'(frame_log[cut].multiframe), frame_lock_lost_at / 1000.0, cont_losses,
                       cont_gaps, cont_locked_at_recovery, model_cont_locked));
     else
-      check("far end keeps frame and container alignment through the tx reset",
+      check("far end keeps frame alignment through the tx reset, and container alignment in every container whose overhead copies the stop did not take",
             cont_losses_at_reset >= 0 && done > cut + 2 && missed == 0 && frame_lock_lost_at < 0.0
-            && cont_losses == 0 && cont_gaps == 0 && model_cont_locked == '1,
-            $sformatf("%0d of %0d frames missed at the far end, frame lock lost at %0.3f us, %0d container alignment losses, %0d containers dropped with the frame, containers locked %b",
-                      missed, done, frame_lock_lost_at / 1000.0, cont_losses, cont_gaps, model_cont_locked));
+            && cont_losses == 0 && cont_gaps == $countones(overhead_taken) && model_cont_locked == '1,
+            $sformatf("%0d of %0d frames missed at the far end, frame lock lost at %0.3f us, %0d container alignment losses, %0d containers dropped with their frame data against %0d whose STAT or JC copies the stop took, containers locked %b",
+                      missed, done, frame_lock_lost_at / 1000.0, cont_losses, cont_gaps,
+                      $countones(overhead_taken), model_cont_locked));
   endfunction
 
   // the reset, the planted alarm and the SPI access after a reg reset
