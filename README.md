@@ -62,17 +62,19 @@ release 1.3 (`doc/design_review.rst`, findings on release 1.3). It meets the tim
 sign-off: the committed seed 1 and seeds 3 and 4 meet every clock, hold included, and
 seed 2 misses rx_a. Every simulation, coverage, planted-fault and crossing step passed.
 The three control blocks and the receivers are placed without regions, which stays open
-(`runs/2026-12-22-pnr-regions.md`). Commit ff54d68 changes only the testbench, to
-reset tx at three more phases of a full-size frame, and its `make sim-full` passed. The
-figures below come from the release 1.4 run unless a row names another.
+(`runs/2026-12-22-pnr-regions.md`). The commits after release 1.4 change only the
+testbench and the documents: they reset tx at five more phases of a full-size frame and
+two more of a short frame, and state what a tx reset costs at the far end in each case
+(`runs/2026-12-23-tx-reset-cost.md`). The figures below come from the release 1.4 run
+unless a row names another.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, and 649 s for `bash .ci/run` on a clean clone of ff54d68 with an empty HOME | `make ci`, `bash .ci/run` |
-| Short-frame top-level testbench, 29 runs | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 12 planted faults caught; SPI transactions across the end of the reg hard reset and in the first reg cycle after it; thirty core resets, five of them aimed into a PHASESTEP pulse, with every pulse at least 21.1 ns wide and 31.8 ns of setup; tx resets at three phases of a short frame, each followed by a whole idle frame | `make sim-short` in the release run |
-| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; tx resets 0.1, 2.0, 6.0 and 15.5 µs into a payload frame, 58 passed each: every selected position popped, frame lock and container alignment kept, at most 9,376 bits lost or 148 errored per tributary within the bounds of the specification (`runs/2026-12-23-full-reset-tx-phases.md`, commit ff54d68) | `make sim-full`, with sim-full-reset-tx |
+| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, and 524 s for `bash .ci/run` on a clean clone of 976142d with an empty HOME | `make ci`, `bash .ci/run` |
+| Short-frame top-level testbench, 29 runs (31 from commit 976142d) | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 12 planted faults caught; SPI transactions across the end of the reg hard reset and in the first reg cycle after it; thirty core resets, five of them aimed into a PHASESTEP pulse, with every pulse at least 21.1 ns wide and 31.8 ns of setup; tx resets at three phases of a short frame, each followed by a whole idle frame; from commit 976142d two more tx-reset phases, and a stop shorter than a frame in all six tx resets (`runs/2026-12-23-tx-reset-cost.md`) | `make sim-short` in the release run and on a clean clone of 976142d |
+| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; tx resets 0.1, 0.2, 2.0, 3.2, 6.0 and 15.5 µs into a payload frame, 59 passed each: every selected position popped, the lanes stopped for less than a frame, frame lock kept, the frames and container frames lost that the specification gives for the words the stop met (Cost of a tx reset) and no more (`runs/2026-12-23-tx-reset-cost.md`) | `make sim-full`, with sim-full-reset-tx |
 | Upset in every triplicated copy, short frames | 4,272 planned, 4,272 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
 | Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
@@ -214,18 +216,19 @@ figures below come from the release 1.4 run unless a row names another.
     crossing is reset in the cycle between refuses a request that the multiplexer
     counted, and the position carries a zero word as a starved one does. The tributary
     loses that word in a reset that loses its store contents anyway.
-20. A tx reset stops the lanes for longer than a short frame (1.7 µs), so with short
-    frames the far end misses outer frames, loses container alignment with them and finds
-    both again. Each tributary then loses 2,176 to 3,264 bits (runs reset-tx-early,
-    -middle and -late). At full size the far end keeps both alignments, but a stop that
-    meets an alignment word costs each tributary 9,376 bits (three container frames), and
-    one that meets no alignment word delivers the words of the stop as errored data
-    (148 bit errors), because the far end releases a frame only between two good
-    alignment words (`runs/2026-12-23-full-reset-tx-phases.md`).
-21. The full-size tx-reset check allows 32 errored bits for each word of the stop, while
-    the PRBS checker can count up to three errors for one flipped source bit, so a few
-    errors of another cause inside the stop would go unnoticed. The run at 15.5 µs meets
-    its loss bound by 32 bits. The lane latency of 21 words in flight in the bounds comes
+20. A tx reset stops the lanes for 29 or 30 lane words, less than a frame at either size,
+    so the far end keeps frame alignment, but each tributary loses, or receives as
+    errored data, up to three container frames, depending on the words that the stop
+    meets. The specification (Reset of one domain, Cost of a tx reset) gives each case
+    and the figures of its runs. The runs place the reset at chosen phases: no sweep of
+    phases is committed, and a stop that clipped an outer alignment word by two bits or
+    fewer, which the far end still accepts, would be taken as meeting it and fail the
+    far-end check.
+21. The tx-reset check allows 32 errored bits for each word of the stop, while the PRBS
+    checker can count up to three errors for one flipped source bit, so a few errors of
+    another cause inside the stop would go unnoticed. The full-size run at 15.5 µs meets
+    its loss bound by 32 bits, and the short run reset-tx-middle meets it exactly (3,264
+    bits). The lane latency of 21 words in flight in the bounds comes
     from the specification, not from a measurement.
 22. The core resets that reset-core-steps places inside a PHASESTEP pulse are forced on
     the soft-reset request net, bypassing the register file, because no host write can
