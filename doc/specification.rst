@@ -2511,8 +2511,10 @@ The lanes are low from the tx reset until the gearbox read side runs again, for 
 961 unit intervals (1.55 to 1.60 µs), which is 29 or 30 lane words, in every run below.
 A frame lasts 1,024 unit intervals with short frames (1.707 µs) and 9,728 at full size,
 so the far end keeps frame alignment through the stop at either size (`Outer frame`_).
-The words that the stop meets decide what it costs. At full size a stop lies within one
-or two frames and most phases meet no alignment word. With short frames the stop covers
+The words that the stop meets decide what it costs. At full size the stop covers 29 or 30
+of the 304 lane words of a frame, so it meets the outer alignment words only near the
+start or the end of a frame, and the container alignment words and JC copies that it
+meets depend on where the container frames lie. With short frames the stop covers
 29 or 30 of the 32 lane words of a frame, so it meets the outer alignment words (lane
 word 0) of the frame that it begins in or of the next, unless it begins in lane word 1, 2
 or 3. Lane words 1 and 2 hold the JC and STAT copies of the outer overhead (word i of the
