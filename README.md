@@ -216,11 +216,11 @@ unless a row names another.
     crossing is reset in the cycle between refuses a request that the multiplexer
     counted, and the position carries a zero word as a starved one does. The tributary
     loses that word in a reset that loses its store contents anyway.
-20. A tx reset stops the lanes for 29 or 30 lane words, less than a frame at either size,
-    so the far end keeps frame alignment, but each tributary loses, or receives as
-    errored data, up to three container frames, depending on the words that the stop
-    meets. The specification (Reset of one domain, Cost of a tx reset) gives each case
-    and the figures of its runs. The runs place the reset at chosen phases: no sweep of
+20. A tx reset stops the lanes for less than a frame at either size, so the far end keeps
+    frame alignment, but each tributary loses, or receives as errored data, up to three
+    container frames, depending on the words that the stop meets. The specification
+    (Outer frame; Reset of one domain, Cost of a tx reset) gives the stop length, each
+    case and the figures of its runs. The runs place the reset at chosen phases: no sweep of
     phases is committed, and a stop that clipped an outer alignment word by two bits or
     fewer, which the far end still accepts, would be taken as meeting it and fail the
     far-end check.
