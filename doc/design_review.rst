@@ -606,8 +606,11 @@ fix.
        2.0, 3.2, 6.0 and 15.5 µs into a full-size payload frame, whose stops meet the
        outer alignment words, the STAT and JC copies of the outer overhead, container
        alignment words, the JC copies of every slot, none of these, and the next frame's
-       outer alignment words. Every selected position is popped, the lanes stop for less
-       than a frame, the far end keeps frame lock and drops only the frames and container
+       outer alignment words, and two more in later frames: reset-tx-largest, whose two
+       dropped frames carry words of three container frames of each container, and
+       reset-tx-clipped, whose stop clips the outer alignment words within the far end's
+       allowance and takes the overhead copies. Every selected position is popped, the
+       lanes stop for less than a frame, the far end keeps frame lock and drops only the frames and container
        frames that the specification gives (Outer frame, Cost of a tx reset), and the bits
        lost or errored per tributary stay within its bound. Short runs reset-tx-early,
        reset-tx-middle, reset-tx-late, reset-tx-overhead and reset-tx-none. On the release 1.3

@@ -110,7 +110,9 @@ stop meets an alignment word or takes two of the three copies of a JC or STAT fi
 - It releases an outer frame only between two good outer alignment words, so a stop that
   meets the outer alignment words costs the two outer frames on both sides of them, every
   container frame that those touch, and the next container frame, whose counts were
-  announced in a lost frame.
+  announced in a lost frame. An alignment word is good when it differs from the expected
+  word in two bits or fewer, so a stop that clips an alignment word by that much does not
+  meet it. The same holds for a container alignment word.
 - A stop that takes the STAT copies of a frame, or the JC copies of a container in the
   outer overhead, keeps the frame but loses the data of every container in that frame, or
   of that container in the frame that the JC announces. The container loses its
@@ -121,9 +123,9 @@ stop meets an alignment word or takes two of the three copies of a JC or STAT fi
 - A stop that takes the JC copies of a slot in a container frame costs that tributary its
   next container frame.
 
-`Cost of a tx reset`_ gives what each case cost in simulation. The gearbox stop flag is
-part of the triplicated framer state. The first frame after a core reset is always idle and
-announces Cm = 0 for every container.
+`Cost of a tx reset`_ gives what each case cost in simulation, and the largest cost. The
+gearbox stop flag is part of the triplicated framer state. The first frame after a core
+reset is always idle and announces Cm = 0 for every container.
 
 BIP-8 of lane L over frame n is the exclusive OR, over every word of lane L in frame n
 as transmitted (after scrambling, alignment word included), of the four bytes of the
@@ -2528,15 +2530,16 @@ largest of the sixteen. Errored bits are those that the far end's PRBS checker c
 =============================== ====================== ================================= ======================
 The stop meets                  Runs                   Far end                           Lost and errored bits
 =============================== ====================== ================================= ======================
-Outer alignment words           full reset-tx-early,   Two outer frames dropped, frame   9,376 lost at full
-                                reset-tx-late; short   lock kept, every container        size; 2,176 to 3,264
-                                reset-tx-early,        aligned again                     lost in short frames
+Outer alignment words           full reset-tx-early,   Two outer frames dropped, frame   9,376 to 12,544 lost
+                                reset-tx-late,         lock kept, every container        at full size; 2,176
+                                reset-tx-largest;      aligned again                     to 3,264 lost in
+                                short reset-tx-early,                                    short frames
                                 -middle, -late,
                                 reset-tx
-STAT and outer JC copies        full and short         No frame dropped, the data of     9,376 lost at full
-                                reset-tx-overhead      every container lost in two       size; 2,176 lost in
-                                                       frames, every container aligned   short frames
-                                                       again
+STAT and outer JC copies        full and short         No frame dropped, the data of     9,376 to 9,408 lost
+                                reset-tx-overhead,     every container in the frame      at full size; 2,176
+                                full reset-tx-clipped  whose STAT the stop took lost,    lost in short frames
+                                                       every container aligned again
 Container alignment words       full reset-tx          Alignment kept                    9,376 lost
 Slot JC copies of every slot    full reset-tx-jc       Alignment kept, one container     3,136 lost, 129
                                                        frame of each tributary lost      errored
@@ -2544,6 +2547,35 @@ None of these                   full reset-tx-middle,  Alignment kept, the words
                                 short reset-tx-none    stop errored                      full size, 170 in
                                                                                          short frames
 =============================== ====================== ================================= ======================
+
+The stop of reset-tx-clipped begins in the last bits of the outer alignment words, which
+the far end takes as good, and takes the overhead copies after them.
+
+The largest cost is four container frames of each tributary at full size (4 × 98 × 32 =
+12,544 bits, as in reset-tx-largest) and three with short frames (3 × 34 × 32 = 3,264
+bits, as in short reset-tx-middle). It follows from the rules of `Outer frame`_. The
+framer runs ahead of the lanes by the words in the gearbox, so the frame that a tx reset
+cuts in the framer was decided before the reset, and is a payload frame in mid-traffic,
+while the frame after it is idle, because the gearbox was not ready in the cut frame.
+
+- A stop that begins in the last lane words of a frame meets the alignment words of the
+  cut frame, so the two dropped frames are both payload frames and carry up to twice
+  P = 376 words of each container (648 or 649 in the runs, at Cm 324 or 325). At full
+  size those touch at most three container frames of 400 words, and with the next
+  container frame the cost is four, as in reset-tx-largest. The same stop costs three
+  where the words touch two, as in reset-tx-early.
+- A stop that begins late in the cut frame meets the alignment words of the idle frame
+  after it, so the dropped frames carry one frame's words of each container, at most
+  P = 376 at full size, which touch at most two container frames: the cost is at most
+  three, as in reset-tx-late.
+- A stop that takes the STAT or outer JC copies takes them in the cut frame. The STAT
+  costs the data of that frame, and the JC announces the idle frame after it, so the cost
+  is that of one frame's words, at most three container frames.
+- A container alignment word costs three container frames, and the JC copies of a slot
+  one.
+- With short frames one frame carries at most 36 words of a container, so two frames
+  carry at most 72, which touch at most two container frames of 144 words, and the cost
+  is at most three.
 
 The performance monitor and the event trace are in core, so only a core reset clears
 them. It clears every counter, the snapshot count, the trace and TRACE_LOST. An event

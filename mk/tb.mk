@@ -115,21 +115,32 @@ $(TB)/short/negative-wrap.passed: $(TB)/short/Vtb_top mk/tb.mk
 
 sim-short: $(foreach run,$(SHORT_RUNS),$(TB)/short/$(run).passed)
 
-# full-size tx resets at six phases of a payload frame, where the stop meets the cut frame's
+# full-size tx resets at eight placements in a payload frame, where the stop meets the cut frame's
 # outer alignment words, the STAT and JC copies of its overhead, a container alignment word, the
 # JC copies of every slot in a container frame, no alignment word or copy, and the next frame's
-# outer alignment words; a failed run fails sim-full without keeping the long run from running
-FULL_RESET_TX_RUNS := reset-tx-early reset-tx-overhead reset-tx reset-tx-jc reset-tx-middle reset-tx-late
-FULL_RESET_TX_ARGS := +seed=3 +domain_reset=tx +domain_reset_at_us=170 +recovery_us=100 +stats=0
-FULL_ARGS_reset-tx-early := $(FULL_RESET_TX_ARGS) +reset_phase_us=0.1 +stop_meets=outer +run_us=320
-FULL_ARGS_reset-tx-overhead := $(FULL_RESET_TX_ARGS) +reset_phase_us=0.2 +stop_meets=overhead +run_us=320
-FULL_ARGS_reset-tx := $(FULL_RESET_TX_ARGS) +reset_phase_us=2.0 +stop_meets=container +run_us=320
-FULL_ARGS_reset-tx-jc := $(FULL_RESET_TX_ARGS) +reset_phase_us=3.2 +stop_meets=jc +run_us=320
-FULL_ARGS_reset-tx-middle := $(FULL_RESET_TX_ARGS) +reset_phase_us=6.0 +stop_meets=none +run_us=320
-
-# this reset comes 13.5 us later in the frame than that of reset-tx, so the run is longer by 20 us
-# to keep the time after recovery
-FULL_ARGS_reset-tx-late := $(FULL_RESET_TX_ARGS) +reset_phase_us=15.5 +stop_meets=outer +run_us=340
+# outer alignment words; reset-tx-largest meets the outer alignment words where the two dropped
+# frames carry words of three container frames, and reset-tx-clipped clips the outer alignment
+# words within the far end's allowance and takes the overhead copies. A failed run fails sim-full
+# without keeping the long run from running.
+#
+# Each run ends 37 us after its recovery point (the tx reset plus about 112.7 us). The far end
+# releases a container frame with the outer frame that holds its end, so releases come one or two
+# outer frames (16.2 or 32.4 us) apart, and a window of 37 us holds at least one release and asks
+# for fewer bits (75 a microsecond) than one container frame of a tributary carries (3,136).
+FULL_RESET_TX_RUNS := reset-tx-early reset-tx-overhead reset-tx reset-tx-jc reset-tx-middle reset-tx-late \
+  reset-tx-largest reset-tx-clipped
+FULL_RESET_TX_ARGS := +seed=3 +domain_reset=tx +recovery_us=100 +stats=0
+FULL_ARGS_reset-tx-early := $(FULL_RESET_TX_ARGS) +domain_reset_at_us=170 +reset_phase_us=0.1 +stop_meets=outer +run_us=329
+FULL_ARGS_reset-tx-overhead := $(FULL_RESET_TX_ARGS) +domain_reset_at_us=170 +reset_phase_us=0.2 +stop_meets=overhead \
+  +run_us=329
+FULL_ARGS_reset-tx := $(FULL_RESET_TX_ARGS) +domain_reset_at_us=170 +reset_phase_us=2.0 +stop_meets=container +run_us=331
+FULL_ARGS_reset-tx-jc := $(FULL_RESET_TX_ARGS) +domain_reset_at_us=170 +reset_phase_us=3.2 +stop_meets=jc +run_us=332
+FULL_ARGS_reset-tx-middle := $(FULL_RESET_TX_ARGS) +domain_reset_at_us=170 +reset_phase_us=6.0 +stop_meets=none +run_us=335
+FULL_ARGS_reset-tx-late := $(FULL_RESET_TX_ARGS) +domain_reset_at_us=170 +reset_phase_us=15.5 +stop_meets=outer +run_us=344
+FULL_ARGS_reset-tx-largest := $(FULL_RESET_TX_ARGS) +domain_reset_at_us=202 +reset_phase_us=0.1 +stop_meets=outer \
+  +run_us=361
+FULL_ARGS_reset-tx-clipped := $(FULL_RESET_TX_ARGS) +domain_reset_at_us=186 +reset_phase_us=0.2 +stop_meets=overhead \
+  +stop_clips=outer +run_us=345
 
 full_reset_tx = $(foreach run,$(FULL_RESET_TX_RUNS),$(TB_RUN) $(TB)/full/$(run).log $< $(FULL_ARGS_$(run)) || status=1;)
 

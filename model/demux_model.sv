@@ -60,6 +60,7 @@ module demux_model
   longint outer_stuff_errors;
   longint lane_losses [LANES];
   longint pattern_errors [LANES];
+  longint pattern_rejects [LANES];     // alignment words more than ALIGN_ERROR_BITS off
   longint parity_errors [LANES];
   longint parity_error_bits [LANES];
   int     skew_bits [LANES];
@@ -72,6 +73,7 @@ module demux_model
   longint cont_losses [CONTAINERS];
   longint cont_gap_losses [CONTAINERS];
   longint cont_pattern_errors [CONTAINERS];
+  longint cont_pattern_rejects [CONTAINERS];
   longint cont_stuff_errors [CONTAINERS];
   longint slot_jc_errors [TRIBUTARIES];
   longint words [TRIBUTARIES];
@@ -204,6 +206,7 @@ module demux_model
     foreach (lane_losses[l]) begin
       lane_losses[l] = 0;
       pattern_errors[l] = 0;
+      pattern_rejects[l] = 0;
       parity_errors[l] = 0;
       parity_error_bits[l] = 0;
       skew_bits[l] = 0;
@@ -216,6 +219,7 @@ module demux_model
       cont_losses[c] = 0;
       cont_gap_losses[c] = 0;
       cont_pattern_errors[c] = 0;
+      cont_pattern_rejects[c] = 0;
       cont_stuff_errors[c] = 0;
     end
     foreach (words[t]) begin
@@ -350,6 +354,7 @@ module demux_model
     if (lane_word[l] == 0) begin
       expected = {FRAME_PATTERN, 4'(l), 12'(lane_count[l])};
       near = $countones(value ^ expected) <= ALIGN_ERROR_BITS;
+      if (!near) pattern_rejects[l]++;
       if (value == expected) begin
         lane_bad_run[l] = 0;
       end else begin
@@ -659,6 +664,7 @@ module demux_model
     if (position == 0) begin
       expected = {CONT_PATTERN, 4'(c), 12'(cont_expected[c])};
       near = $countones(value ^ expected) <= ALIGN_ERROR_BITS;
+      if (!near) cont_pattern_rejects[c]++;
       if (value == expected) begin
         cont_bad_run[c] = 0;
       end else begin

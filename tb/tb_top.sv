@@ -1745,6 +1745,7 @@ module tb_top #(
 
   real reset_phase_us = -1.0;
   string stop_meets = "";
+  string stop_clips = "none";
   bit frame_watch = 1'b0;
   bit gear_valid_forced = 1'b0;
   event framer_frame_start;
@@ -1770,7 +1771,9 @@ module tb_top #(
   bit loss_measured = 1'b0;
   longint cont_losses_at_reset = -1;
   longint caw_errors_at_reset [N_CONT];
+  longint caw_rejects_at_reset [N_CONT];
   longint lane_errors_at_reset = -1;
+  longint lane_rejects_at_reset = -1;
   longint cont_gaps_at_reset = -1;
   logic [N_CONT-1:0] cont_locked_at_recovery = '0;
   int zero_run [N_LANE] = '{default: 0};
@@ -1791,6 +1794,7 @@ module tb_top #(
   initial begin
     void'($value$plusargs("reset_phase_us=%f", reset_phase_us));
     void'($value$plusargs("stop_meets=%s", stop_meets));
+    void'($value$plusargs("stop_clips=%s", stop_clips));
     for (int c = 0; c < N_CONT; c++) pops_total[c] = 0;
   end
 
@@ -1947,7 +1951,9 @@ module tb_top #(
     pops_at_reset = pops_total;
     cont_losses_at_reset = u_demux.cont_loss_count();
     for (int c = 0; c < N_CONT; c++) caw_errors_at_reset[c] = u_demux.cont_pattern_errors[c];
+    for (int c = 0; c < N_CONT; c++) caw_rejects_at_reset[c] = u_demux.cont_pattern_rejects[c];
     lane_errors_at_reset = lane_pattern_errors();
+    lane_rejects_at_reset = lane_pattern_rejects();
     cont_gaps_at_reset = u_demux.cont_gap_count();
     stat_errors_at_reset = u_demux.stat_errors;
     for (int c = 0; c < N_CONT; c++) outer_jc_at_reset[c] = u_demux.outer_jc_errors[c];
@@ -1959,11 +1965,14 @@ module tb_top #(
     frame_lock_lost_at = $realtime;
 `endif
 
+  // outer alignment words that differ from the expected word
   function automatic longint lane_pattern_errors();
-    longint total;
-    total = 0;
-    for (int l = 0; l < N_LANE; l++) total += u_demux.pattern_errors[l];
-    return total;
+    return u_demux.pattern_errors.sum();
+  endfunction
+
+  // outer alignment words that the far end refused, being more than its allowance off
+  function automatic longint lane_pattern_rejects();
+    return u_demux.pattern_rejects.sum();
   endfunction
 
   // taken at the recovery point
@@ -2010,7 +2019,10 @@ module tb_top #(
     longint stop_words [N_CONT];
     longint error_bound [N_CONT];
     longint lane_errors;
+    longint lane_rejects;
     logic [N_CONT-1:0] container_met;
+    logic [N_CONT-1:0] container_clipped;
+    string clipped;
     logic [N_CONT-1:0] overhead_taken;
     logic [N_TRIB-1:0] jc_taken;
     longint trib_bound [N_TRIB];
@@ -2117,22 +2129,28 @@ module tb_top #(
     //   loses the container frames that those frames touch and the next, as for a dropped frame.
     // - a container alignment word: the container frames on both sides of it and the next.
     // - a slot's JC copies in a container frame: the next container frame of that tributary.
+    // An alignment word that the stop clipped by no more than the far end's allowance is taken
+    // by the far end, so it counts as clipped and not as met; its bits are overhead, not data.
     lane_errors = lane_errors_at_reset < 0 ? -1 : lane_pattern_errors() - lane_errors_at_reset;
-    outer_met = lane_errors > 0;
+    lane_rejects = lane_rejects_at_reset < 0 ? -1 : lane_pattern_rejects() - lane_rejects_at_reset;
+    outer_met = lane_rejects > 0;
     stat_taken = u_demux.stat_errors > stat_errors_at_reset;
     overhead_taken = '0;
     container_met = '0;
+    container_clipped = '0;
     jc_taken = '0;
     for (int c = 0; c < N_CONT; c++) begin
       overhead_taken[c] = stat_taken || u_demux.outer_jc_errors[c] > outer_jc_at_reset[c];
-      container_met[c] = u_demux.cont_pattern_errors[c] > caw_errors_at_reset[c];
+      container_met[c] = u_demux.cont_pattern_rejects[c] > caw_rejects_at_reset[c];
+      container_clipped[c] = u_demux.cont_pattern_errors[c] - caw_errors_at_reset[c]
+                             > u_demux.cont_pattern_rejects[c] - caw_rejects_at_reset[c];
     end
     for (int t = 0; t < N_TRIB; t++) jc_taken[t] = u_demux.slot_jc_errors[t] > slot_jc_at_reset[t];
     // the first frame that the stop reached at the pins, and the one after it, whose counts its
     // overhead announced
     stop_frame = stop_after_frame < 0 ? -1
                : stop_after_entry == FRAME_ENTRIES - 1 ? stop_after_frame + 1 : stop_after_frame;
-    counted = loss_measured && stop_closed && lane_errors >= 0 && (!outer_met || contiguous)
+    counted = loss_measured && stop_closed && lane_errors >= 0 && lane_rejects >= 0 && (!outer_met || contiguous)
               && (overhead_taken == '0 || (stop_frame >= 0 && stop_frame + 2 < frame_log.size()));
     for (int c = 0; c < N_CONT; c++) begin
       stop_words[c] = counted ? pops_at_ready[c] - pops_at_reset[c] + IN_FLIGHT_CONT_WORDS : 0;
@@ -2154,11 +2172,16 @@ module tb_top #(
     met = outer_met ? "outer" : overhead_taken != '0 ? "overhead" : container_met != '0 ? "container"
         : jc_taken != '0 ? "jc" : "none";
 
+    clipped = lane_errors > lane_rejects ? (container_clipped != '0 ? "outer+container" : "outer")
+            : container_clipped != '0 ? "container" : "none";
+
     if (stop_meets != "")
-      check("tx reset stop meets the words that its phase was chosen for",
-            loss_measured && stop_closed && lane_errors >= 0 && met == stop_meets,
-            $sformatf("%0s asked, %0s met, %0d lane alignment word errors, STAT taken %b, outer JC taken %b, container alignment words met %b, slot JC taken %b",
-                      stop_meets, met, lane_errors, stat_taken, overhead_taken, container_met, jc_taken));
+      check("tx reset stop meets the words that its phase was chosen for, and clips only those asked",
+            loss_measured && stop_closed && lane_errors >= 0 && lane_rejects >= 0 && met == stop_meets
+            && clipped == stop_clips,
+            $sformatf("%0s asked, %0s met, clipped %0s asked, %0s clipped, %0d lane alignment word errors of which %0d refused, STAT taken %b, outer JC taken %b, container alignment words refused %b and clipped %b, slot JC taken %b",
+                      stop_meets, met, stop_clips, clipped, lane_errors, lane_rejects, stat_taken, overhead_taken,
+                      container_met, container_clipped, jc_taken));
 
     bounded = counted;
     most_lost = -1;
@@ -2178,8 +2201,8 @@ module tb_top #(
     end
     check("tributary bits lost or errored in the tx reset within the words of the stop and the container frames that the far end could not take",
           bounded,
-          !counted ? $sformatf("not measured (stop closed %b, %0d lane alignment word errors, %0d frames missed at the far end from frame %0d, stop reached the pins in frame %0d)",
-                               stop_closed, lane_errors, missed, first_lost, stop_frame)
+          !counted ? $sformatf("not measured (stop closed %b, %0d lane alignment words refused, %0d frames missed at the far end from frame %0d, stop reached the pins in frame %0d)",
+                               stop_closed, lane_rejects, missed, first_lost, stop_frame)
                    : $sformatf("stop met %0s, up to %0d bits lost and %0d checker errors per tributary, tributary %0d lost %0d bits with %0d errors against %0d (errors against %0d), words of the stop %0d %0d %0d %0d with %0d in flight%0s",
                                met, most_lost, most_errors, worst, lost_in_reset[worst], errors_in_reset[worst],
                                trib_bound[worst], error_bound[worst / 4], stop_words[0], stop_words[1],

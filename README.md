@@ -217,18 +217,17 @@ unless a row names another.
     counted, and the position carries a zero word as a starved one does. The tributary
     loses that word in a reset that loses its store contents anyway.
 20. A tx reset stops the lanes for less than a frame at either size, so the far end keeps
-    frame alignment, but each tributary loses, or receives as errored data, up to three
-    container frames, depending on the words that the stop meets. The specification
-    (Outer frame; Reset of one domain, Cost of a tx reset) gives the stop length, each
-    case and the figures of its runs. The runs place the reset at chosen phases: no sweep of
-    phases is committed, and a stop that clipped an outer alignment word by two bits or
-    fewer, which the far end still accepts, would be taken as meeting it and fail the
-    far-end check.
+    frame alignment, but each tributary loses, or receives as errored data, container
+    frames that depend on the words that the stop meets. The specification (Outer frame;
+    Reset of one domain, Cost of a tx reset) gives the stop length, each case, the
+    largest cost and the figures of its runs. The runs place the reset at chosen phases
+    and no sweep of phases is committed: the only wider look is a probe of two phases in
+    eight successive full-size frames (`runs/2026-12-24-tx-reset-largest.md`).
 21. The tx-reset check allows 32 errored bits for each word of the stop, while the PRBS
     checker can count up to three errors for one flipped source bit, so a few errors of
     another cause inside the stop would go unnoticed. The full-size run at 15.5 µs meets
-    its loss bound by 32 bits, and the short run reset-tx-middle meets it exactly (3,264
-    bits). The lane latency of 21 words in flight in the bounds comes
+    its loss bound by 32 bits, and the full-size run reset-tx-largest (12,544 bits) and
+    the short run reset-tx-middle (3,264 bits) meet it exactly. The lane latency of 21 words in flight in the bounds comes
     from the specification, not from a measurement.
 22. The core resets that reset-core-steps places inside a PHASESTEP pulse are forced on
     the soft-reset request net, bypassing the register file, because no host write can
