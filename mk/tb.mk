@@ -124,9 +124,10 @@ sim-short: $(foreach run,$(SHORT_RUNS),$(TB)/short/$(run).passed)
 # without keeping the long run from running.
 #
 # Each run ends 37 us after its recovery point (the tx reset plus about 112.7 us). The far end
-# releases a container frame with the outer frame that holds its end, so releases come one or two
-# outer frames (16.2 or 32.4 us) apart, and a window of 37 us holds at least one release and asks
-# for fewer bits (75 a microsecond) than one container frame of a tributary carries (3,136).
+# releases a container frame with the outer frame that holds the next container alignment word,
+# so releases come one or two outer frames (16.2 or 32.4 us) apart, and a window of 37 us holds
+# at least one release and asks for fewer bits (75 a microsecond) than one container frame of a
+# tributary carries (3,136).
 FULL_RESET_TX_RUNS := reset-tx-early reset-tx-overhead reset-tx reset-tx-jc reset-tx-middle reset-tx-late \
   reset-tx-largest reset-tx-clipped
 FULL_RESET_TX_ARGS := +seed=3 +domain_reset=tx +recovery_us=100 +stats=0

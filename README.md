@@ -63,18 +63,19 @@ sign-off: the committed seed 1 and seeds 3 and 4 meet every clock, hold included
 seed 2 misses rx_a. Every simulation, coverage, planted-fault and crossing step passed.
 The three control blocks and the receivers are placed without regions, which stays open
 (`runs/2026-12-22-pnr-regions.md`). The commits after release 1.4 change only the
-testbench and the documents: they reset tx at five more phases of a full-size frame and
-two more of a short frame, and state what a tx reset costs at the far end in each case
-(`runs/2026-12-23-tx-reset-cost.md`). The figures below come from the release 1.4 run
+testbench, the demultiplexer model and the documents: they reset tx at seven more
+placements in a full-size frame and two more in a short frame, and state what a tx reset
+costs at the far end in each case and at most (`runs/2026-12-23-tx-reset-cost.md`,
+`runs/2026-12-24-tx-reset-largest.md`). The figures below come from the release 1.4 run
 unless a row names another.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, and 524 s for `bash .ci/run` on a clean clone of 976142d with an empty HOME | `make ci`, `bash .ci/run` |
-| Short-frame top-level testbench, 29 runs (31 from commit 976142d) | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 12 planted faults caught; SPI transactions across the end of the reg hard reset and in the first reg cycle after it; thirty core resets, five of them aimed into a PHASESTEP pulse, with every pulse at least 21.1 ns wide and 31.8 ns of setup; tx resets at three phases of a short frame, each followed by a whole idle frame; from commit 976142d two more tx-reset phases, and a stop shorter than a frame in all six tx resets (`runs/2026-12-23-tx-reset-cost.md`) | `make sim-short` in the release run and on a clean clone of 976142d |
-| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; tx resets 0.1, 0.2, 2.0, 3.2, 6.0 and 15.5 µs into a payload frame, 59 passed each: every selected position popped, the lanes stopped for less than a frame, frame lock kept, the frames and container frames lost that the specification gives for the words the stop met (Cost of a tx reset) and no more (`runs/2026-12-23-tx-reset-cost.md`) | `make sim-full`, with sim-full-reset-tx |
+| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, 524 s for `bash .ci/run` on a clean clone of 976142d and 550 s on one of eb3ce8b, each with an empty HOME | `make ci`, `bash .ci/run` |
+| Short-frame top-level testbench, 29 runs (31 from commit 976142d) | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 12 planted faults caught; SPI transactions across the end of the reg hard reset and in the first reg cycle after it; thirty core resets, five of them aimed into a PHASESTEP pulse, with every pulse at least 21.1 ns wide and 31.8 ns of setup; tx resets at three phases of a short frame, each followed by a whole idle frame; from commit 976142d two more tx-reset phases, and a stop shorter than a frame in all six tx resets (`runs/2026-12-23-tx-reset-cost.md`) | `make sim-short` in the release run and on clean clones of 976142d and eb3ce8b |
+| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; from commit eb3ce8b eight tx resets in payload frames, 59 passed each: every selected position popped, the lanes stopped for less than a frame, frame lock kept, the frames and container frames lost that the specification gives for the words the stop met (Cost of a tx reset) and no more, the largest cost (12,544 bits per tributary) in reset-tx-largest, and a stop that clips the alignment words within the far end's allowance in reset-tx-clipped (`runs/2026-12-24-tx-reset-largest.md`) | `make sim-full`, with sim-full-reset-tx, on a clean clone of eb3ce8b |
 | Upset in every triplicated copy, short frames | 4,272 planned, 4,272 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
 | Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
