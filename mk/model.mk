@@ -13,6 +13,10 @@ MODEL_SHORT_TESTS := clean random_cm jc_single jc_double_outer jc_double_slot st
 MODEL_FULL_TESTS := clean jc_single jc_double_outer jc_double_slot stat_double parity selftest_data selftest_skip \
   aw_loss_early idle_runs
 
+# the overhead copy and reserved-bit tests run last on seeds of their own, so the seeds of the
+# tests above stay as they were
+MODEL_OVERHEAD_TESTS := reserved selftest_reserved selftest_copy
+
 # lane loss depends on how the lost lane's skew falls against the others, so it runs on a fixed set of seeds
 MODEL_SWEEP_SEEDS := 40
 MODEL_SWEEP_TESTS := $(foreach seed,$(shell seq $(MODEL_SWEEP_SEEDS)),aw_loss)
@@ -38,4 +42,6 @@ model-test:
 	sh tests/model/run_tests.sh $(MODEL_TEST)/logs $(MODEL_TEST_SEED) \
 	  --config short $(MODEL_TEST)/short/Vtb_model $(MODEL_SHORT_TESTS) \
 	  --config full $(MODEL_TEST)/full/Vtb_model $(MODEL_FULL_TESTS) \
-	  --config sweep $(MODEL_TEST)/short/Vtb_model --seed 1 $(MODEL_SWEEP_TESTS)
+	  --config sweep $(MODEL_TEST)/short/Vtb_model --seed 1 $(MODEL_SWEEP_TESTS) \
+	  --config short $(MODEL_TEST)/short/Vtb_model --seed 101 $(MODEL_OVERHEAD_TESTS) \
+	  --config full $(MODEL_TEST)/full/Vtb_model --seed 201 $(MODEL_OVERHEAD_TESTS)

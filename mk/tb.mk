@@ -28,7 +28,7 @@ SHORT_RUNS := nominal negative negative-holdover negative-miso ref-ramp negative
   negative-reset-source negative-reset-alarm negative-reset-late $(addprefix reset-,$(RESET_DOMAINS)) \
   reset-core-steps power-on-spi negative-cs-view negative-first-cycle-expect negative-first-cycle-place \
   ci-outage ci-upset ci-jc ci-ram negative-monitor negative-loop reset-tx-early reset-tx-middle reset-tx-late \
-  reset-tx-overhead reset-tx-none
+  reset-tx-overhead reset-tx-none negative-stat-copy negative-miso-command
 SHORT_ARGS_nominal := +seed=1
 SHORT_ARGS_negative := +seed=2 +fault=source +run_us=300
 SHORT_EXPECT_negative := tributary 5 bit-exact
@@ -37,6 +37,10 @@ SHORT_EXPECT_negative-holdover := transmit timing follows term_ref
 SHORT_ARGS_negative-miso := +seed=2 +fault=miso +run_us=150
 SHORT_EXPECT_negative-miso := register ID
 SHORT_ARGS_negative-monitor := +seed=2 +fault=monitor +run_us=300
+SHORT_ARGS_negative-stat-copy := +seed=2 +fault=stat_copy +run_us=300
+SHORT_EXPECT_negative-stat-copy := outer JC and STAT copies equal their voted fields
+SHORT_ARGS_negative-miso-command := +seed=2 +fault=miso_command +run_us=300
+SHORT_EXPECT_negative-miso-command := spi_miso low in bits 55 to 40 and in writes
 SHORT_EXPECT_negative-monitor := single upsets counted in their groups
 SHORT_ARGS_negative-loop := +seed=2 +fault=loop +run_us=250
 SHORT_EXPECT_negative-loop := tributary loops follow the reference arithmetic

@@ -58,6 +58,10 @@ module demux_model
   longint skew_errors;
   longint stat_errors;
   longint outer_stuff_errors;
+  // Copies that the far end outvotes, and bits that the outer frame sets to zero. Neither costs
+  // data, so neither is part of error_count().
+  longint outer_copy_errors;           // JC and STAT copies that differ from their voted field
+  longint outer_reserved_errors;       // STAT words and word 15 with a reserved bit set
   longint lane_losses [LANES];
   longint pattern_errors [LANES];
   longint pattern_rejects [LANES];     // alignment words more than ALIGN_ERROR_BITS off
@@ -202,6 +206,8 @@ module demux_model
     skew_errors = 0;
     stat_errors = 0;
     outer_stuff_errors = 0;
+    outer_copy_errors = 0;
+    outer_reserved_errors = 0;
     max_skew_bits = 0;
     foreach (lane_losses[l]) begin
       lane_losses[l] = 0;
@@ -508,6 +514,20 @@ module demux_model
       stat_errors++;
       note($sformatf("frame %0d status unreadable", count));
     end
+    for (int k = 0; k < 3; k++) begin
+      if (stat_known && value[11 + k][31:16] != stat) begin
+        outer_copy_errors++;
+        note($sformatf("frame %0d STAT copy %0d differs from the voted field", count, k));
+      end
+      if (value[11 + k][15:0] != '0) begin
+        outer_reserved_errors++;
+        note($sformatf("frame %0d reserved bits of STAT copy %0d set", count, k));
+      end
+    end
+    if (value[15][23:0] != '0) begin
+      outer_reserved_errors++;
+      note($sformatf("frame %0d reserved bits of word 15 set", count));
+    end
     for (int c = 0; c < CONTAINERS; c++) begin
       known[c] = stat_known && (idle || (continuous && announced_known[c]));
       cm[c] = idle ? 0 : announced_cm[c];
@@ -520,6 +540,11 @@ module demux_model
         announced_known[c] = vote3(value[index][15:0], value[index + 2][15:0], value[index + 4][15:0], field);
       announced_cm[c] = int'(field[15:7]);
       if (announced_known[c] && announced_cm[c] > OUTER_POSITIONS) announced_known[c] = 1'b0;
+      for (int k = 0; k < 3; k++)
+        if (announced_known[c] && (c % 2 == 0 ? value[index + 2 * k][31:16] : value[index + 2 * k][15:0]) != field) begin
+          outer_copy_errors++;
+          note($sformatf("frame %0d container %0d JC copy %0d differs from the voted field", count, c, k));
+        end
       if (!announced_known[c]) begin
         outer_jc_errors[c]++;
         note($sformatf("frame %0d container %0d justification control unreadable", count, c));
@@ -817,6 +842,10 @@ module demux_model
     return total;
   endfunction
 
+  function automatic longint overhead_error_count();
+    return outer_copy_errors + outer_reserved_errors;
+  endfunction
+
   function automatic longint parity_error_count();
     longint total;
     total = 0;
@@ -906,6 +935,8 @@ module demux_model
              $realtime / 1.0e3, OUTER_WORDS, CONT_WORDS);
     $display("  frames %0d, idle %0d, holdover %0d, lane frames dropped %0d, status errors %0d, stuff errors %0d",
              frames, idle_frames, holdover_frames, dropped_lane_frames, stat_errors, outer_stuff_errors);
+    $display("  outer JC and STAT copies outvoted %0d, overhead words with reserved bits set %0d",
+             outer_copy_errors, outer_reserved_errors);
     $display("  skew window %0d UI, widest skew seen %0d UI, frames beyond window %0d",
              DESKEW_WINDOW_UI, max_skew_bits, skew_errors);
     $display("  lane  locked  skew_ui  losses  aw_errors  bip_frames  bip_bits  eye_margin_ns  longest_run");

@@ -17,6 +17,7 @@ FIELDS = ["id", "file", "line", "operator", "text_sha1", "check", "status", "not
 OPERATORS = [
     ("rel_eq", "rtl", r"==", "!="),
     ("rel_ne", "rtl", r"!=", "=="),
+    ("rel_lt", "rtl", r"(?<=\s)<(?=\s)", "<="),
     ("logic_and", "rtl", r"&&", "||"),
     ("logic_or", "rtl", r"\|\|", "&&"),
     ("arith_add", "rtl", r"(?<=\w|\)|\]) \+ (?=\w|\(|\{)", " - "),
@@ -119,7 +120,8 @@ def read_table(path):
 
 def write_table(path, rows):
     with open(path, "w", newline="") as handle:
-        handle.write("# planted faults, drawn by scripts/mutate.py draw; rows are only ever added\n")
+        handle.write("# planted faults, drawn by scripts/mutate.py draw or stated and recorded by scripts/mutate.py add;"
+                     " rows are only ever added\n")
         writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
@@ -146,6 +148,33 @@ def draw(args):
             print(f"drew M{next_id:03d} {path}:{number} {operator}")
             next_id += 1
     write_table(args.table, rows)
+
+
+def add(args):
+    # a stated fault, recorded like a drawn one: the operator's first match on the line
+    rows = read_table(args.table)
+    with open(os.path.join(args.root, args.file)) as handle:
+        lines = handle.read().split("\n")
+    if kind_of(args.file) is None or not 1 <= args.line <= len(lines):
+        print(f"{args.file}:{args.line}: not a line of a design or constraint file")
+        return 1
+    line = lines[args.line - 1]
+    changed = mutate_line(line, args.operator)
+    if changed is None or changed == line:
+        print(f"{args.file}:{args.line}: operator {args.operator} does not apply")
+        return 1
+    digest = sha1(line)
+    if any((row["file"], row["text_sha1"], row["operator"]) == (args.file, digest, args.operator) for row in rows):
+        print(f"{args.file}:{args.line}: already in the table")
+        return 1
+    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
+    check = args.check or next(check for prefix, check in CHECKS if args.file.startswith(prefix))
+    rows.append({"id": f"M{next_id:03d}", "file": args.file, "line": str(args.line), "operator": args.operator,
+                 "text_sha1": digest, "check": check, "status": "active", "note": args.note})
+    write_table(args.table, rows)
+    print(f"added M{next_id:03d} {args.file}:{args.line} {args.operator}")
+    print(f"    {changed.strip()}")
+    return 0
 
 
 def locate(lines, row):
@@ -255,6 +284,12 @@ def main():
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--constraints", type=int, default=1)
     draw_parser.add_argument("--files", nargs="*", help="draw only from these files, one fault each when given")
+    add_parser = sub.add_parser("add")
+    add_parser.add_argument("--file", required=True)
+    add_parser.add_argument("--line", type=int, required=True)
+    add_parser.add_argument("--operator", required=True, choices=[op[0] for op in OPERATORS])
+    add_parser.add_argument("--check", help="the check that must catch it, by default the one for its part of the tree")
+    add_parser.add_argument("--note", default="")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", required=True)
     run_parser.add_argument("--timeout", type=int, default=3600)
@@ -266,6 +301,8 @@ def main():
     if args.command == "draw":
         draw(args)
         return 0
+    if args.command == "add":
+        return add(args)
     os.makedirs(args.work, exist_ok=True)
     args.work = os.path.abspath(args.work)
     if args.reuse:

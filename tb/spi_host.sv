@@ -12,6 +12,10 @@ module spi_host #(
 
   real sclk_mhz = SCLK_MHZ;
 
+  // transactions in which spi_miso was high in bits 55 to 40, or anywhere in a write
+  int transfers = 0;
+  int quiet_breaks = 0;
+
   initial begin
     sclk = 1'b0;
     cs_n = 1'b1;
@@ -35,6 +39,8 @@ module spi_host #(
     mosi = 1'b0;
     #(half_ns);
     cs_n = 1'b1;
+    transfers++;
+    if (sent[55] ? received != '0 : received[55:40] != '0) quiet_breaks++;
     #(2.0 * half_ns);
   endtask
 

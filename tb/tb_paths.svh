@@ -4,6 +4,7 @@
 `define TB_GEAR_DATA dut.gear_data
 `define TB_FORCE_GEAR(value) force dut.gear_data = value;
 `define TB_RELEASE_GEAR release dut.gear_data;
+`define TB_GEAR_NEXT_WORD dut.framer.line_word
 `define TB_WRAP dut.control0.walker[0].control.wrap
 `define TB_FORCE_WRAP(value) force dut.control0.walker[0].control.wrap = value;
 `define TB_RELEASE_WRAP release dut.control0.walker[0].control.wrap;

@@ -9,6 +9,7 @@
 // that asks for it stops rather than passing without the flip.
 `define TB_FORCE_GEAR(value) $fatal(1, "gate level: +jc_flip=framer is not supported");
 `define TB_RELEASE_GEAR
+`define TB_GEAR_NEXT_WORD 32'h0
 `define TB_WRAP 4'h0
 `define TB_FORCE_WRAP(value) $fatal(1, "gate level: +fault=wrap is not supported");
 `define TB_RELEASE_WRAP

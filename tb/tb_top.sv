@@ -568,6 +568,25 @@ module tb_top #(
     return value & (~value + 9'd1);
   endfunction
 
+  // One gearbox entry replaced at the negative edge before the gearbox takes it. gear_data is
+  // the framer's shift register, which keeps a forced value after the release and loses the
+  // shift of the forced edge, so the force is handed over after that edge to the value that
+  // the shift would have made, and released before the next edge.
+  task automatic force_gear_entry(input logic [159:0] value);
+    logic [159:0] shifted;
+    shifted = {`TB_GEAR_DATA[127:0], `TB_GEAR_NEXT_WORD};
+    `TB_FORCE_GEAR(value)
+    @(posedge `TB_CORE_CLK);
+    #0.5;
+    `TB_FORCE_GEAR(shifted)
+    @(negedge `TB_CORE_CLK);
+    `TB_RELEASE_GEAR
+  endtask
+
+  // +fault=stat_copy flips the lowest bit of STAT copy 1 (word 11, lane 1) in one frame ahead
+  // of the gearbox, which the far end outvotes
+  bit stat_copy_flipped = 1'b0;
+
   always @(negedge `TB_CORE_CLK) if (`TB_GEAR_VALID) begin
     logic [159:0] entry;
     logic [31:0] word5;
@@ -607,12 +626,16 @@ module tb_top #(
             forced_gear[159 - 32 * (c / 2) - 16 * (c % 2) - 8 +: 9] ^= lowest_bit(cm[c] ^ announced_before(c, gear_count));
             break;
           end
-        `TB_FORCE_GEAR(forced_gear)
         framer_flips++;
-        @(posedge `TB_CORE_CLK);
-        #0.5;
-        `TB_RELEASE_GEAR
+        force_gear_entry(forced_gear);
       end
+    end
+
+    if (fault == "stat_copy" && gear_entry == 2 && !stat_copy_flipped && $realtime > 200000.0) begin
+      forced_gear = entry;
+      forced_gear[112] = ~forced_gear[112];
+      stat_copy_flipped = 1'b1;
+      force_gear_entry(forced_gear);
     end
   end
 
@@ -1499,6 +1522,7 @@ module tb_top #(
   longint recovered_losses = 0;
   longint recovered_jc_errors = 0;
   longint recovered_link_errors = 0;
+  longint recovered_overhead_errors = 0;
 
   function automatic void take_recovery_snapshot();
     for (int t = 0; t < N_TRIB; t++) begin
@@ -1513,6 +1537,7 @@ module tb_top #(
     recovered_losses = u_demux.loss_count();
     recovered_jc_errors = u_demux.jc_error_count();
     recovered_link_errors = u_demux.error_count();
+    recovered_overhead_errors = u_demux.overhead_error_count();
     recovered = 1'b1;
     recovered_at = $realtime;
   endfunction
@@ -2386,6 +2411,37 @@ module tb_top #(
                       u_demux.jc_error_count() - recovered_jc_errors, u_demux.error_count() - recovered_link_errors));
   endfunction
 
+
+  // spi_miso quiet rule
+  // Reads cut short after the answer arrived (20 edges) and inside the data field (40 edges)
+  // leave answer bits in the slave's output register, and the transactions after them must
+  // still keep spi_miso low in bits 55 to 40. They run after every other SPI access of the
+  // run, so that they shift no reset or readout in time, and the rule is then judged over
+  // every transaction of the run. The power-on runs end before this readout.
+  task automatic spi_quiet_checks();
+    logic [55:0] cut;
+    logic [7:0] status;
+    logic [31:0] data;
+    if (!reg_check_done) begin
+      check("spi_miso low in bits 55 to 40 and in writes", 1'b0, "not judged, because the register check did not run");
+      return;
+    end
+    // the monitor baseline and the reset sequence use the same host
+    wait (monitor_base_done && (reset_domain < 0 || reset_sequence_done));
+    host.spi_write(15'h0001, 32'hFFFF_FFFF);
+    host.transfer({1'b0, 15'h0001, 8'h00, 32'h0}, cut, 20);
+    if (fault == "miso_command") force spi_miso = 1'b1;
+    host.spi_read(15'h0001, status, data);
+    if (fault == "miso_command") release spi_miso;
+    check("register SCRATCH read after a read cut after its answer", status == 8'hA5 && data == 32'hFFFF_FFFF,
+          $sformatf("status %02h, data %08h", status, data));
+    host.transfer({1'b0, 15'h0001, 8'h00, 32'h0}, cut, 40);
+    host.spi_read(15'h0001, status, data);
+    check("register SCRATCH read after a read cut in its data field", status == 8'hA5 && data == 32'hFFFF_FFFF,
+          $sformatf("status %02h, data %08h", status, data));
+    check("spi_miso low in bits 55 to 40 and in writes", host.transfers > 0 && host.quiet_breaks == 0,
+          $sformatf("%0d of %0d transactions broke the rule", host.quiet_breaks, host.transfers));
+  endtask
 
   // performance monitor and event trace over SPI
   // The counters are snapshot and cleared once the reference is first qualified, and the
@@ -3297,6 +3353,7 @@ module tb_top #(
   // end of run
   initial begin
     longint expected_parity;
+    longint expected_copies;
     bit long_outage;
     #0;
     #(run_us * 1000.0);
@@ -3370,6 +3427,29 @@ module tb_top #(
                 && u_demux.parity_error_count() == expected_parity,
             $sformatf("%0d errors, %0d parity (%0d expected), %0d stuff", u_demux.error_count(),
                       u_demux.parity_error_count(), expected_parity, u_demux.stuff_error_count()));
+    // The far end outvotes one bad copy of a JC or STAT field without a loss, so the copies and
+    // the reserved overhead bits are compared apart. Each planted JC flip leaves one copy
+    // outvoted; nothing else may, and after a link reset nothing may once the link is back. An
+    // uncorrectable gearbox word can land on an overhead word, whose two copies, or copy and
+    // reserved bits, it can spoil.
+    expected_copies = longint'(framer_flips) + longint'(lane_flips);
+    if (ram_error_bits == 2)
+      check("outer JC and STAT copies equal their voted fields, reserved bits zero",
+            u_demux.overhead_error_count() <= expected_copies + 2 * longint'(ram_applied),
+            $sformatf("%0d outvoted copies and %0d words with reserved bits set, at most %0d with %0d flips and %0d uncorrectable words",
+                      u_demux.outer_copy_errors, u_demux.outer_reserved_errors,
+                      expected_copies + 2 * longint'(ram_applied), expected_copies, ram_applied));
+    else if (link_lost_by_reset())
+      check("outer JC and STAT copies equal their voted fields, reserved bits zero",
+            recovered && u_demux.overhead_error_count() == recovered_overhead_errors,
+            $sformatf("after recovery %0d outvoted copies or reserved words set, %0d in all",
+                      u_demux.overhead_error_count() - recovered_overhead_errors,
+                      u_demux.overhead_error_count()));
+    else
+      check("outer JC and STAT copies equal their voted fields, reserved bits zero",
+            u_demux.outer_copy_errors == expected_copies && u_demux.outer_reserved_errors == 0,
+            $sformatf("%0d outvoted copies (%0d expected), %0d words with reserved bits set",
+                      u_demux.outer_copy_errors, expected_copies, u_demux.outer_reserved_errors));
     if (ref_ramp_at_us < 0.0)
       check("transmit timing follows term_ref", distance(track_ppm(), ref_ppm) < distance(track_ppm(), osc_ppm),
             $sformatf("forwarded clock %0.2f ppm over the last %0.0f us, term_ref %0.2f ppm, oscillator %0.2f ppm",
@@ -3460,6 +3540,7 @@ module tb_top #(
     phase_port_checks();
     loop_checks();
     monitor_checks();
+    spi_quiet_checks();
 
     u_demux.report();
     if (digest_file != 0) $fclose(digest_file);

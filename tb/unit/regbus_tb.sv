@@ -574,6 +574,21 @@ module regbus_tb;
       transact({1'b0, 15'h2003, 8'h00, 32'h0}, received, 55);
     end
     check_value("core read of 55 edges still made once at bit 40", target_reads - reads_before, 1);
+
+    // reads cut short after their answer (20 edges) and inside the data field (40 edges) leave
+    // answer bits in the output register, which must not reach spi_miso in the command bits of
+    // the transactions that follow
+    begin
+      logic [55:0] received;
+      int breaks;
+      write(ADDR_SCRATCH, 32'hFFFF_FFFF);
+      breaks = miso_quiet_breaks;
+      transact({1'b0, ADDR_SCRATCH, 8'h00, 32'h0}, received, 20);
+      expect_read("SCRATCH after a read cut after its answer", ADDR_SCRATCH, VALID, 32'hFFFF_FFFF);
+      transact({1'b0, ADDR_SCRATCH, 8'h00, 32'h0}, received, 40);
+      write(ADDR_SCRATCH, 32'hCAFE_0001);
+      check_value("spi_miso low in bits 55 to 40 after reads cut short", miso_quiet_breaks - breaks, 0);
+    end
     core_read("core read after discarded transactions", 5, 15'h2001);
 
     // a core reset after bit 40 of a read, and the crossing while core stays in reset

@@ -28,6 +28,7 @@ module frame_gen #(
   localparam int FAULT_LANE_BIT = 6;
   localparam int FAULT_CUT = 7;
   localparam int FAULT_PLAIN = 8;
+  localparam int FAULT_RESERVED = 9;
 
   // variants of a corrupted copy
   localparam int BAD_CRC = 0;
@@ -257,6 +258,7 @@ module frame_gen #(
     int aw_fault;
     int cut_fault;
     int plain_fault;
+    int reserved_fault;
     logic [15:0] stat_copies [3];
     logic stuff [OUTER_WORDS];
 
@@ -317,6 +319,15 @@ module frame_gen #(
       frame[11 + k] = {stat_copies[k], 16'h0000};
     frame[14] = {bip_previous[0], bip_previous[1], bip_previous[2], bip_previous[3]};
     frame[15] = {bip_previous[4], 24'h000000};
+
+    // one reserved bit set, in a STAT word or in word 15, before parity and scrambling
+    reserved_fault = find_fault(FAULT_RESERVED, n, 0, 0);
+    if (reserved_fault >= 0) begin
+      int word = random_below(4);
+      if (word < 3) frame[11 + word] ^= 32'h0000_0001 << random_below(16);
+      else frame[15] ^= 32'h0000_0001 << random_below(24);
+      faults[reserved_fault].hits++;
+    end
 
     // payload
     for (int i = 16; i < OUTER_WORDS; i++) begin

@@ -89,6 +89,8 @@ module tb_model #(
   int expect_outer_jc [4] = '{default: 0};
   int expect_slot_jc [TRIBS] = '{default: 0};
   int expect_stat = 0;
+  int expect_copy = 0;
+  int expect_reserved = 0;
   int expect_parity [LANES] = '{default: 0};
   int expect_pattern [LANES] = '{default: 0};
   bit check_pattern = 1'b0;
@@ -228,6 +230,11 @@ module tb_model #(
                       expect_slot_jc[t]));
     check(demux.stat_errors == longint'(expect_stat), "jc",
           $sformatf("status errors %0d, expected %0d", demux.stat_errors, expect_stat));
+    check(demux.outer_copy_errors == longint'(expect_copy), "overhead",
+          $sformatf("outvoted outer JC and STAT copies %0d, expected %0d", demux.outer_copy_errors, expect_copy));
+    check(demux.outer_reserved_errors == longint'(expect_reserved), "overhead",
+          $sformatf("overhead words with reserved bits set %0d, expected %0d", demux.outer_reserved_errors,
+                    expect_reserved));
     if (expect_skew_error) begin
       check(demux.skew_errors > 0, "skew", "skew beyond the window not reported");
       check(lane_locked == '1, "errors", $sformatf("lanes locked %05b", lane_locked));
@@ -342,6 +349,26 @@ module tb_model #(
         for (int t = 0; t < TRIBS; t++)
           generator.add_fault(generator.FAULT_CONT_JC, generator.random_range(1, cont_frames),
                               t / 4, t % 4, one_copy(), generator.random_below(2));
+        // the four outer JC faults and the two STAT faults each leave one copy outvoted
+        expect_copy = 6;
+      end
+
+      // one reserved overhead bit set: the data stays exact and the word is counted; the
+      // self-test sets one and expects none
+      "reserved", "selftest_reserved": begin
+        generator.random_skew(window);
+        generator.add_fault(generator.FAULT_RESERVED, payload_frame(1, last), 0, 0, 0, 0);
+        if (test_name == "reserved") expect_reserved = 1;
+        else target = "overhead";
+      end
+
+      // one wrong STAT copy that keeps a valid crc, which the far end outvotes; the self-test
+      // expects none
+      "selftest_copy": begin
+        generator.random_skew(window);
+        generator.add_fault(generator.FAULT_STAT, payload_frame(1, last), 0, 0, one_copy(),
+                            generator.WRONG_VALUE);
+        target = "overhead";
       end
 
       // two bad copies of one field; the self-tests send one and still expect the error
@@ -356,7 +383,10 @@ module tb_model #(
         expect_outer_jc[c] = 1;
         cont_may_lose[c] = 1'b1;
         for (int s = 0; s < 4; s++) trib_may_gap[4 * c + s] = 1'b1;
-        if (test_name != "jc_double_outer") target = "jc";
+        if (test_name != "jc_double_outer") begin
+          target = "jc";
+          expect_copy = 1;
+        end
       end
 
       "jc_double_slot", "selftest_jc_double_slot", "selftest_skip": begin
@@ -386,7 +416,10 @@ module tb_model #(
         generator.idle_percent = 0;
         generator.add_fault(generator.FAULT_STAT, payload_frame(settled, last / 2), 0, 0,
                             test_name == "stat_double" ? two_copies() : one_copy(), generator.BAD_CRC);
-        if (test_name != "stat_double") target = "jc";
+        if (test_name != "stat_double") begin
+          target = "jc";
+          expect_copy = 1;
+        end
         expect_clean = 1'b0;
         expect_stat = 1;
         trib_may_gap = '{default: 1'b1};
