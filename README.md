@@ -66,16 +66,20 @@ The three control blocks and the receivers are placed without regions, which sta
 testbench, the demultiplexer model and the documents: they reset tx at seven more
 placements in a full-size frame and two more in a short frame, and state what a tx reset
 costs at the far end in each case and at most (`runs/2026-12-23-tx-reset-cost.md`,
-`runs/2026-12-24-tx-reset-largest.md`). The figures below come from the release 1.4 run
-unless a row names another.
+`runs/2026-12-24-tx-reset-largest.md`). From commit 935a60a the far end also compares every
+copy of the outer JC and STAT fields with the field it votes, and the reserved overhead
+bits with zero, and the SPI checks hold spi_miso low in bits 55 to 40 after reads cut
+short; the planted faults M023 and M024 show that each check catches a one-line fault that
+every earlier test passed (`runs/2026-12-24-overhead-copies-spi-quiet.md`). The figures
+below come from the release 1.4 run unless a row names another.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, 524 s for `bash .ci/run` on a clean clone of 976142d and 550 s on one of eb3ce8b, each with an empty HOME | `make ci`, `bash .ci/run` |
-| Short-frame top-level testbench, 29 runs (31 from commit 976142d) | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 12 planted faults caught; SPI transactions across the end of the reg hard reset and in the first reg cycle after it; thirty core resets, five of them aimed into a PHASESTEP pulse, with every pulse at least 21.1 ns wide and 31.8 ns of setup; tx resets at three phases of a short frame, each followed by a whole idle frame; from commit 976142d two more tx-reset phases, and a stop shorter than a frame in all six tx resets (`runs/2026-12-23-tx-reset-cost.md`) | `make sim-short` in the release run and on clean clones of 976142d and eb3ce8b |
-| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; from commit eb3ce8b eight tx resets in payload frames, 59 passed each: every selected position popped, the lanes stopped for less than a frame, frame lock kept, the frames and container frames lost that the specification gives for the words the stop met (Cost of a tx reset) and no more, the largest cost (12,544 bits per tributary) in reset-tx-largest, and a stop that clips the alignment words within the far end's allowance in reset-tx-clipped (`runs/2026-12-24-tx-reset-largest.md`) | `make sim-full`, with sim-full-reset-tx, on a clean clone of eb3ce8b |
+| CI from a clean checkout | 11 steps passed, 0 failed: 644 s as the ci step of the release run, 524 s for `bash .ci/run` on a clean clone of 976142d, 550 s on one of eb3ce8b and 1,630 s on one of 935a60a with `make sim-full` running beside it, each with an empty HOME | `make ci`, `bash .ci/run` |
+| Short-frame top-level testbench, 29 runs (31 from commit 976142d, 33 from 935a60a) | every tributary bit-exact, every committed loop update equal to the reference arithmetic, the register checks and the monitor and trace readout, also in the six runs that reset one domain in mid-traffic; alarm_n changes only on the reg clock; one outage, one upset, one JC flip and one RAM error; 12 planted faults caught; SPI transactions across the end of the reg hard reset and in the first reg cycle after it; thirty core resets, five of them aimed into a PHASESTEP pulse, with every pulse at least 21.1 ns wide and 31.8 ns of setup; tx resets at three phases of a short frame, each followed by a whole idle frame; from commit 976142d two more tx-reset phases, and a stop shorter than a frame in all six tx resets (`runs/2026-12-23-tx-reset-cost.md`); from commit 935a60a every outer JC and STAT copy equal to its voted field and every reserved overhead bit zero, apart from the one copy that the planted JC flip spoils, spi_miso low in bits 55 to 40 of every transaction and in every write, also after reads cut short at 20 and 40 edges, and 14 planted faults caught (`runs/2026-12-24-overhead-copies-spi-quiet.md`) | `make sim-short` in the release run and on clean clones of 976142d, eb3ce8b and 935a60a |
+| Full-frame runs | 52 passed, 0 failed, 1,567,337 to 1,567,593 bits per tributary, all exact; from commit eb3ce8b eight tx resets in payload frames, 59 passed each: every selected position popped, the lanes stopped for less than a frame, frame lock kept, the frames and container frames lost that the specification gives for the words the stop met (Cost of a tx reset) and no more, the largest cost (12,544 bits per tributary) in reset-tx-largest, and a stop that clips the alignment words within the far end's allowance in reset-tx-clipped (`runs/2026-12-24-tx-reset-largest.md`); from commit 935a60a the overhead copy check and the SPI quiet rule in every run, the eight tx-reset runs 63 passed each and the long run 56 passed, with the same bits per tributary | `make sim-full`, with sim-full-reset-tx, on clean clones of eb3ce8b and 935a60a |
 | Upset in every triplicated copy, short frames | 4,272 planned, 4,272 applied; link output identical to the reference (379 of 379 blocks); alarm raised | `make sim-campaign`, run upsets |
 | Single and double bit errors in each of the 29 RAMs | 29 single errors corrected and flagged with every tributary exact; 29 double errors flagged, each costing at most its own word | runs ram-single and ram-double |
 | Reference outages of 1.5 µs to 300 µs, and of 100 µs and 250 µs at full frame size | every tributary exact or losing exactly the counted bits; loss, return, holdover time and trace order as expected | the outage runs of `make sim-campaign` |
@@ -85,12 +89,12 @@ unless a row names another.
 | Line coverage, short frames | 98.2 % of the instrumented lines that synthesis sees; reg_file 100 %, lowest xing_reset 83.3 %, ref_monitor 92.3 % | `make coverage` |
 | Gate-level smoke test | 45 passed, 0 failed, every tributary exact, three planted faults caught | `make gate-smoke` |
 | Far-end wander | 44.0 to 44.9 UI p-p for constant offsets, 57.98 UI at 40 ppm/ms, 42.8 to 44.5 UI around a holdover and a loss of signal, against 64 UI; the loop compared with the RTL engine on every update | `make wander` |
-| Unit tests | tmr 17, store reset 13, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188, register map 1,506 checks, all passed; clock-domain unit tests 61 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
-| Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test | `make model-test` in CI |
+| Unit tests | tmr 17, store reset 13, gearbox reset 11, loop engines 29, rate crossing 46, monitor smoke 22, monitor 59, monitor sources 12, register bus 188 (190 from 935a60a), register map 1,506 checks, all passed; clock-domain unit tests 61 passed, 0 failed | `make unit-test`, `make unit-clock` in CI |
+| Model tests | 78 passed, 0 failed, 40 seeds of the alignment-loss test; from commit 935a60a 84 passed, with the outvoted copies counted exactly and a set reserved bit counted | `make model-test` in CI |
 | Netlist copy check | three core_control instances of 3,275 flip-flops each, three equal copies in every domain, a merged netlist rejected | `make tmr-check` in CI |
 | Synthesis | mapped without wide LUTs; 69,288 TRELLIS_COMB (82 %), 54,093 TRELLIS_FF (64 %), 56 DP16KD, 13 MULT18X18D after placement of seed 1; 65,654 LUT4 equivalent, split per unit in the specification | `make synth`, `make unit-utilization` |
 | Clocks on the committed seed and one other | seed 1: core 103.99, rx_a 171.06, rx_b 178.92, tx 187.58, reg 98.64, term_ref 118.68 MHz; seeds 3 and 4 also meet every clock; no hold violation on any seed | pnr-seed-1 to 4 and seed-check in the release run |
-| Planted faults | 13 caught, 0 failed | `make mutants-all` in the release run |
+| Planted faults | 13 caught, 0 failed; from commit 935a60a M023 in the outer framer control, caught by the overhead copy check of sim-short, and M024 in the SPI slave, caught by regbus_tb, not yet run in a release | `make mutants-all` in the release run; `scripts/mutate.py run --only M023 M024` on the working tree of 935a60a |
 | Clock crossings of the routed seed 1 | 226 crossings, none unlisted, every one within its bound; reclocked and bypassed synchronizers rejected | the release step crossings-seed-1 |
 
 ### Open
@@ -208,6 +212,8 @@ unless a row names another.
     few extra errors of those two kinds. It allowed parity errors only until the release
     run of 65f8deb, where a gearbox lane word landed on a stuff position
     (`runs/2026-12-21-release-65f8deb.md`).
+    The overhead copy check of that run allows two outvoted copies or reserved-bit words
+    for each uncorrectable word in the same way.
 18. The loop records are not restored from the vote on every clock but at the next loop
     update, at most one container frame (20 µs) after an upset (design review TC-1).
     Two upsets in the same record bit of two copies within that time are not masked. At
@@ -245,3 +251,13 @@ unless a row names another.
     fail. The write check fails on it too (release 1.4), but the run does not require
     that, so a write check that could no longer fail would go unnoticed there; the runs
     negative-first-cycle-expect and -place require all four first-cycle checks to fail.
+25. The far end compares the copies of the outer JC and STAT fields one by one, but not
+    the three copies of each slot JC in a container frame, which it only votes. A fault
+    that spoils one copy of a slot JC in every container frame would pass every check. The
+    planted faults M023 and M024 are in the table and have been run on their own; no
+    release has run them yet.
+26. The SPI quiet rule (spi_miso low in bits 55 to 40 and in writes) is judged over every
+    transaction of each top-level run, but a read cut short comes only at 20 and 40 edges,
+    once at the end of each run and once in regbus_tb, and the power-on runs end before
+    that readout. A slave that leaked the output register only after a cut at another edge
+    count would pass.
